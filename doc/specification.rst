@@ -354,8 +354,8 @@ own synchronizer, so their first cycles out of reset can differ. The block there
 ``REQ_DEPTH`` initial pulses on each ``req_credit`` sixteen cycles after its own reset release, and
 the queue manager grants its first descriptor credits no earlier than sixteen cycles after its own
 release. The release of each side comes two or three cycles after the reset pin rises, so neighbours
-that leave reset up to twelve cycles apart lose no credit. The wait is counted on the free-running
-clock.
+that leave reset up to twelve cycles apart lose no credit. The wait is counted in every cycle, since
+the credit gate of each queue stays open until the count ends.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -367,8 +367,14 @@ subtree, so that the whole subtree, buffers included, stops when the group is id
 ingress data, the write staging, the slice registers, the output register, each request queue, the
 walkers, the ownership pipelines, the free pools and the counters. Enables are taken one pipeline stage
 early wherever the pipeline allows, so that a gate is open in the cycle that needs it. Only the input
-valid registers, the gate enables, the credit counters and the synchronizers stay on the free-running
-tree.
+valid registers, the gate enables and the synchronizers stay on the free-running tree.
+
+Gates that would each be a sink of the free-running tree are grouped behind a gate of their own where a
+group has many of them. In each request queue the sixteen FIFO entry gates hang below one store gate,
+and the credit registers sit behind a gate that is open while credits are owed, the start count runs,
+a request is in flight or a pulse must be cleared. An idle queue then costs the free-running tree
+four gate clock pins instead of nineteen gates and twelve flops. The routed route-2 layout had 351
+gates and 328 flops on that tree, whose 323 running buffers drew 2.2 mW of the 4.39 mW idle figure.
 
 The tree is built below each gate and balanced together with the free-running branches, so the gated
 branches meet the same 80 ps skew. Every gate passes the clock while ``scan_en`` is 1, and every gate

@@ -84,12 +84,23 @@ module mcw_req_queue #(
   // FIFO behind the head, each entry behind its own gate so that a write needs no select
   logic [ENTRY_BITS-1:0] storage [ENTRIES];
 
+  // The entry gates hang below one store gate, so that an idle queue stops the whole FIFO subtree
+  // at a single sink of the free-running tree.
+  logic store_clk;
+
+  mcw_clock_gate u_store_gate (
+    .clk     (clk),
+    .enable  (store | rst),
+    .scan_en (scan_en),
+    .gclk    (store_clk)
+  );
+
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic                  entry_clk;
     logic [ENTRY_BITS-1:0] entry;
 
     mcw_clock_gate u_entry_gate (
-      .clk     (clk),
+      .clk     (store_clk),
       .enable  ((store & (write_pointer == POINTER_BITS'(i))) | rst),
       .scan_en (scan_en),
       .gclk    (entry_clk)
@@ -184,7 +195,22 @@ module mcw_req_queue #(
   // in the 17th cycle with rst low.
   assign start_credits = (start_count == 4'd14);
 
-  always_ff @(posedge clk) begin
+  // The credit registers hold their value whenever this enable is low, so an idle queue with its
+  // start count done and no credit owed keeps them off the free-running tree.
+  logic credit_clk;
+  logic credit_busy;
+
+  assign credit_busy = (start_count != 4'd15) | (credits_owed != '0) | head_pop | credit
+                     | accepted_pulse | overflow_pulse | req_valid | request_valid;
+
+  mcw_clock_gate u_credit_gate (
+    .clk     (clk),
+    .enable  (credit_busy | rst),
+    .scan_en (scan_en),
+    .gclk    (credit_clk)
+  );
+
+  always_ff @(posedge credit_clk) begin
     if (rst) begin
       start_count    <= '0;
       credits_owed   <= '0;
