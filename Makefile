@@ -199,10 +199,11 @@ $(STAMPS)/final.hash: $(RESULTS)/5_route.odb FORCE
 $(RESULTS)/6_final.odb: $(STAMPS)/final.hash
 	$(ORFS_LATE) do-finish
 
-$(FLOW)/reports/final_func.txt: $(RESULTS)/6_final.odb flow/report_stage.tcl $(LOG_FIGURES_TCL) $(ROUTE_CHECK_TCL)
+$(FLOW)/reports/final_func.txt: $(RESULTS)/6_final.odb flow/report_stage.tcl $(LOG_FIGURES_TCL) $(ROUTE_CHECK_TCL) \
+  scripts/check_drc_report.sh
 	$(call report_stage,final,$<,$(RESULTS)/6_final.spef,$(LOGS)/6_1_fill.log $(LOGS)/6_report.log)
 	ODB=$< REPORT=$(FLOW)/reports/final_drc.rpt $(PNR) $(ROUTE_CHECK_TCL) > $(FLOW)/reports/final_drc.log
-	@echo "router's check of the final database: $$(grep -c '^violation type' $(FLOW)/reports/final_drc.rpt) violations"
+	scripts/check_drc_report.sh $(FLOW)/reports/final_drc.rpt
 
 # GDS with the cells' layouts merged in
 gds: $(RESULTS)/6_final.gds
