@@ -281,7 +281,7 @@ check-place: $(RESULTS)/3_place.odb
 	! grep -E 'STA-[0-9]+.* not found|matches nothing' $(FLOW)/reports/check_place.log
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/bench
 
 early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
