@@ -222,6 +222,31 @@ $(FLOW)/reports/layout.png: $(RESULTS)/6_final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def PLATFORM_DIR=$(PLATFORM) IMAGE=$(abspath $@) \
 	  openroad -exit -no_init -no_splash flow/picture.tcl > $(FLOW)/reports/layout.log
 
+# hand-off views of the routed block: GDS, abstract, netlist, parasitics, constraints and a timing
+# view at each corner. The views' constraints leave out the input driving cell, which the timing
+# model would otherwise count into every arc.
+VIEWS = $(BUILD)/views
+views: $(VIEWS)/topix_mcw.gds $(VIEWS)/topix_mcw.lef $(foreach corner,ss tt ff,$(VIEWS)/topix_mcw_$(corner).lib)
+
+$(VIEWS)/topix_mcw.gds: $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb constraints/func.sdc constraints/shift.sdc
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $@.part
+	cp $(RESULTS)/6_final.v $(VIEWS)/topix_mcw.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/topix_mcw.spef
+	for mode in func shift; do \
+	  grep -v '^set_driving_cell' constraints/$$mode.sdc > $(VIEWS)/topix_mcw_$$mode.sdc; \
+	done
+	mv $@.part $@
+
+$(VIEWS)/topix_mcw_%.lib: $(VIEWS)/topix_mcw.gds flow/views.tcl
+	LIBS="$(call corner_libs,$(call upper,$*))" ODB=$(RESULTS)/6_final.odb SDC=$(VIEWS)/topix_mcw_func.sdc \
+	  SPEF=$(RESULTS)/6_final.spef CORNER=$* LIB=$(VIEWS)/topix_mcw_$*.lib \
+	  LEF=$(if $(filter tt,$*),$(VIEWS)/topix_mcw.lef) $(PNR) flow/views.tcl > $(VIEWS)/views_$*.log
+
+$(VIEWS)/topix_mcw.lef: $(VIEWS)/topix_mcw_tt.lib
+
+upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+
 # equivalence of the placed, scan-stitched netlist with the RTL
 equivalence: $(BUILD)/equivalence/passed
 
@@ -295,7 +320,7 @@ ci:
 	scripts/ci.sh
 
 # idle against full-load standard-cell power, final netlist with its parasitics, typical corner
-.PHONY: idle-power clock-skew
+.PHONY: idle-power clock-skew views
 idle-power: $(RESULTS)/6_final.odb
 	LIBS="$(TYPICAL_LIBS)" PNR="$(PNR)" scripts/idle_power.sh $(RESULTS)/6_final.v $(RESULTS)/6_final.spef
 
