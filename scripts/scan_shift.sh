@@ -37,13 +37,14 @@ done
 {
   ls "$cells"/asap7sc7p5t_*.v "$cells"/empty.v "$PWD/$out"/cells/*.v "$PWD"/rtl/macros/*.sv
   realpath "$netlist"
+  echo "$PWD/$out/macro_enables.sv"
   echo "$PWD/tests/scan/scan_shift_tb.sv"
 } > "$out/files.f"
 
 # shift simulation
 status=0
 $SIM -f "$out/files.f" --top scan_shift_tb $(< "$out/chains.args") > "$out/sim.log" 2>&1 || status=$?
-grep -E '^chain |SCAN SHIFT' "$out/sim.log" || true
+grep -E '^chain |^macro enables|SCAN SHIFT' "$out/sim.log" || true
 if ((status != 0)) || grep -q 'SCAN SHIFT FAIL' "$out/sim.log" || ! grep -q '^SCAN SHIFT PASS' "$out/sim.log"; then
   echo "scan shift: FAIL on $netlist after $((SECONDS - start)) s (exit $status, $out/sim.log)"
   exit 1

@@ -72,6 +72,24 @@ module scan_shift_tb;
     .scan_out    (scan_out)
   );
 
+  // Every macro's memory enables must stay low while scan_en is 1, so that a shift neither reads
+  // nor writes the arrays. The enables are listed from the netlist.
+  wire [23:0] macro_enables;
+  int         enable_faults;
+  int         enable_checks;
+
+  scan_macro_enables macros (.enables(macro_enables));
+
+  always @(negedge clk) begin
+    enable_checks++;
+    if (macro_enables !== '0) begin
+      enable_faults++;
+      if (enable_faults <= 4) begin
+        $display("macro enables %b while scan_en is 1 (at %0t)", macro_enables, $time);
+      end
+    end
+  end
+
   // chain lengths and polarities, traced from the netlist
   int length    [CHAINS];
   int inverted  [CHAINS];
@@ -197,8 +215,12 @@ module scan_shift_tb;
         failed++;
       end
     end
+    $display("macro enables: %0d cycles checked, %0d with an enable not at 0", enable_checks, enable_faults);
+    if (enable_faults != 0 || enable_checks == 0) begin
+      failed++;
+    end
     if (failed != 0) begin
-      $error("SCAN SHIFT FAIL: %0d of %0d chains", failed, CHAINS);
+      $error("SCAN SHIFT FAIL: %0d of %0d chains, or the macro enables", failed, CHAINS);
     end else begin
       $display("SCAN SHIFT PASS");
     end
