@@ -85,9 +85,21 @@ $(SYNTH_DIR)/units/units.txt: $(NETLIST) tools/synth_units.tcl
 # outline, floorplan, macros, taps, scan swap and power grid
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(FLOW)/outline.mk: $(NETLIST) flow/outline.tcl
+# The outline is fixed at RTL freeze: flow/outline.mk is the one that flow/outline.tcl derived then,
+# and make outline derives it again from the current netlist to compare.
+$(FLOW)/outline.mk: flow/outline.mk
 	mkdir -p $(@D)
-	tclsh flow/outline.tcl $(NETLIST) $(PLATFORM) $@ | tee $(FLOW)/outline.txt
+	cp $< $@
+
+.PHONY: outline
+outline: $(NETLIST) flow/outline.tcl
+	mkdir -p $(FLOW)
+	tclsh flow/outline.tcl $(NETLIST) $(PLATFORM) $(FLOW)/outline_derived.mk | tee $(FLOW)/outline.txt
+	@if diff -I '^#' flow/outline.mk $(FLOW)/outline_derived.mk > /dev/null; then \
+	  echo "the netlist gives the frozen outline"; \
+	else \
+	  echo "the netlist gives another outline than the frozen one:"; diff -I '^#' flow/outline.mk $(FLOW)/outline_derived.mk || true; \
+	fi
 
 $(STAMPS)/floorplan.hash: $(NETLIST) $(FLOW)/outline.mk FORCE
 	$(call stamp,$(NETLIST) $(FLOW)/outline.mk constraints/func.sdc constraints/layout.sdc \

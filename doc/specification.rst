@@ -400,8 +400,8 @@ The floorplan follows the data flow. Cells come in on the west edge, the data ma
 along the south edge, requests, discards and descriptors meet the arbiter under the north edge, and
 read data leaves on the east edge. The plan derived every size below from an estimate of 7,800 um2
 of standard cells. The first synthesis at ``REQ_DEPTH`` 17 measured 8,244 um2 (49,762 cells, before
-scan, taps and repair), and the flow derives the outline from that area (``flow/outline.tcl``). The
-outline is fixed at RTL freeze.
+scan, taps and repair), and the flow derived the outline from that area (``flow/outline.tcl``) until
+RTL freeze, which fixed it (see Status).
 
 =============================== ============== ================= =====================================================
 size                            planned        first synthesis   derivation
@@ -586,15 +586,52 @@ The two Murphi models run under ``make model``, outside CI (see Ownership and cl
 once the testbench first passes, and a mutant that survives gets a better test. Coverage is
 collected from RTL freeze on.
 
+The mutant run on the RTL of RTL freeze left five survivors. No legal stimulus at the ports tells
+four of them from the design, and the fifth needs ``scan_en``, which the RTL bench holds at 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - why it survives
+   * - a bitmap macro's read enable keeps ``ren`` while ``scan_en`` is 1
+     - The RTL bench never shifts. The scan shift simulation of the netlist checks that every macro
+       enable stays at 0 while ``scan_en`` is 1, and fails when one is tied to ``scan_en``.
+   * - a walker's registers take their candidate branch without the reset or a candidate
+     - Their gate opens only with a candidate or the reset, so the hold branch is reached only in
+       shift. It is also the one branch that coverage does not reach.
+   * - the APB bridge takes a new access while one is outstanding
+     - The held address and data are taken again unchanged, since APB keeps them stable through the
+       access, and the outstanding request ends as before.
+   * - a slice's read pipeline bit, or the writer's first sequence number, ignores the reset
+     - The core reset lasts at least 40 ns, and both registers are zero or rewritten before use
+       once their inputs have been in reset for two cycles.
+
 The block signs off with the sign-off command at its one level. Short scripts of our own cover what
 that command does not: a scan shift simulation through every chain, a four-state simulation in which
 no control output is unknown after reset, and any target above that the command does not measure. CI
 runs the bench, the mutants, the flow through global placement with a check of the floorplan and scan
 targets, the early sign-off check and the equivalence proof of that netlist. ``make signoff`` rebuilds
-the block from a clean checkout and runs the full sign-off.
+the block from a clean checkout and runs the whole sign-off, recording its figures in
+``runs/signoff.csv``.
 
 Status
 ------
 
-RTL freeze has not been declared. Until it is, the outline, ``REQ_DEPTH`` and the planned figures in
-this document may change, and the first synthesis corrects the unit counts and the floorplan sizes.
+RTL freeze is declared at commit 92c7afb, the last RTL change, which took the idle request queues off
+the free-running clock tree. Synthesis of that RTL gives 49,970 standard cells (8,258 um2 at
+``REQ_DEPTH`` 17), and the outline derived from it at 52% utilization and 1.4:1 is fixed from then on
+(``flow/outline.mk``):
+
+========== ====================== =====================================
+outline    size                   derivation
+========== ====================== =====================================
+core       235.062 x 167.940 um   (8,258 + 12,266) / 0.52 = 39,468 um2 at 1.4:1, snapped to 4,353
+                                  sites and 622 rows
+die        239.382 x 172.260 um   the core and 2.16 um for pins on each side
+========== ====================== =====================================
+
+From freeze on, an RTL change needs a reason from a report, a review or a failing test, and CI runs
+coverage with the bench and the mutants. ``make outline`` derives the outline again from the current
+netlist and says whether it still matches.
