@@ -323,6 +323,11 @@ bench:
 early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
 
+# the whole sign-off of the routed block, its figures written to runs/signoff.csv
+.PHONY: signoff
+signoff: layout
+	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/whole
+
 # ownership protocol models, outside CI
 model:
 	$(MAKE) -C model
