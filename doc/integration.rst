@@ -15,15 +15,19 @@ view             content
 GDS              the routed block, merged with the standard-cell layouts
 netlist          the scan-inserted Verilog netlist, with the SRAM macros as instances
 abstract         LEF of the outline, pins, supply shapes and obstructions
-Liberty          timing model of the block in ``func`` at SS (0.63 V, 100 C) and at FF (0.77 V, 0 C)
-SPEF             parasitics of the routed block at both corners
+Liberty          timing model of the block in ``func`` at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C)
+SPEF             parasitics of the routed block, from the flow's extraction
 SDC              constraints of the block in ``func`` and ``shift``
 ================ ==========================================================================================
 
 The kit's memory macros have no layout, only an abstract and a typical timing model, so the GDS does
 not contain the insides of the 12 macros. Timing against them carries
-a 10% derate, and every timing figure that rests on them is an estimate. The core outline is planned
-at 232 x 166 um and is fixed at RTL freeze.
+a 10% derate, and every timing figure that rests on them is an estimate. The outline is fixed at RTL
+freeze: the die is 239.382 x 172.260 um around a core of 235.062 x 167.940 um.
+
+``make views`` writes every view into ``build/views`` from the routed layout. Each timing model is
+written in a session that loads only its own corner, and from constraints without the input driving
+cell, which the model would otherwise count into every arc.
 
 Resets and credits
 ------------------
@@ -84,12 +88,15 @@ Power
 
 The hand-off includes the idle-to-load figure, the ratio of idle to full-load standard-cell power,
 taken from the activity of the idle run and of the sustained workload run on the routed netlist. Its
-limit is 15%. Static IR drop is at most 2.5% on each rail inside the block, with each 256x128 macro
+limit is 15%, and the routed layout of RTL freeze gives 11.50% at TT (3.02 mW idle against 26.24 mW,
+run route-3). In the idle run every input whose valid is low carries random data, and the figure has
+not been measured with the buses held. Static IR drop is at most 2.5% on each rail inside the block, with each 256x128 macro
 modelled at 2 mW and each 1R1W macro at 1 mW. That is the block's own share, counted from its supply
 pins, and the drop of the chip's grid above it adds to it.
 
 Status
 ------
 
-The block is not signed off. Until it is, every view handed over is preliminary, and RTL freeze has
-not been declared.
+The block is signed off on run route-3, the layout of the RTL freeze at commit 92c7afb, whose whole
+sign-off run passed at commit a24e5f1. The views that ``make views`` writes from that layout are the
+ones handed over. Figures that rest on the macros' typical-only timing views are estimates.

@@ -14,9 +14,15 @@ route-1   4c3f574  clock tree  +37.5     0        +10.0     --         --     10
 route-1   4c3f574  global rt.  +30.5     0        +10.5     0          --     10,507
 route-1   4c3f574  final       +34.7     0        +2.1      0          246    10,507
 route-2   4ffcb29  final       +56.9     0        +9.3      0          0      10,686
+route-3   92c7afb  placement   +89.6     0        -5.1      --         --     9,987
+route-3   92c7afb  clock tree  +42.9     0        +8.1      --         --     10,389
+route-3   92c7afb  global rt.  +65.6     0        +10.1     0          --     10,622
+route-3   92c7afb  final       +73.9     0        +8.6      0          0      10,746
 ========= ======== =========== ========= ======== ========= ========== ====== ==========
 
 The DRC column counts sign-off's routing markers; the router's log showed the same 246 on route-1.
+The rows are the flow's own reports. Sign-off read route-3's final layout at +86.2 ps of setup and
++7.2 ps of hold.
 
 Records
 -------
@@ -25,3 +31,5 @@ Records
 - ``place_1.rst``: the first placement of the full design, and the check of the placed design
 - ``route_1.rst``: the first routed layout and the first whole sign-off run
 - ``route_2.rst``: the supply spacing markers at the link macro, found and fixed
+- ``route_3.rst``: the idle request queues taken off the free-running clock tree, and the first
+  whole sign-off run that passed

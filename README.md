@@ -12,47 +12,49 @@ is one flat level, `topix_mcw`, in ASAP7 at 1.0 GHz.
 
 ## Targets and results
 
-Figures come from run route-1 (commit 4c3f574, `runs/route_1.rst`), the first whole sign-off run on
-the routed layout, except setup, hold and skew, which come from route-2 (commit 4ffcb29,
-`runs/route_2.rst`), the layout rebuilt after the macro placement fix and checked for routing, slack
-and electrical only.
+Figures come from run route-3: the layout of commit 92c7afb (the RTL freeze), whose whole sign-off run
+was made at commit a24e5f1 and ended SIGNOFF PASS (`runs/route_3.rst`, excerpt in
+`runs/signoff/route_3.txt`, figures in `runs/signoff.csv`). Paths that touch the SRAM macros rest on
+their typical-only timing views, so those figures are estimates.
 
 | target | limit | result | from |
 |---|---|---|---|
-| write rate, sustained workload | 1.0 cells/cycle | 1.000 | bench `workload` |
-| read rate, sustained workload | 1.0 cells/cycle | 1.000 | bench `workload` |
-| read request to egress bus | 6 cycles at most | 6, checked cycle by cycle | bench `latency` |
-| setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +66.1 ps (both modes, route-2) | sign-off `slack` |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +8.2 ps (route-2) | sign-off `slack` |
-| core clock skew | 80 ps | 34.9 ps at SS over all flop and macro clock pins (route-2) | flow report |
-| static IR drop, macros at 2 and 1 mW | 2.5% per rail | VDD 2.26%, VSS 1.87% | sign-off `ir` |
-| idle standard-cell power | 15% of full load | 15.99% (4.39 mW idle, 27.45 mW load, TT, route-2): missed | `make idle-power` |
-| SLVT share | 32% at most | 0% (LVT and RVT only) | flow report |
-| starting utilization | 52% | 52.0% at the floorplan, 57.7% routed | `make floorplan` |
-| outline | 1.4:1 | core 235.008 x 167.940 um, die 239.328 x 172.260 um | `make floorplan` |
-| planned size | about 50,000 cells | 49,762 at synthesis (`REQ_DEPTH` 17) | sign-off `size` |
+| write rate, sustained workload | 1.0 cells/cycle | 1.000 | sign-off `bench` |
+| read rate, sustained workload | 1.0 cells/cycle | 1.000 | sign-off `bench` |
+| read request to egress bus | 6 cycles at most | 6, checked cycle by cycle | sign-off `bench` |
+| setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +86.2 ps in `func`, +148.0 ps in `shift` | sign-off `slack` |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +7.2 ps (FF, both modes) | sign-off `slack` |
+| core clock skew | 80 ps | 33.9 ps (sign-off); 32.0 ps at SS over all 16,184 flop and macro clock pins | sign-off `clocks`, `make clock-skew` |
+| static IR drop, macros at 2 and 1 mW | 2.5% per rail | 2.26% | sign-off `ir` |
+| idle standard-cell power | 15% of full load | 11.50% (3.02 mW idle, 26.24 mW load, TT) | `make idle-power` |
+| SLVT share | 32% at most | 0% (LVT 14.5%, RVT 85.5%) | `make vt-share` |
+| starting utilization | 52% | 52.0% at the floorplan, 58.8% routed | `make check-floorplan`, sign-off `placement` |
+| outline | 1.4:1 | core 235.062 x 167.940 um, die 239.382 x 172.260 um | `flow/outline.mk` |
+| planned size | about 50,000 cells | 49,970 at synthesis (`REQ_DEPTH` 17) | sign-off `size` |
 
 ## Status
 
-The block is not signed off. The whole run of route-1 ended SIGNOFF FAIL with 24 checks passed
-(bench, coverage, mutants, gate simulation, equivalence, RTL match, structure, crossings, slack and
-clocks in both modes at three corners, placement, macros, grid, DRC, LVS and more). Its failures were:
+The block is signed off: the whole run on route-3 passed all 28 checks that apply (bench, coverage,
+mutants, gate simulation, equivalence, RTL match, structure, crossings, placement, macros, grid,
+routing, power, IR drop, DRC, LVS, corners, parasitics, slack and clocks in `func` and `shift` at SS,
+TT and FF, electrical, constraints and goals). The project's own checks pass on the routed netlist:
+scan shift through all 12 chains with the macro enables held low, the four-state check after reset,
+idle power, clock skew and the SLVT share. `signoff/pending` is empty.
 
-- routing: 246 spacing markers on M4 at the pin edge of one link macro, fixed in the floorplan
-  script; route-2 has none
-- electrical: one hold buffer at 0.353 ns of slew against 0.32 ns at SS; route-2 has none
-- power and IR drop, which did not run because the configuration named the workload in a form the
-  sign-off command does not take; a rerun of those two checks on route-1 passed
+RTL freeze is declared at commit 92c7afb, with the outline above fixed in `flow/outline.mk`. From
+then on an RTL change needs a reason from a report, a review or a failing test, and CI runs coverage
+with the bench and the mutants.
 
-Route-2 passed routing, slack, electrical, placement, macros, grid, clocks, DRC and LVS in two
-partial runs but has not had a whole sign-off run yet. The idle power ratio misses its limit (15.99% against 15%) and stands in
-`signoff/pending`. The scan shift, four-state, SLVT share and clock skew checks (34.9 ps at SS, 19.9 at TT, 18.4 at FF) pass on the routed netlist.
+Open and known weaknesses:
 
-Closed: the specification and interface, the design review table, the ownership protocol models, the
-whole RTL at full size, the reference model and the self-checking testbench (eleven runs, 100% line
-and 99.6% branch coverage, mutants above both bars), the first synthesis with `REQ_DEPTH` set from it,
-the constraints of both modes, and the flow from synthesis to GDS with 12 scan chains. RTL freeze is
-not declared yet.
+- DRC ran on 87 of the die's 432 windows, the sign-off command's sample; its 53,174 markers in rules
+  that stock blocks break too were not judged
+- the SRAM macros have typical-only timing views and no layout, so their timing, power and IR drop
+  are estimates, and DRC and LVS take them as their LEF pins
+- the idle figure was measured with random data on every input whose valid is low; it has not been
+  measured with the buses held
+- five mutants survive the RTL bench; the specification's verification section gives the reason for
+  each, and the one that needs `scan_en` is covered by the scan shift simulation of the netlist
 
 ## Building and testing
 
@@ -60,15 +62,20 @@ The landing check, which `.ci/run` calls, is
 
     make ci
 
-It runs the bench and the mutants through the sign-off command (`signoff run signoff/topix_mcw.toml
---only lock,design,bench,mutants`), synthesis and the layout flow through placement, a check of the placed design
-against its constraints, macros and supplies, the floorplan and scan check, equivalence of the placed
-netlist with the RTL, the scan shift simulation through every chain, the four-state check after reset,
-and `signoff run --early` on the placed DEF. It takes about 20 minutes on 8 threads.
+It runs the bench, coverage and the mutants through the sign-off command (`signoff run
+signoff/topix_mcw.toml --only lock,design,bench,coverage,mutants`), synthesis and the layout flow
+through placement, a check of the placed design against its constraints, macros and supplies, the
+floorplan and scan check, equivalence of the placed netlist with the RTL, the scan shift simulation
+through every chain, the four-state check after reset, and `signoff run --early` on the placed DEF.
+It takes about 10 minutes on 8 threads.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make timing-place`, `make layout` (clock
-tree, routing, fill, GDS and the picture), `make model` (the Murphi models, outside the landing check;
-needs Debian's `rumur`). The whole sign-off is `signoff run signoff/topix_mcw.toml` after `make layout`.
+`make signoff` builds the layout and runs the whole sign-off with `--record` (about 31 minutes and
+36 GB). Other targets: `make synth`, `make floorplan`, `make place`, `make timing-place`, `make layout`
+(clock tree, routing, fill, GDS and the picture; it stops if the router's check of the final database
+finds a violation), `make views` (the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist,
+SPEF and SDC in `build/views`), `make idle-power`, `make clock-skew`, `make vt-share`,
+`make equivalence-final`, `make scan-shift-final`, `make xcheck-final`, `make outline` and
+`make model` (the Murphi models, outside the landing check; needs Debian's `rumur`).
 
 The project needs the `signoff` command (the sign-off), OpenROAD-flow-scripts with the ASAP7 platform,
 Verilator, and the synthesis, layout, equivalence and simulation tools named in
