@@ -272,9 +272,10 @@ for {set chain 0} {$chain < 12} {incr chain} {
   while {1} {
     set next ""
     set successors 0
+    set ports {}
     foreach load [loads $net] {
       if {[string match *dbBTerm* $load]} {
-        set end [$load getName]
+        lappend ports [$load getName]
       } elseif {[[$load getMTerm] getName] eq "SI"} {
         set next [$load getInst]
         incr successors
@@ -284,7 +285,12 @@ for {set chain 0} {$chain < 12} {incr chain} {
       set end "a fork"
       break
     }
-    if {$next eq "" || [llength $flops] > 100000} break
+    # The last flop can also drive a functional output, so its scan output is looked for first.
+    if {$next eq "" || [llength $flops] > 100000} {
+      set scan_ports [lsearch -all -inline -glob $ports scan_out*]
+      set end [lindex [expr {[llength $scan_ports] ? $scan_ports : $ports}] 0]
+      break
+    }
     lappend flops $next
     set net [[$next findITerm QN] getNet]
   }
