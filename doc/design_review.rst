@@ -11,7 +11,8 @@ then fixed, and the specification states every fix below.
 A finding is marked covered only when the test or run that covers it exists and passes. Until then it
 is open. The statuses below come from the bench runs and checks of commit 257677a (all eleven bench
 runs pass), the ownership models, the scan shift and four-state checks on the placed and routed
-netlists, and the timing of the routed layout in run route-1 (commit 4c3f574).
+netlists, and the routed layouts of runs route-1 (commit 4c3f574) and route-3 (the RTL freeze at
+commit 92c7afb, whose whole sign-off run passed, bench included).
 
 Two weaknesses remain that the fixes do not remove. In R2, once one bank holds only cells of a stalled
 port, the live port's traffic runs at 0.669 cells written and 0.331 read a cycle, with or without
@@ -83,7 +84,8 @@ it). From an empty buffer the bank does not fill in that run. In O1, the workloa
      - serious
      - The free pool refuses a cell that is already free or in its prefetch and counts the refusal.
        The 1R1W write enables are held low in shift.
-     - errors, ``model/ownership_pipeline.m``, scan shift simulation
+     - errors, ``model/ownership_pipeline.m``, scan shift simulation (every macro enable at 0 while
+       ``scan_en`` is 1)
      - covered
    * - L5
      - An APB reset clears the held address and data while the core's synchronized request is about
@@ -109,7 +111,7 @@ it). From an empty buffer the bank does not fill in that run. In O1, the workloa
      - minor
      - The budget is 63 ps, and the channels keep room for the delay cells.
      - hold after the clock tree, with the delay cells counted (route-1: hold +1.3 ps at FF after
-       extraction, 7,731 hold cells in all)
+       extraction, 7,731 hold cells in all; route-3: +7.2 ps at FF in the sign-off run)
      - covered
    * - B4
      - Slice 0's read register sits at about x 46 um, y 18 um, about 230 um from the output register at
