@@ -299,10 +299,13 @@ xcheck: $(RESULTS)/3_place.odb
 
 # the same two checks on the routed netlist, outside the landing check
 .PHONY: scan-shift-final xcheck-final
-scan-shift-final: $(RESULTS)/6_final.odb
+# KEEP_LAYOUT=1 runs them on the netlist as it stands, without remaking the layout first.
+FINAL_NETLIST_SOURCE = $(if $(KEEP_LAYOUT),,$(RESULTS)/6_final.odb)
+
+scan-shift-final: $(FINAL_NETLIST_SOURCE)
 	SIM="$(SIM)" scripts/scan_shift.sh $(RESULTS)/6_final.v
 
-xcheck-final: $(RESULTS)/6_final.odb
+xcheck-final: $(FINAL_NETLIST_SOURCE)
 	SIM="$(SIM)" scripts/xcheck.sh final $(RESULTS)/6_final.v
 
 # threshold-voltage mix of the routed netlist, against the specification's 32% of SLVT

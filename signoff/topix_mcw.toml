@@ -75,3 +75,24 @@ reason = "the core's read data and error are held while the acknowledge is high,
 workload = "test=workload,seed=1"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# own checks, each seen to fail on a planted fault
+[[fault]]
+name = "router_marker"
+build = "cp tests/cases/route_drc_one_marker.rpt build/flow/reports/final_drc.rpt"
+command = "scripts/check_drc_report.sh build/flow/reports/final_drc.rpt"
+says = "routing check: FAIL"
+
+[[fault]]
+name = "slvt_netlist"
+build = '''sed -i -E 's/^(\s*\w+)_ASAP7_75t_R /\1_ASAP7_75t_SL /' build/flow/results/asap7/topix_mcw/base/6_final.v'''
+command = "python3 scripts/vt_share.py build/flow/results/asap7/topix_mcw/base/6_final.v"
+says = "vt share: FAIL"
+needs = ["build/flow/results/asap7/topix_mcw/base/6_final.v"]
+
+[[fault]]
+name = "macro_enable_in_shift"
+build = '''sed -i -E '0,/\.we_in\([^)]*\)/s//.we_in(scan_en)/' build/flow/results/asap7/topix_mcw/base/6_final.v'''
+command = "make --no-print-directory scan-shift-final KEEP_LAYOUT=1"
+says = "scan shift: FAIL"
+needs = ["build/flow/results/asap7/topix_mcw/base/6_final.v"]
