@@ -69,5 +69,12 @@ mutants killed                --           93.3%, control 85.0%
 ============================= ============ ============
 
 Left unchecked by this run: DRC covered 87 of the die's 432 windows, and 53,174 markers in rules
-that stock blocks break too were not judged. The macros' timing, power and IR drop rest on their
+that stock blocks break too were not judged. Three more draws of 87 windows each (``signoff run
+--only drc --seed 2``, ``3`` and ``4``) found no violation either, with 55,477, 55,785 and 57,281
+unjudged markers; the draws may overlap. The macros' timing, power and IR drop rest on their
 typical-only views and are estimates.
+
+After this run the configuration gained three planted faults for the project's own checks (a router
+marker in the final DRC report, SLVT names on every RVT cell, a macro write enable tied to
+``scan_en``). A partial run, ``--only faults``, passed: each fault made its check fail, and each check
+passed on a clean copy.

@@ -39,7 +39,9 @@ mutants, gate simulation, equivalence, RTL match, structure, crossings, placemen
 routing, power, IR drop, DRC, LVS, corners, parasitics, slack and clocks in `func` and `shift` at SS,
 TT and FF, electrical, constraints and goals). The project's own checks pass on the routed netlist:
 scan shift through all 12 chains with the macro enables held low, the four-state check after reset,
-idle power, clock skew and the SLVT share. `signoff/pending` is empty.
+idle power, clock skew and the SLVT share, and each of the three is seen by the sign-off `faults`
+check to fail on a planted fault (a partial run, `--only faults`). No item is pending, so there is no
+`signoff/pending`.
 
 RTL freeze is declared at commit 92c7afb, with the outline above fixed in `flow/outline.mk`. From
 then on an RTL change needs a reason from a report, a review or a failing test, and CI runs coverage
@@ -47,8 +49,10 @@ with the bench and the mutants.
 
 Open and known weaknesses:
 
-- DRC ran on 87 of the die's 432 windows, the sign-off command's sample; its 53,174 markers in rules
-  that stock blocks break too were not judged
+- DRC runs on a sample of 87 of the die's 432 windows. The whole run and three more draws
+  (`--only drc --seed 2`, `3` and `4`) found no violation; the draws may overlap, so part of the die
+  is still unchecked, and the 53,000 to 57,000 markers in rules that stock blocks break too were not
+  judged
 - the SRAM macros have typical-only timing views and no layout, so their timing, power and IR drop
   are estimates, and DRC and LVS take them as their LEF pins
 - the idle figure was measured with random data on every input whose valid is low; it has not been
