@@ -46,7 +46,7 @@ Whole sign-off run
 
 ``make signoff`` at commit a24e5f1, on the unchanged layout of 92c7afb, took 31 minutes and ended
 SIGNOFF PASS with 28 checks passed and six that do not apply (frozen, antenna, rebuilt, levels,
-faults and record). The excerpt is in ``signoff/route_3.txt`` and the figures in ``signoff.csv``.
+faults and record).
 
 ::
 
@@ -78,3 +78,7 @@ After this run the configuration gained three planted faults for the project's o
 marker in the final DRC report, SLVT names on every RVT cell, a macro write enable tied to
 ``scan_en``). A partial run, ``--only faults``, passed: each fault made its check fail, and each check
 passed on a clean copy.
+
+A second whole run, ``make signoff`` at commit 71fd872 on the same layout, took 37 minutes and ended
+SIGNOFF PASS with 29 checks passed, the faults check among them. Its figures in ``signoff.csv`` are
+the same as the first run's; ``signoff/route_3.txt`` is its excerpt.

@@ -13,8 +13,9 @@ is one flat level, `topix_mcw`, in ASAP7 at 1.0 GHz.
 ## Targets and results
 
 Figures come from run route-3: the layout of commit 92c7afb (the RTL freeze), whose whole sign-off run
-was made at commit a24e5f1 and ended SIGNOFF PASS (`runs/route_3.rst`, excerpt in
-`runs/signoff/route_3.txt`, figures in `runs/signoff.csv`). Paths that touch the SRAM macros rest on
+ended SIGNOFF PASS at commit a24e5f1 and again, with the same figures, at commit 71fd872
+(`runs/route_3.rst`, excerpt of the second run in `runs/signoff/route_3.txt`, figures in
+`runs/signoff.csv`). Paths that touch the SRAM macros rest on
 their typical-only timing views, so those figures are estimates.
 
 | target | limit | result | from |
@@ -34,13 +35,13 @@ their typical-only timing views, so those figures are estimates.
 
 ## Status
 
-The block is signed off: the whole run on route-3 passed all 28 checks that apply (bench, coverage,
-mutants, gate simulation, equivalence, RTL match, structure, crossings, placement, macros, grid,
-routing, power, IR drop, DRC, LVS, corners, parasitics, slack and clocks in `func` and `shift` at SS,
-TT and FF, electrical, constraints and goals). The project's own checks pass on the routed netlist:
+The block is signed off: the whole run on route-3 at commit 71fd872 passed all 29 checks that apply
+(bench, coverage, mutants, gate simulation, equivalence, RTL match, structure, crossings, placement,
+macros, grid, routing, power, IR drop, DRC, LVS, corners, parasitics, slack and clocks in `func` and
+`shift` at SS, TT and FF, electrical, constraints, goals and faults). The project's own checks pass on the routed netlist:
 scan shift through all 12 chains with the macro enables held low, the four-state check after reset,
-idle power, clock skew and the SLVT share, and each of the three is seen by the sign-off `faults`
-check to fail on a planted fault (a partial run, `--only faults`). No item is pending, so there is no
+idle power, clock skew and the SLVT share. The sign-off `faults` check plants a fault for three of
+them (the routing check, the SLVT share and the scan shift) and sees each fail. No item is pending, so there is no
 `signoff/pending`.
 
 RTL freeze is declared at commit 92c7afb, with the outline above fixed in `flow/outline.mk`. From
