@@ -131,3 +131,9 @@ min = 1.0
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 6
+
+# outline fixed at RTL freeze: 52% starting utilization at 1.4:1 east-west,
+# die 239.382 x 172.260 um around a core of 235.062 x 167.940 um
+[[goal]]
+figure = "die_area_um2"
+max = 41236.0
