@@ -67,4 +67,20 @@ log_file: 'eqcheck.log'
 EOF
 
 cd "$work"
-"$EQUIV_EXE" --config job.yaml
+status=0
+"$EQUIV_EXE" --config job.yaml || status=$?
+
+# one line with the verdict and the compared points, read from the report
+summary=$(python3 - <<'PY' 2> /dev/null || true
+import json
+report = json.load(open("report.json"))
+points = report["comparison"]
+print(f'{report["verdict"]}, {points["compare_points_compared"]} of {points["compare_points_comparable"]} '
+      f'compare points, {report["counted"]["outputs_compared"]} outputs, {points["differences_found"]} differences')
+PY
+)
+if ((status != 0)) || [[ "$summary" != EQUIVALENT,* ]]; then
+  echo "equivalence: FAIL on $netlist (exit $status, ${summary:-no report}; $work/eqcheck.log)"
+  exit 1
+fi
+echo "equivalence: PASS on $netlist, $summary"
