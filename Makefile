@@ -303,15 +303,15 @@ xcheck: $(RESULTS)/3_place.odb
 FINAL_NETLIST_SOURCE = $(if $(KEEP_LAYOUT),,$(RESULTS)/6_final.odb)
 
 scan-shift-final: $(FINAL_NETLIST_SOURCE)
-	SIM="$(SIM)" scripts/scan_shift.sh $(RESULTS)/6_final.v
+	$(MAKE) --no-print-directory own-scan_shift
 
 xcheck-final: $(FINAL_NETLIST_SOURCE)
-	SIM="$(SIM)" scripts/xcheck.sh final $(RESULTS)/6_final.v
+	$(MAKE) --no-print-directory own-xcheck
 
 # threshold-voltage mix of the routed netlist, against the specification's 32% of SLVT
 .PHONY: vt-share
 vt-share: $(RESULTS)/6_final.odb
-	scripts/vt_share.py $(RESULTS)/6_final.v
+	$(MAKE) --no-print-directory own-vt_share
 
 # placed design against its constraints, macros and supplies
 check-place: $(RESULTS)/3_place.odb
@@ -326,10 +326,66 @@ bench:
 early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
 
-# the whole sign-off of the routed block, its figures written to runs/signoff.csv
-.PHONY: signoff
+# The sign-off of the routed block: the command under the release bars, then the project's own
+# checks on the same layout. The command refuses --record together with --release, so the release run
+# compares its figures with runs/signoff.csv, and make signoff-record writes that file in a plain
+# whole run. Both parts always run; the target fails when either fails, and says which.
+.PHONY: signoff signoff-record own-checks
 signoff: layout
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release || status=$$?; \
+	own=0; scripts/own_checks.sh || own=1; \
+	echo "make signoff: the command $$( ((status == 0)) && echo passed || echo "failed (exit $$status)"), \
+	  the own checks $$( ((own == 0)) && echo passed || echo failed) ($(BUILD)/own_checks/summary.txt)"; \
+	((status == 0 && own == 0))
+
+signoff-record: layout
 	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/whole
+
+own-checks:
+	scripts/own_checks.sh
+
+# Each own check on the layout as it stands, without remaking it: scripts/own_checks.sh runs these.
+OWN = own-equivalence own-scan_shift own-xcheck own-idle_power own-clock_skew own-vt_share \
+      own-floorplan own-final_layout
+.PHONY: $(OWN)
+own-equivalence:
+	SYNTH_EXE="$(SYNTH_EXE)" EQUIV_EXE="$(EQUIV_EXE)" THREADS=$(THREADS) \
+	  $(EQUIV) $(BUILD)/equivalence_final $(RESULTS)/6_final.v $(SYNTH_DIR)/stages "$(SLOW_LIBS)" $(RTL)
+
+own-scan_shift:
+	SIM="$(SIM)" scripts/scan_shift.sh $(RESULTS)/6_final.v
+
+own-xcheck:
+	SIM="$(SIM)" scripts/xcheck.sh final $(RESULTS)/6_final.v
+
+own-idle_power:
+	LIBS="$(TYPICAL_LIBS)" PNR="$(PNR)" THREADS=$(THREADS) scripts/idle_power.sh $(RESULTS)/6_final.v $(RESULTS)/6_final.spef
+
+own-clock_skew:
+	mkdir -p $(BUILD)/skew
+	status=0; \
+	$(foreach corner,SS TT FF, \
+	  ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SDC=constraints/func.sdc CORNER=$(corner) \
+	    LIBS="$(call corner_libs,$(corner))" $(PNR) scripts/clock_skew.tcl > $(BUILD)/skew/$(corner).log 2>&1 || status=1; \
+	  grep -E '^(clk|pclk|clock skew)' $(BUILD)/skew/$(corner).log || status=1;) \
+	exit $$status
+
+own-vt_share:
+	scripts/vt_share.py $(RESULTS)/6_final.v
+
+# utilization on the floorplan; outline, macros, keep-outs, pins, chains and routing layers on the
+# final layout
+own-floorplan:
+	STAGE=floorplan ODB=$(RESULTS)/2_1_floorplan.odb $(PNR) scripts/check_floorplan.tcl
+
+own-final_layout:
+	STAGE=final ODB=$(RESULTS)/6_final.odb $(PNR) scripts/check_floorplan.tcl
+
+# a planted fault of the sign-off configuration: a signal wire on M8 in the final database
+.PHONY: fault-signal-wire-on-m8
+fault-signal-wire-on-m8:
+	ODB=$(RESULTS)/6_final.odb $(PNR) tests/faults/signal_wire_on_m8.tcl
 
 # ownership protocol models, outside CI
 model:
@@ -342,14 +398,8 @@ ci:
 # idle against full-load standard-cell power, final netlist with its parasitics, typical corner
 .PHONY: idle-power clock-skew views
 idle-power: $(RESULTS)/6_final.odb
-	LIBS="$(TYPICAL_LIBS)" PNR="$(PNR)" scripts/idle_power.sh $(RESULTS)/6_final.v $(RESULTS)/6_final.spef
+	$(MAKE) --no-print-directory own-idle_power
 
 # core clock skew and clock pin slew of the final layout, one corner a session
 clock-skew: $(RESULTS)/6_final.odb
-	mkdir -p $(BUILD)/skew
-	status=0; \
-	$(foreach corner,SS TT FF, \
-	  ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SDC=constraints/func.sdc CORNER=$(corner) \
-	    LIBS="$(call corner_libs,$(corner))" $(PNR) scripts/clock_skew.tcl > $(BUILD)/skew/$(corner).log 2>&1 || status=1; \
-	  grep -E '^(clk|pclk|clock skew)' $(BUILD)/skew/$(corner).log || status=1;) \
-	exit $$status
+	$(MAKE) --no-print-directory own-clock_skew

@@ -1,16 +1,33 @@
-# Floorplan and scan targets of a saved stage: STAGE (floorplan or place) and ODB in the environment
+# Floorplan and scan targets of a saved stage: STAGE (floorplan, place or final) and ODB in the environment
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set stage $::env(STAGE)
+if {$stage ni {floorplan place final}} {
+  puts "FAIL stage \"$stage\" is none of floorplan, place, final"
+  exit 1
+}
 set failures 0
+set checked 0
 
 proc check {name ok detail} {
-  global failures
+  global failures checked
+  incr checked
   puts [format "%-4s %-22s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
   if {!$ok} {
     incr failures
   }
+}
+
+# the verdict line, and the exit status
+proc finish {} {
+  global failures checked stage
+  if {$failures} {
+    puts "floorplan check: FAIL at $stage, $failures of $checked items failed"
+    exit 1
+  }
+  puts "floorplan check: PASS at $stage, $checked items"
+  exit 0
 }
 
 proc um {value} {
@@ -44,6 +61,8 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     lappend macros $inst
   }
+  # filler and decap cells of the final layout fill the rows and are no logic
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   incr cell_area [expr {[$master getWidth] * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $cell_area / ([$core dx] * [$core dy])}]
@@ -56,12 +75,9 @@ check outline [expr {abs($aspect - 1.4) < 0.01}] \
 # utilization at the floorplan, before scan, taps and repair
 if {$stage eq "floorplan"} {
   check utilization [expr {abs($utilization - 52.0) <= 1.0}] [format "%.1f%% of the core, target 52%%" $utilization]
-  if {$failures} {
-    exit 1
-  }
-  exit 0
+  finish
 }
-puts [format "info utilization          %.1f%% of the core after scan, taps and repair" $utilization]
+puts [format "info utilization          %.1f%% of the core after scan, taps and repair, filler cells left out" $utilization]
 
 # macros: placed, fixed, inside the core, on the site and row grid, in an orientation of the rows
 set site [expr {round(0.054 * $dbu)}]
@@ -216,13 +232,31 @@ foreach setting {IO_PLACER_H IO_PLACER_V} {
     }
   }
 }
-# Only the supply nets may have shapes on M8 and M9, and no signal net is routed at this stage.
+# Only the supply nets may have shapes on M8 and M9. Before routing no signal net has a wire; on the
+# final layout every signal net with two or more pins has one, and its shapes lie on M1 to M7.
 set high_shapes 0
 set routed 0
+set unrouted 0
+set wire_layers {}
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] ne "NULL"} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
     incr routed
+    if {$stage eq "final"} {
+      $decoder begin $wire
+      while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+        dict incr wire_layers [$layer getName]
+        if {[$layer getRoutingLevel] > 7} {
+          incr high_shapes
+        }
+      }
+    }
+  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    incr unrouted
   }
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
@@ -232,8 +266,14 @@ foreach net [$block getNets] {
     }
   }
 }
-check "routing layers" [expr {$layers_ok && !$high_shapes && !$routed}] \
-  "signals $lowest to $highest, pins on [dict get $settings IO_PLACER_H] [dict get $settings IO_PLACER_V], $high_shapes signal shapes above M7, $routed nets routed"
+set wire_summary [join [lmap {name count} $wire_layers {format "%s %d" $name $count}] ", "]
+if {$stage eq "final"} {
+  check "routing layers" [expr {$layers_ok && !$high_shapes && $routed > 0 && !$unrouted}] \
+    "signals $lowest to $highest, pins on [dict get $settings IO_PLACER_H] [dict get $settings IO_PLACER_V], $high_shapes signal shapes above M7, $routed nets routed, $unrouted unrouted; wire segments by layer: $wire_summary"
+} else {
+  check "routing layers" [expr {$layers_ok && !$high_shapes && !$routed}] \
+    "signals $lowest to $highest, pins on [dict get $settings IO_PLACER_H] [dict get $settings IO_PLACER_V], $high_shapes signal shapes above M7, $routed nets routed"
+}
 
 # scan chains: from each scan_in through SI and QN to its scan_out; repair may have put buffers and
 # inverter pairs on the way
@@ -342,7 +382,4 @@ check "scan chains" [expr {$chains_ok && !$unchained}] \
   "12 chains [join $chain_lines { }], $scan_flops scan flops, $unchained plain or unchained, pclk chain 11 alone"
 check "scan enable" [expr {!$off_enable}] "$off_enable scan flops or clock gates with SE off scan_en"
 
-if {$failures} {
-  puts "$failures checks failed"
-  exit 1
-}
+finish

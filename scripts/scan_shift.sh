@@ -49,4 +49,6 @@ if ((status != 0)) || grep -q 'SCAN SHIFT FAIL' "$out/sim.log" || ! grep -q '^SC
   echo "scan shift: FAIL on $netlist after $((SECONDS - start)) s (exit $status, $out/sim.log)"
   exit 1
 fi
-echo "scan shift: PASS on $netlist in $((SECONDS - start)) s"
+figures=$(awk '/^chain +[0-9]+:/ { chains++; flops += $3; sub(/.*measured, [a-z ]*, */, ""); bits += $1 }
+               END { printf "%d chains, %d flops, %d bits shifted and compared", chains, flops, bits }' "$out/sim.log")
+echo "scan shift: PASS on $netlist, $figures, $(grep -m1 '^macro enables' "$out/sim.log" || echo 'no macro enable line') in $((SECONDS - start)) s"

@@ -53,4 +53,6 @@ if ((failed > 0)); then
   echo "xcheck: FAIL on $name, $failed of $(wc -w <<< "$seeds") seeds, after $((SECONDS - start)) s ($out)"
   exit 1
 fi
-echo "xcheck: PASS on $name in $((SECONDS - start)) s"
+checked=$(for seed in $seeds; do grep -m1 'cycles checked' "$out/seed_$seed.log"; done |
+  awk '{ core += $1; apb += $5; unknown += $(NF - 1) } END { printf "%d core and %d APB cycles checked after reset, %d unknowns", core, apb, unknown }')
+echo "xcheck: PASS on $name, $(wc -w <<< "$seeds") seeds, $checked, in $((SECONDS - start)) s"

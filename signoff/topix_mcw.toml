@@ -96,3 +96,10 @@ build = '''sed -i -E '0,/\.we_in\([^)]*\)/s//.we_in(scan_en)/' build/flow/result
 command = "make --no-print-directory scan-shift-final KEEP_LAYOUT=1"
 says = "scan shift: FAIL"
 needs = ["build/flow/results/asap7/topix_mcw/base/6_final.v"]
+
+[[fault]]
+name = "signal_wire_on_m8"
+build = "make --no-print-directory fault-signal-wire-on-m8"
+command = "make --no-print-directory own-final_layout"
+says = "floorplan check: FAIL at final"
+needs = ["build/flow/results/asap7/topix_mcw/base/6_final.odb"]

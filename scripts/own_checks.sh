@@ -1,0 +1,76 @@
+#!/usr/bin/env bash
+# The project's own checks on the layout of this build, each through its make target:
+# scripts/own_checks.sh [NAME...]. Each check prints one verdict line; this script quotes it, keeps
+# the log in build/own_checks/NAME.log, and ends with one line that names every check that failed,
+# could not run or timed out. A check without a verdict line counts as failed.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/own_checks
+all=(equivalence scan_shift xcheck idle_power clock_skew vt_share floorplan final_layout)
+(($# > 0)) && names=("$@") || names=("${all[@]}")
+
+# the verdict line of each check, and how many it prints
+declare -A verdict=(
+  [equivalence]='^equivalence: '
+  [scan_shift]='^scan shift: '
+  [xcheck]='^xcheck: '
+  [idle_power]='^idle power: '
+  [clock_skew]='^clock skew: '
+  [vt_share]='^vt share: '
+  [floorplan]='^floorplan check: '
+  [final_layout]='^floorplan check: '
+)
+declare -A lines=([clock_skew]=3)
+# time-outs in minutes; the netlist bench of idle power is rebuilt when the netlist changes
+declare -A minutes=([idle_power]=120 [equivalence]=60)
+
+mkdir -p "$out"
+summary=$out/summary.txt
+: > "$summary"
+failed=()
+for name in "${names[@]}"; do
+  if [[ -z "${verdict[$name]:-}" ]]; then
+    echo "own check $name: FAIL, no such check (known: ${all[*]})" | tee -a "$summary"
+    failed+=("$name")
+    continue
+  fi
+  log=$out/$name.log
+  start=$SECONDS
+  status=0
+  timeout "${minutes[$name]:-30}m" make --no-print-directory "own-$name" > "$log" 2>&1 || status=$?
+  found=$(grep -E "${verdict[$name]}" "$log" || true)
+  count=$(grep -cE "${verdict[$name]}" "$log" || true)
+  passes=$(grep -E "${verdict[$name]}" "$log" | grep -cE ': PASS\b' || true)
+  if ((status == 124)); then
+    result="FAIL, timed out after ${minutes[$name]:-30} min"
+  elif ((status != 0)); then
+    result="FAIL, exit $status"
+  elif ((count != ${lines[$name]:-1})); then
+    result="FAIL, $count verdict lines where ${lines[$name]:-1} were expected"
+  elif ((passes != count)); then
+    result="FAIL"
+  else
+    result="PASS"
+  fi
+  if [[ $result != PASS ]]; then
+    failed+=("$name")
+    listed=$(awk -v key="$name" '$1 == key { $1 = ""; print substr($0, 2) }' signoff/pending 2> /dev/null || true)
+    [[ -n "$listed" ]] && result+=" (listed in signoff/pending: $listed)"
+  fi
+  {
+    echo "own check $name: $result in $((SECONDS - start)) s"
+    if [[ -n "$found" ]]; then
+      sed 's/^/  /' <<< "$found"
+    else
+      echo "  no verdict line in $log; its last lines:"
+      tail -5 "$log" | sed 's/^/  | /'
+    fi
+  } | tee -a "$summary"
+done
+
+if ((${#failed[@]})); then
+  echo "own checks: FAIL, ${#failed[@]} of ${#names[@]} failed: ${failed[*]}" | tee -a "$summary"
+  exit 1
+fi
+echo "own checks: PASS, ${#names[@]} of ${#names[@]} passed" | tee -a "$summary"
