@@ -44,15 +44,17 @@ proc clock_spread {clock} {
   set first [tcl::mathfunc::min {*}$arrivals]
   set last [tcl::mathfunc::max {*}$arrivals]
   set skew [expr {$last - $first}]
-  puts [format "%-4s %-3s sinks %5d (%d macro pins), arrival %6.1f to %6.1f ps, skew %5.1f ps" \
-          $clock $corner [llength $arrivals] $macro_pins $first $last $skew]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "%-4s %-3s sinks %5d (%d macro pins), arrival %6.1f to %6.1f ps, mean insertion %6.1f ps, skew %5.1f ps" \
+          $clock $corner [llength $arrivals] $macro_pins $first $last $mean $skew]
+  puts [format "FIGURE %s_insertion_%s_ps %.1f" $clock [string tolower $corner] $mean]
   puts [format "%-4s %-3s worst clock pin slew %5.1f ps at %s" $clock $corner $worst_slew $worst_pin]
   puts [format "FIGURE %s_skew_%s_ps %.1f" $clock [string tolower $corner] $skew]
-  return [list $skew $macro_pins]
+  return [list $skew $macro_pins $mean]
 }
 
-clock_spread pclk
-lassign [clock_spread clk] skew macro_pins
+lassign [clock_spread pclk] pclk_skew pclk_macros pclk_mean
+lassign [clock_spread clk] skew macro_pins mean
 
 if {$macro_pins != 12} {
   puts "clock skew: FAIL at $corner, clk reaches $macro_pins macro clock pins, not 12"
@@ -62,4 +64,5 @@ if {$skew > $skew_limit} {
   puts [format "clock skew: FAIL at %s, clk skew %.1f ps is above %d ps" $corner $skew $skew_limit]
   exit 1
 }
-puts [format "clock skew: PASS at %s, clk skew %.1f ps (limit %d ps)" $corner $skew $skew_limit]
+puts [format "clock skew: PASS at %s, clk skew %.1f ps (limit %d ps), insertion clk %.1f ps and pclk %.1f ps" \
+        $corner $skew $skew_limit $mean $pclk_mean]
