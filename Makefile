@@ -227,12 +227,27 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/gds_pins.py
 # every stage from the clock tree to the GDS, with the figures of each
 layout: cts grt route final gds picture
 
-# picture of the final layout, drawn by OpenROAD from the final DEF
-picture: $(FLOW)/reports/layout.png
+# pictures for the documents, drawn by OpenROAD: the floorplan and the routing of the final DEF, and
+# the congestion of a global route of the clock-tree DEF, which OpenROAD routes again itself
+PICTURES = $(FLOW)/reports
+CTS_DEF  = $(RESULTS)/4_cts.def
+PICTURE  = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM) \
+           openroad -exit -no_init -no_splash -threads $(THREADS) flow/picture.tcl
+picture: $(PICTURES)/floorplan.png $(PICTURES)/layout_routed.png $(PICTURES)/congestion_grt.png
 
-$(FLOW)/reports/layout.png: $(RESULTS)/6_final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def PLATFORM_DIR=$(PLATFORM) IMAGE=$(abspath $@) \
-	  openroad -exit -no_init -no_splash flow/picture.tcl > $(FLOW)/reports/layout.log
+$(PICTURES)/floorplan.png $(PICTURES)/layout_routed.png &: $(RESULTS)/6_final.odb flow/picture.tcl
+	mkdir -p $(PICTURES)
+	DEF=$(RESULTS)/6_final.def FLOORPLAN_IMAGE=$(abspath $(PICTURES)/floorplan.png) \
+	  ROUTED_IMAGE=$(abspath $(PICTURES)/layout_routed.png) $(PICTURE) > $(PICTURES)/floorplan.log
+
+$(CTS_DEF): $(RESULTS)/4_cts.odb flow/export.tcl
+	mkdir -p $(@D) $(PICTURES)
+	ODB=$< DEF=$@ $(PNR) flow/export.tcl > $(PICTURES)/export_cts.log
+
+$(PICTURES)/congestion_grt.png: $(CTS_DEF) flow/picture.tcl flow/global_route.tcl
+	mkdir -p $(PICTURES)
+	DEF=$(CTS_DEF) LIBS="$(SLOW_LIBS)" SDC=$(RESULTS)/4_cts.sdc CONGESTION_IMAGE=$(abspath $@) \
+	  $(PICTURE) > $(PICTURES)/congestion_grt.log
 
 # hand-off views of the routed block: GDS, abstract, netlist, parasitics, constraints and a timing
 # view at each corner. The views' constraints leave out the input driving cell, which the timing

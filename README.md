@@ -8,7 +8,12 @@ walks each packet's chain at one cell per cycle, serving every port that waits o
 read. A cell returns to the free pool when all ports that own it have read or discarded it. The block
 is one flat level, `topix_mcw`, in ASAP7 at 1.0 GHz.
 
-![layout](doc/layout.png)
+![floorplan](doc/floorplan.png)
+
+Floorplan of run route-3, the layout of commit 92c7afb, drawn by `make picture` (`flow/picture.tcl`):
+the data macros in a row along the south edge, the link and bitmap macros in the band above, the
+placed standard cells in grey and the pins on all four edges. The routed layout and a map of its
+global routing congestion are beside it in `doc/`.
 
 ## Targets and results
 
