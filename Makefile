@@ -250,27 +250,53 @@ $(PICTURES)/congestion_grt.png: $(CTS_DEF) flow/picture.tcl flow/global_route.tc
 	  $(PICTURE) > $(PICTURES)/congestion_grt.log
 
 # hand-off views of the routed block: GDS, abstract, netlist, parasitics, constraints and a timing
-# view at each corner. The views' constraints leave out the input driving cell, which the timing
-# model would otherwise count into every arc.
-VIEWS = $(BUILD)/views
-views: $(VIEWS)/topix_mcw.gds $(VIEWS)/topix_mcw.lef $(foreach corner,ss tt ff,$(VIEWS)/topix_mcw_$(corner).lib)
+# view at each corner, then the checks that every view reads alone and that the timing views leave
+# the specification's port budgets
+VIEWS      = $(BUILD)/views
+VIEWS_WORK = $(BUILD)/views_work
+views: $(VIEWS_WORK)/read.txt $(VIEWS_WORK)/budgets.txt
 
-$(VIEWS)/topix_mcw.gds: $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb constraints/func.sdc constraints/shift.sdc
+$(VIEWS)/topix_mcw.gds: $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $@.part
 	cp $(RESULTS)/6_final.v $(VIEWS)/topix_mcw.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/topix_mcw.spef
-	for mode in func shift; do \
-	  grep -v '^set_driving_cell' constraints/$$mode.sdc > $(VIEWS)/topix_mcw_$$mode.sdc; \
-	done
 	mv $@.part $@
 
-$(VIEWS)/topix_mcw_%.lib: $(VIEWS)/topix_mcw.gds flow/views.tcl
-	LIBS="$(call corner_libs,$(call upper,$*))" ODB=$(RESULTS)/6_final.odb SDC=$(VIEWS)/topix_mcw_func.sdc \
-	  SPEF=$(RESULTS)/6_final.spef CORNER=$* LIB=$(VIEWS)/topix_mcw_$*.lib \
+# Each mode's constraints with concrete values. They are written where the final report reads them,
+# so that every port budget keeps the reference register of the flow's own figures.
+$(VIEWS)/topix_mcw_%.sdc: constraints/%.sdc $(VIEWS)/topix_mcw.gds flow/handoff_sdc.tcl
+	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" ODB=$(RESULTS)/6_final.odb \
+	  SDC=$< SPEF=$(RESULTS)/6_final.spef MODE=$* SOURCE="commit $$(git describe --always --dirty)" OUT=$@ \
+	  $(PNR) flow/handoff_sdc.tcl > $(VIEWS)/handoff_$*.log
+
+# The timing views leave out the input driving cell, which the model would otherwise count into
+# every arc.
+$(VIEWS_WORK)/model_func.sdc: $(VIEWS)/topix_mcw_func.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/topix_mcw_%.lib: $(VIEWS_WORK)/model_func.sdc flow/views.tcl
+	LIBS="$(call corner_libs,$(call upper,$*))" ODB=$(RESULTS)/6_final.odb SDC=$< \
+	  SPEF=$(RESULTS)/6_final.spef CORNER=$* LIB=$@ \
 	  LEF=$(if $(filter tt,$*),$(VIEWS)/topix_mcw.lef) $(PNR) flow/views.tcl > $(VIEWS)/views_$*.log
 
 $(VIEWS)/topix_mcw.lef: $(VIEWS)/topix_mcw_tt.lib
+
+# every view read alone, one fresh session each, against the final report's figures
+$(VIEWS_WORK)/read.txt: $(VIEWS)/topix_mcw.lef $(foreach corner,ss tt ff,$(VIEWS)/topix_mcw_$(corner).lib) \
+  $(foreach mode,func shift,$(VIEWS)/topix_mcw_$(mode).sdc) $(FLOW)/reports/final_func.txt \
+  flow/read_views.tcl scripts/read_views.sh
+	PNR="$(PNR)" PLATFORM=$(PLATFORM) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  FLOW_REPORTS=$(FLOW)/reports scripts/read_views.sh $(VIEWS) $(VIEWS_WORK)
+
+# port budgets of the specification against the slow and fast timing views
+$(VIEWS_WORK)/budgets.txt: $(VIEWS)/topix_mcw_ss.lib $(VIEWS)/topix_mcw_ff.lib $(VIEWS)/topix_mcw_func.sdc \
+  scripts/check_budgets.py
+	scripts/check_budgets.py --slow $(VIEWS)/topix_mcw_ss.lib --fast $(VIEWS)/topix_mcw_ff.lib \
+	  --slow-cells $(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+	  --fast-cells $(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
+	  --sdc $(VIEWS)/topix_mcw_func.sdc | tee $@
 
 upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
