@@ -17,7 +17,7 @@ netlist          the scan-inserted Verilog netlist, with the SRAM macros as inst
 abstract         LEF of the outline, pins, supply shapes and obstructions
 Liberty          timing model of the block in ``func`` at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C)
 SPEF             parasitics of the routed block, from the flow's extraction
-SDC              constraints of the block in ``func`` and ``shift``
+SDC              constraints of the block in ``func`` and ``shift``, with concrete values
 ================ ==========================================================================================
 
 The kit's memory macros have no layout, only an abstract and a typical timing model, so the GDS does
@@ -28,6 +28,127 @@ freeze: the die is 239.382 x 172.260 um around a core of 235.062 x 167.940 um.
 ``make views`` writes every view into ``build/views`` from the routed layout. Each timing model is
 written in a session that loads only its own corner, and from constraints without the input driving
 cell, which the model would otherwise count into every arc.
+
+Hand-off constraints and timing views
+-------------------------------------
+
+The hand-off constraints (``topix_mcw_func.sdc`` and ``topix_mcw_shift.sdc``) are written by
+``make views`` from the routed layout and stand alone: they source no file and name no installed
+path, and a timer that reads them with the netlist and the SPEF gives the flow's own figures. Each
+file says in its first lines that it is generated, and from which commit.
+
+Our own constraints count every port budget from the mean clock arrival at the block's registers,
+which is known only once the tree is built. The hand-off constraints give the same budget as a
+plain number, counted from the clock pin of one register, the one nearest the mean arrival at SS,
+FF and TT together::
+
+   set_input_delay 400.0000 -clock [get_clocks {clk}] -max -add_delay \
+     -reference_pin [get_pins {g_queue[1].u_queue.request[0]$_DFF_P_/CLK}] [get_ports {in_data[0]}]
+
+The reference registers are ``g_queue[1].u_queue.request[0]`` for ``clk`` and
+``u_apb_bridge.bus_wdata[0]`` for ``pclk``. The budgets themselves are the specification's:
+
+========================== ============== ============== ===========
+ports                      input budget   output budget  clock
+========================== ============== ============== ===========
+ingress (``in_*``)         400 ps         400 ps         ``clk``
+requests (``req_*``)       450 ps         450 ps         ``clk``
+discards (``clr_*``)       450 ps         450 ps         ``clk``
+descriptors (``desc_*``)   450 ps         450 ps         ``clk``
+read data (``rd_*``)                      550 ps         ``clk``
+APB                        4 ns           4 ns           ``pclk``
+========================== ============== ============== ===========
+
+Minimum delays are zero. The outside driver (``BUFx2_ASAP7_75t_R`` on every input, the clocks too)
+and the 5 fF load stay in the hand-off constraints, because hold at the inputs depends on them. Read
+without the driver, the netlist misses hold at the inputs by 16 ps at SS and 9 ps at FF.
+The Liberty views are written from the same constraints without the driver, which the model would
+otherwise count into every arc.
+
+With on-chip variation, our timer counts an input budget from the reference register's late arrival
+for setup and its early arrival for hold, and an output budget from its early arrival with credit for
+the common clock path. Timers differ here. The sign-off command's timer takes the late arrival of
+the reference register for output setup, which gives ``rd_data[13]`` 23 ps more slack at FF (273.5
+against 250.5 ps on the same parasitics). An integrator who times the block from the hand-off
+constraints should expect differences of that size on port paths.
+
+The Liberty views carry no on-chip variation. Their clock-to-output and clock tree arcs match the
+netlist without derates exactly (``clr_ready`` 625.5 ps late at SS in both), so a chip timer that
+derates the block's cell delays by 5% gets the block's own figures. Setup and hold arcs are timing
+checks, which a timer does not derate, so the block's internal input paths enter the chip's timing
+without their 5%. The table below allows for that.
+
+Ports against their budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` checks every port of the six interfaces against its budget, from the timing views
+alone. The slow view gives the setup arcs of the inputs and the clock-to-output arcs of the
+outputs, and the fast view the hold arcs, all looked up with the specification's driver and load.
+The block's share of a setup path must leave the outside budget and the 30 ps of uncertainty within
+the period, and hold must leave 8 ps. The check applies the 5% derates itself and counts from the
+earliest or latest register of the tree (276.6 to 329.0 ps at SS and 153.1 to 186.0 ps at FF for
+``clk``), so its margins are a bound that reads 0.3 to 70 ps below the netlist's port slack at the 16
+ports compared. The 25 APB inputs that nothing reads (``paddr[1:0]``, ``penable``, ``pwdata[31:10]``)
+have no arc and no budget to keep.
+
+The worst port of each group, from the views of run route-3:
+
+=========== === ===== ====== ================= ========= ================= =======
+interface   dir ports budget worst setup       margin    worst hold        margin
+=========== === ===== ====== ================= ========= ================= =======
+ingress     in  537   400 ps ``in_valid``      58.0 ps   ``in_data[271]``  10.4 ps
+ingress     out 1     400 ps ``in_ready``      143.1 ps  ``in_ready``      31.9 ps
+requests    in  464   450 ps ``req_valid[3]``  36.6 ps   ``req_cells[13]`` 1.5 ps
+requests    out 16    450 ps ``req_credit[6]`` 84.2 ps   ``req_credit[9]`` 20.7 ps
+discards    in  45    450 ps ``clr_valid``     121.6 ps  ``clr_seq[4]``    13.2 ps
+discards    out 1     450 ps ``clr_ready``     119.5 ps  ``clr_ready``     27.3 ps
+descriptors in  1     450 ps ``desc_credit``   218.5 ps  ``desc_credit``   21.0 ps
+descriptors out 53    450 ps ``desc_valid``    114.7 ps  ``desc_valid``    15.3 ps
+read data   out 530   550 ps ``rd_data[262]``  74.6 ps   ``rd_data[463]``  22.8 ps
+APB         in  22    4 ns   ``psel``          5563.2 ps ``paddr[3]``      9.4 ps
+APB         out 34    4 ns   ``prdata[1]``     5645.5 ps ``pslverr``       44.5 ps
+=========== === ===== ====== ================= ========= ================= =======
+
+The netlist itself, read with the hand-off constraints, gives these ports more: ``in_valid`` 124.9 ps
+of setup, ``req_valid[3]`` 106.4 ps, ``rd_data[262]`` 110.5 ps, and ``req_cells[13]`` 8.6 ps of hold
+at FF. Every figure here rests on the macros' typical-only views and is an estimate.
+
+Views read alone
+~~~~~~~~~~~~~~~~
+
+``make views`` also reads every view in a fresh session that loads only the kit, the macros' views
+and the views themselves, one corner a session. The abstract reads with the technology LEF (a
+``BLOCK`` of 239.382 x 172.260 um with 1,759 signal pins and two supply pins), and each timing view
+alone has the same 1,759 ports with 1,083 setup, 1,081 hold and 1,294 clock-to-output arcs. The netlist
+with its SPEF and each mode's hand-off constraints gives the figures of the flow's final report
+within 1 ps, and the check fails otherwise. Every loaded net is annotated.
+
+=============================== ============ ============ =============
+figure                          views        final report sign-off
+=============================== ============ ============ =============
+setup, ``func``, SS             73.9 ps      73.9 ps      86.2 ps
+hold, ``func``, SS              26.0 ps      26.0 ps      20.6 ps
+setup, ``func``, FF             257.5 ps     257.5 ps     273.5 ps
+hold, ``func``, FF              8.6 ps       8.6 ps       7.2 ps
+setup, ``shift``, SS            138.1 ps     138.1 ps     148.0 ps
+hold, ``shift``, SS             26.0 ps      26.0 ps      20.6 ps
+setup, ``shift``, FF            558.6 ps     558.6 ps     566.3 ps
+hold, ``shift``, FF             8.6 ps       8.6 ps       7.2 ps
+=============================== ============ ============ =============
+
+The layout is run route-3. The views and both checks were made by ``make views`` on that layout
+with the scripts of commit e4f35f4, the final report by the flow at commit 92c7afb, and the sign-off
+figures by the whole sign-off runs of route-3 (commits a24e5f1 and 71fd872, which gave the same
+figures).
+
+The sign-off command extracts its own parasitics. Its SPEF holds 78.5 pF of wire capacitance against
+85.7 pF in the flow's, with about the same resistance, and with it the worst setup path at SS
+(``u_regs.event_q[54]`` to ``u_regs.count[54][31]``) gains 11.6 ps. It also chooses the reference
+register at each corner on its own, where the flow chooses one for all three, and on the worst hold
+path (``req_cells[13]`` into ``g_queue[1].u_queue.request[14]``) its choice costs 4.5 ps at SS and
+1.0 ps at FF. Read with the sign-off SPEF and its reference registers, the views give 84.6 ps of
+setup and 20.6 ps of hold at SS, and 7.2 ps of hold at FF. The rest of the setup difference (1.6 ps at SS) and the
+FF setup difference come from the two timers, as described above.
 
 Resets and credits
 ------------------
@@ -72,6 +193,36 @@ test                       south   26     40% of shift   40% of shift
 the west end of the south edge. Signals use M1 to M7, and M8 and M9 carry only the block's power grid.
 The abstract gives the layer and shape of every pin.
 
+Clocks
+------
+
+``clk`` and ``pclk`` each have their own tree inside the block, and the Liberty models carry its
+insertion delay in every arc. The chip's tree balances against the mean insertion delay below: the
+arrival of the rising edge at each register and macro clock pin, midway between early and late, from
+the clock skew check (``make clock-skew``, one corner a session) on the routed layout of run route-3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - SS 0.63 V 100 C
+     - TT 0.70 V 25 C
+     - FF 0.77 V 0 C
+   * - ``clk``
+     - 16,184, 12 of them macro pins
+     - 306.9 ps (292.9 to 324.9)
+     - 219.6 ps (209.0 to 235.2)
+     - 170.4 ps (160.8 to 184.2)
+   * - ``pclk``
+     - 62
+     - 168.9 ps (156.9 to 170.6)
+     - 113.6 ps (104.6 to 115.6)
+     - 82.9 ps (75.5 to 85.2)
+
+The spread of ``clk`` at its sinks is 32.0, 26.2 and 23.4 ps at SS, TT and FF, against the
+specification's 80 ps.
+
 Scan
 ----
 
@@ -83,6 +234,27 @@ held low in shift, so shifting leaves the memories unchanged. Chain 11 must not 
 on ``clk`` through a lockup latch unless the two test clocks are in phase, because an offset between
 them corrupts the joined chain.
 
+The chains, as traced and shifted on the routed netlist of run route-3 (``make scan-shift-final``):
+chains 0 to 10 hold 1,470 flops each and chain 11 holds the 60 flops of the APB side, 16,230 in all.
+No chain inverts: the bit shifted in on ``scan_in[k]`` leaves ``scan_out[k]`` with the same value,
+1,470 (or 60) ``clk`` (or ``pclk``) cycles later. All scan ports are on the south edge, on M5 or M7,
+in this order from the west corner (x is the pin's offset from the die's west edge):
+
+=========== ================================================================================
+x (um)      pins, west to east
+=========== ================================================================================
+3 to 61     ``scan_in[0]`` 3.3, ``scan_in[1]`` 17.3, ``scan_in[2]`` 45.8, ``scan_in[11]`` 49.8,
+            ``scan_in[3]`` 60.2
+81 to 92    ``test_mode`` 80.7, ``scan_in[4]`` 91.5
+93 to 94    ``scan_out[0]`` 92.7, ``scan_out[10]`` 92.8, ``scan_out[11]`` 92.8, ``scan_out[1]`` 92.9,
+            ``scan_out[2]`` 92.9, ``scan_out[4]`` 93.0, ``scan_out[3]`` 93.1, ``scan_out[5]`` 93.1,
+            ``scan_out[6]`` 93.4, ``scan_out[7]`` 94.0, ``scan_out[8]`` 94.1, ``scan_out[9]`` 94.2
+95 to 96    ``scan_en`` 95.4, ``scan_in[8]`` 95.4, ``scan_in[7]`` 95.5, ``scan_in[6]`` 95.5,
+            ``scan_in[5]`` 95.6, ``scan_in[9]`` 95.6, ``scan_in[10]`` 95.7
+=========== ================================================================================
+
+The abstract gives each pin's exact shape and layer.
+
 Power
 -----
 
@@ -91,8 +263,39 @@ taken from the activity of the idle run and of the sustained workload run on the
 limit is 15%, and the routed layout of RTL freeze gives 11.50% at TT (3.02 mW idle against 26.24 mW,
 run route-3). In the idle run every input whose valid is low carries random data, and the figure has
 not been measured with the buses held. Static IR drop is at most 2.5% on each rail inside the block, with each 256x128 macro
-modelled at 2 mW and each 1R1W macro at 1 mW. That is the block's own share, counted from its supply
-pins, and the drop of the chip's grid above it adds to it.
+modelled at 2 mW and each 1R1W macro at 1 mW; the sign-off run of route-3 read 2.26% on VDD
+(15.8 mV) and 1.87% on VSS (13.1 mV), both worst at the east bitmap macro. That is the block's own
+share, counted from its supply pins with ideal supplies on them, and the drop of the chip's grid
+above it adds to it.
+
+The supply pins are the block's M9 straps: 11 for ``VDD`` and 11 for ``VSS``, each 1.6 um wide and
+running north to south over the whole core (y 2.151 to 170.109 um), on a pitch of 21.6 um, ``VDD`` at
+x = 5.96 + 21.6 k um and ``VSS`` at x = 3.36 + 21.6 k um (k = 0 to 10), from the die's south-west
+corner. The chip's grid connects to these straps; M8 carries the block's own
+east-west straps under them, and no signal uses M8 or M9.
+
+Known weaknesses and estimates
+------------------------------
+
+These are listed so that the pipe and the chip can allow for them; none of them breaks a limit of
+the specification.
+
+* Stalled port (finding R2 of *Topix-MCW design review*). Once one bank holds only cells of a port
+  that has stalled, the live ports' traffic runs at 0.669 cells written and 0.331 read a cycle, with
+  or without balance claims, because no claim can move a cell that is already written; the bench's
+  ``full`` run measures it. From an empty buffer the bank does not fill in that run.
+* Cells read twice (finding O1). The sustained workload run reads 28 of its 4,430 cells twice, where
+  a lagging port reaches a cell after the leading ones have been served. The read rate of 1.0 cells
+  a cycle holds with them.
+* DRC is sampled. The sign-off command checks the ASAP7 deck on a draw of 87 of the die's 432
+  windows of 10 um a run; each whole run and the extra draws recorded in the runs table found no
+  violation, but the draws may overlap, so part of the die has not been checked by the deck. The
+  router's own check of the final database, which covers the whole die, found no violation.
+* Typical-only macro views. The three SRAM macros of the kit have one typical timing view and no
+  layout, so these figures are estimates: every setup and hold path that starts or ends at a macro
+  (timed with a 10% derate at SS and FF), the Liberty models' arcs through the macros, the macros'
+  64.7 of the 90.5 mW of the sign-off power figure, the IR drop (the macros modelled at 2 and 1 mW),
+  and DRC and LVS, which take the macros as their LEF pins.
 
 Status
 ------
