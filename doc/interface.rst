@@ -30,6 +30,10 @@ write, and returns to the free pool when a clear turns its nonzero bitmap into z
 Ports
 -----
 
+A data input is free (don't care) while the valid that qualifies it is low. The source may drive any
+value on it and change it at any edge, and no output, register or later transfer of the block depends
+on it. A source can therefore hold its bus when idle or leave it toggling.
+
 Core clock and reset
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -58,7 +62,8 @@ port                dir   function
 =================== ===== =================================================================
 
 ``in_ready`` is registered, and it may fall while ``in_valid`` is high. The source may raise or drop
-``in_valid`` at any edge, and may change the offered cell while it is not taken.
+``in_valid`` at any edge, and may change the offered cell while it is not taken. ``in_data``, ``in_sop``,
+``in_eop``, ``in_bytes`` and ``in_bitmap`` are free while ``in_valid`` is low.
 
 Packet requests (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -85,8 +90,9 @@ of that port. A request that arrives while the queue of its port is full is drop
 ``REQ_OVERFLOW``; this happens only when the scheduler breaks the credit rule. The sixteen-cycle wait
 lets a scheduler that leaves reset up to twelve cycles after the block take every initial credit.
 
-The requests of one port are served in the order in which they arrive. A port must request only packets
-that it owns, and must not discard a packet that it has requested.
+While ``req_valid[p]`` is low, the fields of port p in ``req_head``, ``req_cells`` and ``req_seq`` are
+free. The requests of one port are served in the order in which they arrive. A port must request only
+packets that it owns, and must not discard a packet that it has requested.
 
 Discards (north edge)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -105,6 +111,7 @@ port                 dir   function
 ``clr_mask[15:0]``   in    ports that drop the packet
 ==================== ===== ===============================================================
 
+``clr_head``, ``clr_cells``, ``clr_seq`` and ``clr_mask`` are free while ``clr_valid`` is low.
 The discard queue holds four packets. A new discard whose head equals the head of a queued discard is
 merged into it (its mask is ORed in) and takes no entry. A discard of a packet whose walk has already
 started, or starts at the same edge, is not merged and is walked again later. ``clr_ready`` is registered and is low while the queue
@@ -133,7 +140,8 @@ credits from its first cycle out of reset. The queue manager must grant its firs
 sixteen cycles after it leaves reset itself, and must keep at most 63 outstanding, so a block that leaves
 reset up to twelve cycles after the queue manager loses no credit. A descriptor leaves only after all of its cells and their bitmaps are written, so a
 request for it in the cycle after ``desc_valid`` reads correct data. Descriptors leave in the order of
-their packets' first cells.
+their packets' first cells. ``desc_credit`` carries no data. The descriptor fields are meaningful only
+with ``desc_valid``, and the queue manager must not depend on them in other cycles.
 
 Read data (east edge)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -154,6 +162,7 @@ APB (south edge)
 ~~~~~~~~~~~~~~~~
 
 An APB3 slave on ``pclk`` (100 MHz). Every access takes wait states while it crosses to the core clock.
+``paddr``, ``pwrite`` and ``pwdata`` are free while ``psel`` is low, and ``pwdata`` is also free in a read.
 
 ==================== ===== ================================================================
 port                 dir   function

@@ -120,10 +120,12 @@ run() {
   [[ "$from" =~ ^[0-9]+$ && "$to" =~ ^[0-9]+$ ]] && ((to > from)) || fail "no $first and $last in $log"
 }
 
-# One run finds each window and a second dumps it.
+# One run finds each window and a second dumps it. The two idle runs have the same seed and traffic,
+# and differ only in the data inputs whose valid is low: random in one, held in the other.
 declare -A windows
 for spec in "workload steady_start_ns steady_end_ns +test=workload +seed=1 +verilator+seed+1" \
-            "idle idle_start_ns idle_end_ns +test=idle +seed=2 +verilator+seed+2"; do
+            "idle idle_start_ns idle_end_ns +test=idle +seed=2 +verilator+seed+2" \
+            "idle_held idle_start_ns idle_end_ns +test=idle +seed=2 +verilator+seed+2 +idle_inputs=held"; do
   read -r name first last plusargs <<< "$spec"
   run_start=$SECONDS
   run "$name" "$plusargs" "$first" "$last"
@@ -133,9 +135,16 @@ for spec in "workload steady_start_ns steady_end_ns +test=workload +seed=1 +veri
   windows[$name]="$from to $to ns"
   echo "run $name: window $from to $to ns, two runs in $((SECONDS - run_start)) s, dump of $(du -h "$out/${name}_dump.vcd" | cut -f1)"
 done
+for spec in "idle random" "idle_held held"; do
+  read -r name inputs <<< "$spec"
+  grep -q "^idle: data inputs $inputs while their valid is low" "$out/${name}_dump.log" ||
+    fail "the $name run does not report its idle inputs as $inputs ($out/${name}_dump.log)"
+done
+[[ "${windows[idle]}" == "${windows[idle_held]}" ]] ||
+  fail "the idle windows differ (${windows[idle]} with random inputs, ${windows[idle_held]} with held ones)"
 
 # power of each window at the typical corner
-for name in workload idle; do
+for name in workload idle idle_held; do
   if ! NETLIST=$netlist SPEF=$spef SDC=$sdc LIBS="$LIBS" VCD=$out/${name}_dump.vcd SCOPE=power_window/testbench/dut \
        REPORT=$out/$name.rpt $PNR scripts/idle_power.tcl > "$out/${name}_power.log" 2>&1; then
     grep -E 'Error|FAIL' "$out/${name}_power.log" | head -5 || true
@@ -145,16 +154,28 @@ for name in workload idle; do
   sed 's/^/  /' "$out/$name.rpt"
 done
 
-# ratio
-load=$(awk '$1 == "standard_cells_mw" { print $2 }' "$out/workload.rpt")
-idle=$(awk '$1 == "standard_cells_mw" { print $2 }' "$out/idle.rpt")
-[[ -n "$load" && -n "$idle" ]] || fail "no standard-cell power in $out/workload.rpt or $out/idle.rpt"
-ratio=$(awk -v idle="$idle" -v load="$load" 'BEGIN { if (load > 0) printf "%.2f", 100 * idle / load }')
-[[ -n "$ratio" ]] || fail "the full-load standard-cell power is zero"
-echo "FIGURE idle_standard_cell_power_mw $idle"
-echo "FIGURE load_standard_cell_power_mw $load"
-echo "FIGURE idle_power_ratio_pct $ratio"
-if awk -v ratio="$ratio" -v limit="$limit_pct" 'BEGIN { exit !(ratio > limit) }'; then
-  fail "idle standard-cell power is $ratio% of full load, above $limit_pct%"
+# ratios, the limit on the worse
+declare -A power ratio
+for name in workload idle idle_held; do
+  power[$name]=$(awk '$1 == "standard_cells_mw" { print $2 }' "$out/$name.rpt")
+  [[ "${power[$name]}" =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "no standard-cell power in $out/$name.rpt"
+done
+awk -v load="${power[workload]}" 'BEGIN { exit !(load > 0) }' || fail "the full-load standard-cell power is zero"
+for name in idle idle_held; do
+  ratio[$name]=$(awk -v idle="${power[$name]}" -v load="${power[workload]}" 'BEGIN { printf "%.2f", 100 * idle / load }')
+done
+worse=${ratio[idle]}
+if awk -v held="${ratio[idle_held]}" -v random="$worse" 'BEGIN { exit !(held > random) }'; then
+  worse=${ratio[idle_held]}
 fi
-echo "idle power: PASS, $ratio% of full load (limit $limit_pct%) in $((SECONDS - start)) s"
+both="${ratio[idle]}% with random idle inputs and ${ratio[idle_held]}% with held ones"
+echo "FIGURE load_standard_cell_power_mw ${power[workload]}"
+echo "FIGURE idle_random_standard_cell_power_mw ${power[idle]}"
+echo "FIGURE idle_held_standard_cell_power_mw ${power[idle_held]}"
+echo "FIGURE idle_random_power_ratio_pct ${ratio[idle]}"
+echo "FIGURE idle_held_power_ratio_pct ${ratio[idle_held]}"
+echo "FIGURE idle_power_ratio_pct $worse"
+if awk -v ratio="$worse" -v limit="$limit_pct" 'BEGIN { exit !(ratio > limit) }'; then
+  fail "idle standard-cell power is $worse% of full load, above $limit_pct% ($both)"
+fi
+echo "idle power: PASS, $worse% of full load (limit $limit_pct%), the worse of $both, in $((SECONDS - start)) s"

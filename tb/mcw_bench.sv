@@ -65,6 +65,7 @@ package mcw_bench_pkg;
     bit               probe_now;
     bit               probe_seen;
     bit               stop;
+    bit               hold_inputs;
     core_inputs_t     drive;
 
     longint           window_start;
@@ -94,6 +95,7 @@ package mcw_bench_pkg;
       probe_now           = 0;
       probe_seen          = 0;
       stop                = 0;
+      hold_inputs         = 0;
       window_start        = -1;
       window_end          = -1;
       window_reads        = 0;
@@ -113,6 +115,30 @@ package mcw_bench_pkg;
 
     function void drive_idle();
       drive = '0;
+    endfunction
+
+    // Data inputs whose valid is low keep the values of the cycle before
+    function void hold_data(core_inputs_t last);
+      if (!drive.in_valid) begin
+        drive.in_data   = last.in_data;
+        drive.in_sop    = last.in_sop;
+        drive.in_eop    = last.in_eop;
+        drive.in_bytes  = last.in_bytes;
+        drive.in_bitmap = last.in_bitmap;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (!drive.req_valid[p]) begin
+          drive.req_head[9*p +: 9]  = last.req_head[9*p +: 9];
+          drive.req_cells[9*p +: 9] = last.req_cells[9*p +: 9];
+          drive.req_seq[10*p +: 10] = last.req_seq[10*p +: 10];
+        end
+      end
+      if (!drive.clr_valid) begin
+        drive.clr_head  = last.clr_head;
+        drive.clr_cells = last.clr_cells;
+        drive.clr_seq   = last.clr_seq;
+        drive.clr_mask  = last.clr_mask;
+      end
     endfunction
 
     // A cell, a discard and requests on every port, presented in the first cycle after the core reset
@@ -177,6 +203,7 @@ package mcw_bench_pkg;
       bit [159:0]  request_seq;
       bit          discard_valid;
       discard_t    discard;
+      core_inputs_t last;
 
       cycle++;
       model.cycle = cycle;
@@ -279,6 +306,7 @@ package mcw_bench_pkg;
 
       // inputs of the next cycle
       probe_now = 0;
+      last      = drive;
       source.step(valid, offered);
       drive.in_valid  = valid;
       drive.in_data   = offered.data;
@@ -299,6 +327,11 @@ package mcw_bench_pkg;
       drive.clr_mask  = discard.mask;
 
       drive.desc_credit = qm.step(cycle);
+
+      // Held inputs take the same random draws as the default and then drop those of idle fields, so
+      // both runs of one seed see the same traffic. The draw of the first cycle after the core reset
+      // stands for the last transfer before it.
+      if (hold_inputs && !first_cycle) hold_data(last);
       return drive;
     endfunction
 

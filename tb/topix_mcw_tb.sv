@@ -172,13 +172,16 @@ module topix_mcw_tb;
 
   initial begin
     string test_name;
+    string idle_inputs;
     int    seed;
-    period_ns = 1.0;
-    seed      = 1;
-    test_name = "workload";
+    period_ns   = 1.0;
+    seed        = 1;
+    test_name   = "workload";
+    idle_inputs = "random";
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("idle_inputs=%s", idle_inputs));
 
     bench  = new(test_name, seed);
     bench.req_depth = REQ_DEPTH;
@@ -187,6 +190,10 @@ module topix_mcw_tb;
     source = bench.source;
     sched  = bench.sched;
     qm     = bench.qm;
+
+    // Data inputs whose valid is low are random by default, or held with +idle_inputs=held.
+    bench.hold_inputs = (idle_inputs == "held");
+    if (idle_inputs != "held" && idle_inputs != "random") fail($sformatf("unknown idle_inputs %s", idle_inputs));
 
     // An odd phase keeps the APB clock edges away from the core clock edges.
     pclk_phase_ns = 3.37 + 0.002 * (seed % 50);
@@ -477,6 +484,8 @@ module topix_mcw_tb;
     reg_expect(ADDR_ID, "idle");
     check_free_cells("idle");
     check_status("idle");
+    if (bench.hold_inputs) $display("idle: data inputs held while their valid is low");
+    else $display("idle: data inputs random while their valid is low");
     $display("FIGURE idle_start_ns %0d", longint'($realtime));
     wait_cycles(3000);
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
