@@ -258,11 +258,26 @@ The abstract gives each pin's exact shape and layer.
 Power
 -----
 
-The hand-off includes the idle-to-load figure, the ratio of idle to full-load standard-cell power,
-taken from the activity of the idle run and of the sustained workload run on the routed netlist. Its
-limit is 15%, and the routed layout of RTL freeze gives 11.50% at TT (3.02 mW idle against 26.24 mW,
-run route-3). In the idle run every input whose valid is low carries random data, and the figure has
-not been measured with the buses held. Static IR drop is at most 2.5% on each rail inside the block, with each 256x128 macro
+The hand-off includes the idle-to-load figure, the ratio of idle to full-load standard-cell power at
+TT, taken from testbench runs on the routed netlist of route-3 with its extracted parasitics, at
+commit b094553. The full load is the sustained workload run (seed 1) over its steady window of 2,500
+cycles, 1309 to 3809 ns, in which one cell is written and one read every cycle. It draws 26.24 mW.
+The idle run (seed 2) has both clocks running, the reset done and no traffic, and is measured over
+3,000 cycles, 388 to 3388 ns. The interface leaves a data input free while its valid is low, so the
+idle run is made twice with the same traffic. With random data on every such input the block draws
+3.02 mW, 11.50% of full load, and with every data input held at its last value it draws 1.44 mW,
+5.48%. The limit of 15% applies to the worse of the two. The clock tree draws 1.24 mW in both idle
+runs, and the difference comes from the registers and logic behind the toggling inputs.
+
+=========================== ============== ====================== =========== ============
+run                         window         inputs with valid low  std. cells  of full load
+=========================== ============== ====================== =========== ============
+workload, seed 1            1309-3809 ns                          26.24 mW
+idle, seed 2                388-3388 ns    random                 3.02 mW     11.50%
+idle, seed 2, held inputs   388-3388 ns    held                   1.44 mW     5.48%
+=========================== ============== ====================== =========== ============
+
+Static IR drop is at most 2.5% on each rail inside the block, with each 256x128 macro
 modelled at 2 mW and each 1R1W macro at 1 mW; the sign-off run of route-3 read 2.26% on VDD
 (15.8 mV) and 1.87% on VSS (13.1 mV), both worst at the east bitmap macro. That is the block's own
 share, counted from its supply pins with ideal supplies on them, and the drop of the chip's grid
