@@ -13,10 +13,11 @@ entry gates below one store gate and puts its credit registers behind a gate of 
 open only while credits are owed, the start count runs, a request is in flight or a pulse must be
 cleared. An idle queue then shows the free-running tree four gate clock pins.
 
-The idle run still drives random data on every input whose valid is low, and we leave that in, since
+The idle run still drives random data on every input whose valid is low, and that stays, since
 the interface does not promise a quiet bus when idle. The input port buffers (0.42 mW) and the hold
 buffers (0.46 mW) toggle with that data, and the data pins of the stopped input registers see it
-too. We have not measured the idle figure with the inputs held.
+too. (The interface now leaves such inputs free, and the idle figure is measured both ways: with
+every idle input held it is 5.48%, measured at commit b094553.)
 
 ============================================ ============ ============
 idle window, TT, routed netlist              route-2      route-3
@@ -82,3 +83,7 @@ passed on a clean copy.
 A second whole run, ``make signoff`` at commit 71fd872 on the same layout, took 37 minutes and ended
 SIGNOFF PASS with 29 checks passed, the faults check among them. Its figures in ``signoff.csv`` are
 the same as the first run's; ``signoff/route_3.txt`` is its excerpt.
+
+At commit fc76ae2 the layout was given ``signoff run --release`` as well (excerpt in
+``signoff/route_3_release.txt``): SIGNOFF PASS with 30 checks passed, the outline goal and the
+comparison with the recorded figures among them. The release bars add no failure for this block.

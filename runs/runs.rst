@@ -18,11 +18,13 @@ route-3   92c7afb  placement   +89.6     0        -5.1      --         --     9,
 route-3   92c7afb  clock tree  +42.9     0        +8.1      --         --     10,389
 route-3   92c7afb  global rt.  +65.6     0        +10.1     0          --     10,622
 route-3   92c7afb  final       +73.9     0        +8.6      0          0      10,746
+release-1 6cf5b66  final       +73.9     0        +8.6      0          0      10,746
 ========= ======== =========== ========= ======== ========= ========== ====== ==========
 
 The DRC column counts sign-off's routing markers; the router's log showed the same 246 on route-1.
 The rows are the flow's own reports. Sign-off read route-3's final layout at +86.2 ps of setup and
-+7.2 ps of hold.
++7.2 ps of hold. Release-1 rebuilt the same layout from a clean clone with an empty build and gave
+the same figures; sign-off read it under the release bars at the same slacks.
 
 Records
 -------
@@ -33,3 +35,5 @@ Records
 - ``route_2.rst``: the supply spacing markers at the link macro, found and fixed
 - ``route_3.rst``: the idle request queues taken off the free-running clock tree, and the first
   whole sign-off run that passed
+- ``release_1.rst``: release 1.0, the clean rebuild whose ``make signoff`` passed under the release
+  bars with every own check, its closure paths (``release_1_paths.md``) and exceptions
