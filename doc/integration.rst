@@ -139,7 +139,7 @@ hold, ``shift``, FF             8.6 ps       8.6 ps       7.2 ps
 The layout is run route-3. The views and both checks were made by ``make views`` on that layout
 with the scripts of commit e4f35f4, the final report by the flow at commit 92c7afb, and the sign-off
 figures by the whole sign-off runs of route-3 (commits a24e5f1 and 71fd872, which gave the same
-figures).
+figures). Release-1 repeated all three on a clean rebuild at commit 6cf5b66 with the same figures.
 
 The sign-off command extracts its own parasitics. Its SPEF holds 78.5 pF of wire capacitance against
 85.7 pF in the flow's, with about the same resistance, and with it the worst setup path at SS
@@ -315,6 +315,9 @@ the specification.
 Status
 ------
 
-The block is signed off on run route-3, the layout of the RTL freeze at commit 92c7afb, whose whole
-sign-off run passed at commit a24e5f1. The views that ``make views`` writes from that layout are the
-ones handed over. Figures that rest on the macros' typical-only timing views are estimates.
+The block is released as release 1.0 at commit 6cf5b66. Run release-1 rebuilt its layout from a
+clean clone with an empty build; ``make signoff`` there ended SIGNOFF PASS under the release bars
+with every own check passed, and ``make views`` on the same build wrote and read the views that are
+handed over. The layout is the same as that of run route-3 (the RTL freeze, commit 92c7afb), and
+every figure in these notes that names route-3 came out the same in release-1. Figures that rest on
+the macros' typical-only timing views are estimates.
