@@ -615,8 +615,10 @@ that command does not: a scan shift simulation through every chain, a four-state
 no control output is unknown after reset, and any target above that the command does not measure. CI
 runs the bench, the mutants, the flow through global placement with a check of the floorplan and scan
 targets, the early sign-off check and the equivalence proof of that netlist. ``make signoff`` rebuilds
-the block from a clean checkout and runs the whole sign-off, recording its figures in
-``runs/signoff.csv``.
+the block from a clean checkout, runs the whole sign-off with the release bars, which compares its
+figures with those recorded in ``runs/signoff.csv``, and then the project's own checks on the same
+layout; it passes only when both pass. ``make signoff-record`` records the figures in a plain whole
+run.
 
 Status
 ------
@@ -641,3 +643,8 @@ netlist and says whether it still matches.
 The routed layout of that RTL (run route-3) passed the whole sign-off run at commit a24e5f1, with
 setup slack +86.2 ps at SS, hold slack +7.2 ps at FF, 33.9 ps of clock skew and 2.26% of IR drop, and
 its idle standard-cell power is 11.50% of full load.
+
+Release 1.0 is commit 6cf5b66: its ``make signoff`` from a clean clone with an empty build (run
+release-1) rebuilt the same layout, passed the whole sign-off with the release bars and every own
+check, and gave the same figures, with the idle power 5.48% of full load when idle inputs are held.
+The locked limits hold the die to at most 41,236 um2, and that run met it at 41,235.94 um2.
