@@ -367,6 +367,9 @@ address name                    access reset      function
 0x010   ``STATUS``              RO     0          [5:0] descriptor credits held, [10:8] descriptor FIFO level,
                                                   [14:12] discard queue level, [16] a written packet is open; the
                                                   FIFO level counts its output register too and reads 0 to 4
+0x014   ``FREE_CELLS_MIN``      RL     256, 256   [8:0] lowest free count of bank 0, [24:16] of bank 1, since the core
+                                                  reset or the last write; a write of any value loads the current
+                                                  counts (from release 1.1; below)
 0x040   ``CELLS_WRITTEN``       RC     0          cells written into the buffer
 0x044   ``CELLS_READ``          RC     0          cells put on the egress bus
 0x048   ``PACKETS_WRITTEN``     RC     0          descriptors queued
@@ -386,4 +389,47 @@ address name                    access reset      function
 0x180   ``REQ_OVERFLOW[p]``     RC     0          at 0x180 + 4p: requests of port p dropped at a full queue
 ======= ======================= ====== ========== ===========================================================
 
-RO is read-only, RW read and write, RC read and cleared by a write.
+RO is read-only, RW read and write, RC read and cleared by a write, RL read and loaded by a write.
+Release 1.0 ends an access to 0x014 with ``pslverr``; release 1.1 adds ``FREE_CELLS_MIN`` there.
+
+Lowest free counts
+^^^^^^^^^^^^^^^^^^
+
+``FREE_CELLS_MIN`` tells software how low each bank's free pool fell between two of its reads, which
+``FREE_CELLS`` alone cannot, since it gives the count at the moment of the read. Its terms, for each
+bank b and core clock cycle t:
+
+- c_b(t) is the bank's free count in cycle t, the value that ``FREE_CELLS`` returns for an access
+  that reaches the core in cycle t. It falls by one at the end of a cycle in which the bank hands a cell to the
+  writer (an allocation), rises by one at the end of a cycle in which the bank accepts a free, and
+  stays when both happen in one cycle. A refused free does not change it.
+- m_b(t) is the register's field in cycle t. At the end of cycle t it becomes 256 under the core
+  reset; c_b(t) if a write to ``FREE_CELLS_MIN`` reaches the core in cycle t; and otherwise the lower
+  of m_b(t) and c_b(t).
+- A read of ``FREE_CELLS_MIN`` that reaches the core in cycle t returns, in each field, the lower of m_b(t)
+  and c_b(t).
+
+So a read returns the lowest count of every cycle from the last write's cycle, or from the first
+cycle after the core reset, up to and including the read's own cycle, and never more than a read of
+``FREE_CELLS`` in the same cycle would. Like the counters, the value is taken in the core clock in
+the cycle in which the access reaches the core, so both fields come from one cycle and a read is never
+torn. The field's clock runs only in the cycles in which a count falls below the field, a write to
+the register reaches the core, or the core is in reset.
+
+==================================================== ==============================================================
+case                                                 outcome
+==================================================== ==============================================================
+core reset                                           both fields 256; the counts are 256 too
+read in the first cycle after a core reset           256 and 256
+allocations of bank b in a burst                     field b follows the count down, one a cycle, and holds its
+                                                     lowest value once frees raise the count again
+write in the same cycle as an allocation of bank b   field b is loaded with the count before the allocation; a
+                                                     read from the next cycle on returns the count after it, so
+                                                     the allocation is not lost
+write in the same cycle as a free of bank b          field b is loaded with the count before the free; the higher
+                                                     count that follows does not change it
+a free and an allocation of one bank in one cycle    the count stays, and so does the field
+write while the other bank allocates or frees        each field follows its own bank; both are loaded by the write
+write during the core reset                          ends with ``pslverr`` and changes nothing (as every access
+                                                     during the core reset)
+==================================================== ==============================================================
