@@ -252,22 +252,26 @@ $(PICTURES)/congestion_grt.png: $(CTS_DEF) flow/picture.tcl flow/global_route.tc
 # hand-off views of the routed block: GDS, abstract, netlist, parasitics, constraints and a timing
 # view at each corner, then the checks that every view reads alone and that the timing views leave
 # the specification's port budgets
-VIEWS      = $(BUILD)/views
-VIEWS_WORK = $(BUILD)/views_work
+# the views of release 1.1 are those of the ECO's layout; VIEWS_LAYOUT=base gives release 1.0's
+VIEWS_LAYOUT ?= eco1
+VIEWS_FINAL = $(FLOW)/results/asap7/topix_mcw/$(VIEWS_LAYOUT)
+VIEWS_STAGE = $(if $(filter base,$(VIEWS_LAYOUT)),final,$(VIEWS_LAYOUT)_final)
+VIEWS      = $(BUILD)/views$(if $(filter base,$(VIEWS_LAYOUT)),,_$(VIEWS_LAYOUT))
+VIEWS_WORK = $(VIEWS)_work
 views: $(VIEWS_WORK)/read.txt $(VIEWS_WORK)/budgets.txt
 
-$(VIEWS)/topix_mcw.gds: $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb
+$(VIEWS)/topix_mcw.gds: $(VIEWS_FINAL)/6_final.gds $(VIEWS_FINAL)/6_final.odb
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $@.part
-	cp $(RESULTS)/6_final.v $(VIEWS)/topix_mcw.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/topix_mcw.spef
+	cp $(VIEWS_FINAL)/6_final.gds $@.part
+	cp $(VIEWS_FINAL)/6_final.v $(VIEWS)/topix_mcw.v
+	cp $(VIEWS_FINAL)/6_final.spef $(VIEWS)/topix_mcw.spef
 	mv $@.part $@
 
 # Each mode's constraints with concrete values. They are written where the final report reads them,
 # so that every port budget keeps the reference register of the flow's own figures.
 $(VIEWS)/topix_mcw_%.sdc: constraints/%.sdc $(VIEWS)/topix_mcw.gds flow/handoff_sdc.tcl
-	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" ODB=$(RESULTS)/6_final.odb \
-	  SDC=$< SPEF=$(RESULTS)/6_final.spef MODE=$* SOURCE="commit $$(git describe --always --dirty)" OUT=$@ \
+	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" ODB=$(VIEWS_FINAL)/6_final.odb \
+	  SDC=$< SPEF=$(VIEWS_FINAL)/6_final.spef MODE=$* SOURCE="commit $$(git describe --always --dirty)" OUT=$@ \
 	  $(PNR) flow/handoff_sdc.tcl > $(VIEWS)/handoff_$*.log
 
 # The timing views leave out the input driving cell, which the model would otherwise count into
@@ -277,18 +281,18 @@ $(VIEWS_WORK)/model_func.sdc: $(VIEWS)/topix_mcw_func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 $(VIEWS)/topix_mcw_%.lib: $(VIEWS_WORK)/model_func.sdc flow/views.tcl
-	LIBS="$(call corner_libs,$(call upper,$*))" ODB=$(RESULTS)/6_final.odb SDC=$< \
-	  SPEF=$(RESULTS)/6_final.spef CORNER=$* LIB=$@ \
+	LIBS="$(call corner_libs,$(call upper,$*))" ODB=$(VIEWS_FINAL)/6_final.odb SDC=$< \
+	  SPEF=$(VIEWS_FINAL)/6_final.spef CORNER=$* LIB=$@ \
 	  LEF=$(if $(filter tt,$*),$(VIEWS)/topix_mcw.lef) $(PNR) flow/views.tcl > $(VIEWS)/views_$*.log
 
 $(VIEWS)/topix_mcw.lef: $(VIEWS)/topix_mcw_tt.lib
 
 # every view read alone, one fresh session each, against the final report's figures
 $(VIEWS_WORK)/read.txt: $(VIEWS)/topix_mcw.lef $(foreach corner,ss tt ff,$(VIEWS)/topix_mcw_$(corner).lib) \
-  $(foreach mode,func shift,$(VIEWS)/topix_mcw_$(mode).sdc) $(FLOW)/reports/final_func.txt \
+  $(foreach mode,func shift,$(VIEWS)/topix_mcw_$(mode).sdc) $(FLOW)/reports/$(VIEWS_STAGE)_func.txt \
   flow/read_views.tcl scripts/read_views.sh
 	PNR="$(PNR)" PLATFORM=$(PLATFORM) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
-	  FLOW_REPORTS=$(FLOW)/reports scripts/read_views.sh $(VIEWS) $(VIEWS_WORK)
+	  FLOW_REPORTS=$(FLOW)/reports FLOW_STAGE=$(VIEWS_STAGE) scripts/read_views.sh $(VIEWS) $(VIEWS_WORK)
 
 # port budgets of the specification against the slow and fast timing views
 $(VIEWS_WORK)/budgets.txt: $(VIEWS)/topix_mcw_ss.lib $(VIEWS)/topix_mcw_ff.lib $(VIEWS)/topix_mcw_func.sdc \
@@ -341,7 +345,7 @@ xcheck: $(RESULTS)/3_place.odb
 # the same two checks on the routed netlist, outside the landing check
 .PHONY: scan-shift-final xcheck-final
 # KEEP_LAYOUT=1 runs them on the netlist as it stands, without remaking the layout first.
-FINAL_NETLIST_SOURCE = $(if $(KEEP_LAYOUT),,$(RESULTS)/6_final.odb)
+FINAL_NETLIST_SOURCE = $(if $(KEEP_LAYOUT),,$(FINAL)/6_final.odb)
 
 scan-shift-final: $(FINAL_NETLIST_SOURCE)
 	$(MAKE) --no-print-directory own-scan_shift
@@ -351,7 +355,7 @@ xcheck-final: $(FINAL_NETLIST_SOURCE)
 
 # threshold-voltage mix of the routed netlist, against the specification's 32% of SLVT
 .PHONY: vt-share
-vt-share: $(RESULTS)/6_final.odb
+vt-share: $(FINAL)/6_final.odb
 	$(MAKE) --no-print-directory own-vt_share
 
 # placed design against its constraints, macros and supplies
@@ -367,53 +371,77 @@ bench:
 early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
 
-# The sign-off of the routed block: the command under the release bars, then the project's own
-# checks on the same layout. The command refuses --record together with --release, so the release run
-# compares its figures with runs/signoff.csv, and make signoff-record writes that file in a plain
-# whole run. Both parts always run; the target fails when either fails, and says which.
-.PHONY: signoff signoff-record own-checks
-signoff: layout
+# The sign-off of release 1.1: the release-1.0 layout is rebuilt, ECO 1 is made on it, and the
+# command runs under the release bars on the ECO's layout (signoff/topix_mcw_eco1.toml), then the
+# project's own checks on the same layout. The command refuses --record together with --release, so
+# the release run compares its figures with the recorded ones, and the -record targets write them in
+# a plain whole run. Both parts always run; the target fails when either fails, and says which.
+# signoff-base signs off the release-1.0 layout alone, as release 1.0 was.
+.PHONY: signoff signoff-record signoff-base signoff-base-record own-checks eco-bench
+define signoff_and_own
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release || status=$$?; \
-	own=0; scripts/own_checks.sh || own=1; \
-	echo "make signoff: the command $$( ((status == 0)) && echo passed || echo "failed (exit $$status)"), \
-	  the own checks $$( ((own == 0)) && echo passed || echo failed) ($(BUILD)/own_checks/summary.txt)"; \
+	signoff run $(1) --release --out $(BUILD)/signoff/$(2) || status=$$?; \
+	own=0; LAYOUT=$(3) scripts/own_checks.sh || own=1; \
+	echo "make $@: the command $$( ((status == 0)) && echo passed || echo "failed (exit $$status)"), \
+	  the own checks $$( ((own == 0)) && echo passed || echo failed) on the $(3) layout"; \
 	((status == 0 && own == 0))
+endef
+signoff: eco-layout
+	$(call signoff_and_own,signoff/topix_mcw_eco1.toml,release_eco1,eco1)
 
-signoff-record: layout
+signoff-record: eco-layout
+	signoff run signoff/topix_mcw_eco1.toml --record --out $(BUILD)/signoff/whole_eco1
+
+signoff-base: layout
+	$(call signoff_and_own,$(SIGNOFF_CONFIG),release,base)
+
+signoff-base-record: layout
 	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/whole
+
+# the ECO's function group on the patched copy: lock, design and bench
+eco-bench: $(ECO_SRC)/.patched
+	signoff run signoff/topix_mcw_eco1.toml --only lock,design,bench -j 6 --out $(BUILD)/signoff/eco1_bench
 
 own-checks:
 	scripts/own_checks.sh
 
 # Each own check on the layout as it stands, without remaking it: scripts/own_checks.sh runs these.
+# LAYOUT=eco1 runs them on the ECO's layout, against the patched RTL and its synthesis; the floorplan
+# check reads the release floorplan, which the ECO keeps.
+LAYOUT ?= base
+FINAL       = $(FLOW)/results/asap7/topix_mcw/$(LAYOUT)
+LAYOUT_TAG  = $(if $(filter base,$(LAYOUT)),,_$(LAYOUT))
+OWN_RTL     = $(if $(filter base,$(LAYOUT)),$(RTL),$(ECO_RTL))
+OWN_STAGES  = $(if $(filter base,$(LAYOUT)),$(SYNTH_DIR),$(ECO_SYNTH))/stages
+OWN_TAG     = $(if $(filter base,$(LAYOUT)),6_final,$(LAYOUT)_final)
 OWN = own-equivalence own-scan_shift own-xcheck own-idle_power own-clock_skew own-vt_share \
       own-floorplan own-final_layout
 .PHONY: $(OWN)
 own-equivalence:
 	SYNTH_EXE="$(SYNTH_EXE)" EQUIV_EXE="$(EQUIV_EXE)" THREADS=$(THREADS) \
-	  $(EQUIV) $(BUILD)/equivalence_final $(RESULTS)/6_final.v $(SYNTH_DIR)/stages "$(SLOW_LIBS)" $(RTL)
+	  $(EQUIV) $(BUILD)/equivalence_final$(LAYOUT_TAG) $(FINAL)/6_final.v $(OWN_STAGES) "$(SLOW_LIBS)" $(OWN_RTL)
 
 own-scan_shift:
-	SIM="$(SIM)" scripts/scan_shift.sh $(RESULTS)/6_final.v
+	SIM="$(SIM)" TAG=$(OWN_TAG) scripts/scan_shift.sh $(FINAL)/6_final.v
 
 own-xcheck:
-	SIM="$(SIM)" scripts/xcheck.sh final $(RESULTS)/6_final.v
+	SIM="$(SIM)" scripts/xcheck.sh $(patsubst 6_%,%,$(OWN_TAG)) $(FINAL)/6_final.v
 
 own-idle_power:
-	LIBS="$(TYPICAL_LIBS)" PNR="$(PNR)" THREADS=$(THREADS) scripts/idle_power.sh $(RESULTS)/6_final.v $(RESULTS)/6_final.spef
+	LIBS="$(TYPICAL_LIBS)" PNR="$(PNR)" THREADS=$(THREADS) TAG=$(OWN_TAG) \
+	  scripts/idle_power.sh $(FINAL)/6_final.v $(FINAL)/6_final.spef
 
 own-clock_skew:
-	mkdir -p $(BUILD)/skew
+	mkdir -p $(BUILD)/skew$(LAYOUT_TAG)
 	status=0; \
 	$(foreach corner,SS TT FF, \
-	  ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef SDC=constraints/func.sdc CORNER=$(corner) \
-	    LIBS="$(call corner_libs,$(corner))" $(PNR) scripts/clock_skew.tcl > $(BUILD)/skew/$(corner).log 2>&1 || status=1; \
-	  grep -E '^(clk|pclk|clock skew)' $(BUILD)/skew/$(corner).log || status=1;) \
+	  ODB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef SDC=constraints/func.sdc CORNER=$(corner) \
+	    LIBS="$(call corner_libs,$(corner))" $(PNR) scripts/clock_skew.tcl > $(BUILD)/skew$(LAYOUT_TAG)/$(corner).log 2>&1 || status=1; \
+	  grep -E '^(clk|pclk|clock skew)' $(BUILD)/skew$(LAYOUT_TAG)/$(corner).log || status=1;) \
 	exit $$status
 
 own-vt_share:
-	scripts/vt_share.py $(RESULTS)/6_final.v
+	scripts/vt_share.py $(FINAL)/6_final.v
 
 # utilization on the floorplan; outline, macros, keep-outs, pins, chains and routing layers on the
 # final layout
@@ -421,12 +449,124 @@ own-floorplan:
 	STAGE=floorplan ODB=$(RESULTS)/2_1_floorplan.odb $(PNR) scripts/check_floorplan.tcl
 
 own-final_layout:
-	STAGE=final ODB=$(RESULTS)/6_final.odb $(PNR) scripts/check_floorplan.tcl
+	STAGE=final ODB=$(FINAL)/6_final.odb $(PNR) scripts/check_floorplan.tcl
 
 # a planted fault of the sign-off configuration: a signal wire on M8 in the final database
 .PHONY: fault-signal-wire-on-m8
 fault-signal-wire-on-m8:
-	ODB=$(RESULTS)/6_final.odb $(PNR) tests/faults/signal_wire_on_m8.tcl
+	ODB=$(FINAL)/6_final.odb $(PNR) tests/faults/signal_wire_on_m8.tcl
+
+# --- ECO 1 (release 1.1) on the routed release-1.0 database ---------------------------------------
+# The patched sources are a copy under build/eco1/src; synthesis of the copy, the patch of the routed
+# database (scripts/eco_cone.py), the ECO itself (flow/eco.tcl) and the flow's final report and GDS
+# for the ECO's own results folder. The release-1.0 database stays as built.
+include eco/eco1.mk
+ECO          = $(BUILD)/eco1
+ECO_SRC      = $(ECO)/src
+ECO_RTL      = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_SYNTH    = $(ECO)/synth
+ECO_NETLIST  = $(ECO_SYNTH)/topix_mcw.v
+ECO_RESULTS  = $(FLOW)/results/asap7/topix_mcw/eco1
+ECO_LOGS     = $(FLOW)/logs/asap7/topix_mcw/eco1
+ECO_SOURCES  = $(shell git ls-files rtl tb) design.json
+FILL_CELLS   = $(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                 $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+.PHONY: eco-src eco-synth eco eco-final eco-gds eco-layout
+
+# the sources of release 1.0 with the patch applied; design.json names the copy's files
+eco-src: $(ECO_SRC)/.patched
+
+$(STAMPS)/eco_src.hash: FORCE
+	$(call stamp,$(ECO_SOURCES) eco/eco1.patch,)
+
+$(ECO_SRC)/.patched: $(STAMPS)/eco_src.hash
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_SOURCES) $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < eco/eco1.patch
+	sed -i -E 's#"(rtl|tb)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json
+	touch $@
+
+# synthesis of the patched RTL, as for the release
+eco-synth: $(ECO_NETLIST)
+
+$(STAMPS)/eco_synth.hash: $(ECO_SRC)/.patched $(PLATFORM)/.copied FORCE
+	$(call stamp,$(ECO_RTL) $(SYNTH_TCL) constraints/func.sdc constraints/layout.sdc tools/tools.mk \
+	  $(STAMPS)/platform.hash,)
+
+$(ECO_NETLIST): $(STAMPS)/eco_synth.hash
+	rm -rf $(ECO_SYNTH) && mkdir -p $(ECO_SYNTH)
+	THREADS=$(THREADS) $(SYNTH) $(SYNTH_TCL) $(PLATFORM) $(ECO_SYNTH) constraints/layout.sdc $(ECO_RTL) 2>&1 | tee $(ECO_SYNTH)/synth.log
+
+# the patch: cones of the changed and new registers, against the routed netlist
+PATCH_LEFS = $(foreach vt,R L,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM)/lef/$(macro).lef)
+$(STAMPS)/eco_patch.hash: $(ECO_NETLIST) $(RESULTS)/6_final.odb FORCE
+	$(call stamp,$(ECO_NETLIST) $(NETLIST) $(RESULTS)/6_final.v scripts/eco_cone.py eco/eco1.mk,)
+
+$(ECO)/patch.tcl: $(STAMPS)/eco_patch.hash
+	python3 scripts/eco_cone.py --old $(NETLIST) --new $(ECO_NETLIST) --final $(RESULTS)/6_final.v \
+	  --lef $(PATCH_LEFS) --registers $(ECO1_REGISTERS) --prefix eco1_ --out $@.part | tee $(ECO)/patch.txt
+	mv $@.part $@
+
+# the ECO on the routed database, written as the fill stage of the flow's eco1 variant
+eco: $(ECO_RESULTS)/6_1_fill.odb
+
+$(STAMPS)/eco.hash: $(ECO)/patch.tcl FORCE
+	$(call stamp,$(ECO)/patch.tcl flow/eco.tcl flow/layer_rc.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc \
+	  tools/tools.mk,FILL_CELLS=$(FILL_CELLS) DONT_USE=$(DONT_USE_LATE))
+
+$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco.hash
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) && mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	ODB=$(RESULTS)/6_final.odb PATCH=$(ECO)/patch.tcl OUT=$(ECO_RESULTS) PREFIX=eco1_ SETUP_MARGIN=20 HOLD_MARGIN=10 \
+	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" SDC=$(RESULTS)/6_final.sdc PLATFORM_DIR=$(PLATFORM) \
+	  DONT_USE="$(DONT_USE_LATE)" FILL_CELLS="$(FILL_CELLS)" ROUTE_ARGS="-output_drc $(ECO_RESULTS)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1" \
+	  $(PNR) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco.log
+
+# the flow's final report, DEF, netlist, parasitics and GDS of the ECO's database
+ORFS_ECO = $(ORFS_LATE) FLOW_VARIANT=eco1
+eco-final: $(ECO_RESULTS)/6_final.odb $(FLOW)/reports/eco1_final_func.txt
+
+$(STAMPS)/eco_final.hash: $(ECO_RESULTS)/6_1_fill.odb FORCE
+	$(call stamp,$(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc flow/config.mk flow/layer_rc.tcl tools/tools.mk,)
+
+$(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco_final.hash
+	$(ORFS_ECO) do-6_report
+
+$(STAMPS)/eco_final_report.hash: $(ECO_RESULTS)/6_final.odb FORCE
+	$(call stamp,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef flow/report_stage.tcl $(LOG_FIGURES_TCL) \
+	  $(ROUTE_CHECK_TCL) scripts/check_drc_report.sh,)
+
+$(FLOW)/reports/eco1_final_func.txt: $(STAMPS)/eco_final_report.hash $(ECO)/frozen.toml
+	cmp $(ECO)/frozen.toml $(ECO_FROZEN) || \
+	  { echo "error: $(ECO_FROZEN) does not match this ECO; run make eco-frozen and commit it" >&2; exit 1; }
+	$(call report_stage,eco1_final,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,$(ECO_LOGS)/6_0_eco.log $(ECO_LOGS)/6_report.log)
+	ODB=$(ECO_RESULTS)/6_final.odb REPORT=$(FLOW)/reports/eco1_final_drc.rpt $(PNR) $(ROUTE_CHECK_TCL) > $(FLOW)/reports/eco1_final_drc.log
+	scripts/check_drc_report.sh $(FLOW)/reports/eco1_final_drc.rpt
+
+# the [frozen] table of the ECO's sign-off configuration, from the ECO's own lists; the final stage
+# fails when the committed table differs from the one that this build gives
+ECO_FROZEN = signoff/topix_mcw_eco1.frozen.toml
+.PHONY: eco-frozen
+$(ECO)/frozen.toml: $(ECO_RESULTS)/6_1_fill.odb scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py --start $(RESULTS)/6_final.def --removed $(ECO_RESULTS)/eco_removed.txt \
+	  --patch $(ECO)/patch.tcl --out $@
+
+eco-frozen: $(ECO)/frozen.toml
+	cp $< $(ECO_FROZEN)
+
+eco-gds: $(ECO_RESULTS)/6_final.gds
+
+$(STAMPS)/eco_gds.hash: $(ECO_RESULTS)/6_final.odb FORCE
+	$(call stamp,$(ECO_RESULTS)/6_final.def flow/gds_pins.py flow/config.mk,)
+
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco_gds.hash
+	$(ORFS_ECO) do-gds
+	klayout -zz -r flow/gds_pins.py -rd source=$(ECO_RESULTS)/6_1_merged.gds -rd target=$@
+
+# the release-1.0 layout, then the ECO to its GDS
+eco-layout: layout eco-final eco-gds
 
 # ownership protocol models, outside CI
 model:
@@ -438,9 +578,9 @@ ci:
 
 # idle against full-load standard-cell power, final netlist with its parasitics, typical corner
 .PHONY: idle-power clock-skew views
-idle-power: $(RESULTS)/6_final.odb
+idle-power: $(FINAL)/6_final.odb
 	$(MAKE) --no-print-directory own-idle_power
 
 # core clock skew and clock pin slew of the final layout, one corner a session
-clock-skew: $(RESULTS)/6_final.odb
+clock-skew: $(FINAL)/6_final.odb
 	$(MAKE) --no-print-directory own-clock_skew

@@ -21,6 +21,7 @@ step() {
 }
 
 step bench make --no-print-directory bench
+step eco-bench make --no-print-directory eco-bench
 step place make --no-print-directory place
 step timing-place make --no-print-directory timing-place
 step check-place make --no-print-directory check-place

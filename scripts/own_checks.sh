@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
 # The project's own checks on the layout of this build, each through its make target:
-# scripts/own_checks.sh [NAME...]. Each check prints one verdict line; this script quotes it, keeps
+# [LAYOUT=eco1] scripts/own_checks.sh [NAME...]; LAYOUT names the layout (base, the release database,
+# when unset), and make takes it from the environment. Each check prints one verdict line; this script quotes it, keeps
 # the log in build/own_checks/NAME.log, and ends with one line that names every check that failed,
 # could not run or timed out. A check without a verdict line counts as failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/own_checks
+layout=${LAYOUT:-base}
+out=build/own_checks$([[ $layout == base ]] || echo "_$layout")
 all=(equivalence scan_shift xcheck idle_power clock_skew vt_share floorplan final_layout)
 (($# > 0)) && names=("$@") || names=("${all[@]}")
 
@@ -70,7 +72,7 @@ for name in "${names[@]}"; do
 done
 
 if ((${#failed[@]})); then
-  echo "own checks: FAIL, ${#failed[@]} of ${#names[@]} failed: ${failed[*]}" | tee -a "$summary"
+  echo "own checks: FAIL, ${#failed[@]} of ${#names[@]} failed on the $layout layout: ${failed[*]}" | tee -a "$summary"
   exit 1
 fi
-echo "own checks: PASS, ${#names[@]} of ${#names[@]} passed" | tee -a "$summary"
+echo "own checks: PASS, ${#names[@]} of ${#names[@]} passed on the $layout layout" | tee -a "$summary"

@@ -8,6 +8,7 @@ usage="usage: scripts/read_views.sh VIEWS OUT (PNR, PLATFORM, SLOW_LIBS and FAST
 views=${1:?$usage}
 out=${2:?$usage}
 reports=${FLOW_REPORTS:-build/flow/reports}
+stage=${FLOW_STAGE:-final}
 record=${SIGNOFF_RECORD:-runs/signoff.csv}
 tolerance_ps=1
 failed=()
@@ -55,7 +56,7 @@ session() {
 # flow's own figure: flow_figure MODE CORNER setup|hold
 flow_figure() {
   awk -v corner="$2" -v kind="$3" '$1 == corner && $2 == "setup" { print (kind == "setup" ? $4 : $11) }' \
-    "$reports/final_$1.txt" 2> /dev/null
+    "$reports/${stage}_$1.txt" 2> /dev/null
 }
 
 # sign-off run's figure in ps: signoff_figure NAME
@@ -115,7 +116,7 @@ for mode in func shift; do
     flow_setup=$(flow_figure "$mode" "$flow_corner" setup)
     flow_hold=$(flow_figure "$mode" "$flow_corner" hold)
     if [[ -z $flow_setup || -z $flow_hold ]]; then
-      fail "$name" "no $flow_corner figures in $reports/final_$mode.txt"
+      fail "$name" "no $flow_corner figures in $reports/${stage}_$mode.txt"
       continue
     fi
     text="setup $setup ps (flow $flow_setup), hold $hold ps (flow $flow_hold)"
