@@ -399,7 +399,7 @@ signoff-base-record: layout
 	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/whole
 
 # the ECO's function group on the patched copy: lock, design and bench
-eco-bench: $(ECO_SRC)/.patched
+eco-bench: $(BUILD)/eco1/src/.patched
 	signoff run signoff/topix_mcw_eco1.toml --only lock,design,bench -j 6 --out $(BUILD)/signoff/eco1_bench
 
 own-checks:
@@ -565,8 +565,19 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco_gds.hash
 	$(ORFS_ECO) do-gds
 	klayout -zz -r flow/gds_pins.py -rd source=$(ECO_RESULTS)/6_1_merged.gds -rd target=$@
 
+# pictures of the ECO's layout: its routing, and its cells (the patch's, its repair buffers aside,
+# and the new registers) highlighted on the placement
+.PHONY: eco-picture
+eco-picture: $(PICTURES)/eco1_cells.png
+
+$(PICTURES)/eco1_cells.png $(PICTURES)/eco1_layout_routed.png &: $(ECO_RESULTS)/6_final.odb flow/picture.tcl
+	mkdir -p $(PICTURES)
+	DEF=$(ECO_RESULTS)/6_final.def ECO_IMAGE=$(abspath $(PICTURES)/eco1_cells.png) \
+	  ECO_CELLS='eco1_* u_regs.free_min* u_regs.u_min_gate*' \
+	  ROUTED_IMAGE=$(abspath $(PICTURES)/eco1_layout_routed.png) $(PICTURE) > $(PICTURES)/eco1_picture.log
+
 # the release-1.0 layout, then the ECO to its GDS
-eco-layout: layout eco-final eco-gds
+eco-layout: layout eco-final eco-gds eco-picture
 
 # ownership protocol models, outside CI
 model:

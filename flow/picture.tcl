@@ -71,6 +71,16 @@ gui::show {
     gui::set_display_controls "Misc/Labels" visible true
   }
 
+  # an ECO's cells, highlighted on the placement: ECO_CELLS holds the patterns of their names
+  if {[info exists ::env(ECO_IMAGE)]} {
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+    foreach pattern $::env(ECO_CELLS) {
+      select -type Inst -name $pattern -highlight 0
+    }
+    save_image -width $width $::env(ECO_IMAGE)
+    gui::clear_highlights -1
+  }
+
   # global routing congestion over all layers, on the placement
   if {[info exists ::env(CONGESTION_IMAGE)]} {
     gui::set_display_controls "Shape Types/Routing/*" visible false
