@@ -19,3 +19,23 @@ topix_mcw,setup_slack_ns,0.086194
 topix_mcw,synth_cells,49970
 topix_mcw,timed_endpoints,69952
 topix_mcw,wire_length_um,527635
+topix_mcw_eco1,bench_idle_end_ns,3388
+topix_mcw_eco1,bench_idle_start_ns,388
+topix_mcw_eco1,bench_read_cells_per_cycle,1
+topix_mcw_eco1,bench_read_latency_cycles,6
+topix_mcw_eco1,bench_steady_end_ns,3809
+topix_mcw_eco1,bench_steady_start_ns,1309
+topix_mcw_eco1,bench_write_cells_per_cycle,1
+topix_mcw_eco1,cell_area_um2,10774.1
+topix_mcw_eco1,core_area_um2,39476.3
+topix_mcw_eco1,die_area_um2,41235.9
+topix_mcw_eco1,excepted_endpoints,8375
+topix_mcw_eco1,exceptions,15
+topix_mcw_eco1,hold_slack_ns,0.005828
+topix_mcw_eco1,max_delays_ns,1
+topix_mcw_eco1,period_ns,1
+topix_mcw_eco1,power_mw,90.5108
+topix_mcw_eco1,setup_slack_ns,0.086202
+topix_mcw_eco1,synth_cells,49965
+topix_mcw_eco1,timed_endpoints,70026
+topix_mcw_eco1,wire_length_um,536069
