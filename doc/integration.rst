@@ -312,6 +312,64 @@ the specification.
   64.7 of the 90.5 mW of the sign-off power figure, the IR drop (the macros modelled at 2 and 1 mW),
   and DRC and LVS, which take the macros as their LEF pins.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, which adds one register; the ports, pins, outline, macros and
+clocks are those of release 1.0, so the abstract, the pin placement and the supply hook-up do not
+change.
+
+Register map: ``FREE_CELLS_MIN`` at 0x014, read and loaded by a write (*Topix-MCW interface*,
+Registers). In release 1.0 an access to 0x014 ended with ``pslverr``; in release 1.1 it ends normally.
+Software that probes unused addresses must take 0x018 or another unlisted word instead. A write loads
+the current free counts whatever its data, so ``pwdata`` stays without a load above bit 9.
+
+The views of release 1.1 are written from the ECO's layout (``make views``, in
+``build/views_eco1``), and read alone as for release 1.0, with the same ports and arc counts:
+
+=============================== ============ ============ =============
+figure                          views        final report sign-off
+=============================== ============ ============ =============
+setup, ``func``, SS             74.8 ps      74.8 ps      86.2 ps
+hold, ``func``, SS              26.0 ps      26.0 ps      20.5 ps
+setup, ``func``, FF             245.2 ps     245.2 ps     268.0 ps
+hold, ``func``, FF              7.7 ps       7.7 ps       5.8 ps
+setup, ``shift``, SS            106.1 ps     106.1 ps     132.2 ps
+hold, ``shift``, SS             26.0 ps      26.0 ps      20.5 ps
+setup, ``shift``, FF            535.8 ps     535.8 ps     548.5 ps
+hold, ``shift``, FF             7.7 ps       7.7 ps       5.8 ps
+=============================== ============ ============ =============
+
+The views and their checks were made by ``make views`` on the ECO's layout, the final report by the
+flow's final step on the ECO's database, and the sign-off figures by run eco-1 (``runs/release_1_1.rst``).
+The worst ``shift`` setup paths are the ECO's new read cones from the held APB address into the
+read-data register. The worst hold at FF is now a write-data path into the cell macro of slice 0,
+bank 0, whose clock arrives 3 ps later than in release 1.0.
+
+All 1,704 budgeted ports keep their budgets. The ECO's flops widen the core tree's register arrivals
+at SS to 277.0 to 334.5 ps (329.0 in release 1.0), from which the budget check counts, so the port
+margins read up to 27 ps below those of release 1.0 although no port path changed; the worst of each
+group:
+
+=========== === ===== ====== ================= ========= ================= =======
+interface   dir ports budget worst setup       margin    worst hold        margin
+=========== === ===== ====== ================= ========= ================= =======
+ingress     in  537   400 ps ``in_valid``      52.0 ps   ``in_data[271]``  9.9 ps
+ingress     out 1     400 ps ``in_ready``      116.1 ps  ``in_ready``      32.1 ps
+requests    in  464   450 ps ``req_valid[3]``  30.6 ps   ``req_cells[13]`` 1.5 ps
+requests    out 16    450 ps ``req_credit[6]`` 76.9 ps   ``req_credit[9]`` 20.8 ps
+discards    in  45    450 ps ``clr_valid``     115.6 ps  ``clr_seq[4]``    13.2 ps
+discards    out 1     450 ps ``clr_ready``     92.6 ps   ``clr_ready``     28.8 ps
+descriptors in  1     450 ps ``desc_credit``   212.7 ps  ``desc_credit``   20.8 ps
+descriptors out 53    450 ps ``desc_valid``    87.8 ps   ``desc_valid``    15.4 ps
+read data   out 530   550 ps ``rd_valid``      51.6 ps   ``rd_data[463]``  22.8 ps
+APB         in  22    4 ns   ``psel``          5545.9 ps ``paddr[3]``      9.3 ps
+APB         out 34    4 ns   ``prdata[1]``     5644.5 ps ``pslverr``       44.7 ps
+=========== === ===== ====== ================= ========= ================= =======
+
+Idle power of release 1.1 is 11.50% of full load with random idle inputs and 5.49% with held ones
+(release 1.0: 11.50% and 5.48%), from the own checks on the ECO's layout.
+
 Status
 ------
 
@@ -321,3 +379,7 @@ with every own check passed, and ``make views`` on the same build wrote and read
 handed over. The layout is the same as that of run route-3 (the RTL freeze, commit 92c7afb), and
 every figure in these notes that names route-3 came out the same in release-1. Figures that rest on
 the macros' typical-only timing views are estimates.
+
+Release 1.1 (ECO 1 on the release-1.0 database) is signed off by run release-1.1, the clean rebuild
+described in ``runs/release_1_1.rst``; its figures above come from run eco-1, which the clean rebuild
+repeated.

@@ -420,7 +420,10 @@ the register reaches the core, or the core is in reset.
 case                                                 outcome
 ==================================================== ==============================================================
 core reset                                           both fields 256; the counts are 256 too
-read in the first cycle after a core reset           256 and 256
+read in the first cycle after a core reset           256 and 256; an APB access reaches the core only after the core
+                                                     reset has crossed to the APB side, so the first access after
+                                                     a core reset comes some cycles later and reads 256 and 256 if
+                                                     no cell was taken in between
 allocations of bank b in a burst                     field b follows the count down, one a cycle, and holds its
                                                      lowest value once frees raise the count again
 write in the same cycle as an allocation of bank b   field b is loaded with the count before the allocation; a

@@ -576,6 +576,17 @@ every descriptor and every counter with the model. One testbench runs every case
        40 ns minimum, from a random start state, in each cycle of an APB read and write, with the
        neighbours leaving reset up to twelve cycles before and after the block
      - state after reset, credits, ``pslverr``, an access in the first cycle after each reset ends
+   * - free_min
+     - (from release 1.1) one traffic window after a core reset, repeated with an APB access moved
+       one core cycle further each time: bursts of allocations in each bank, frees that raise the
+       counts again, writes of ``FREE_CELLS_MIN`` in the same cycle as an allocation or a free of
+       either bank or while only the other bank moves, a free and an allocation of one bank in one
+       cycle, a write during a core reset
+     - the counts of every cycle from reads of ``FREE_CELLS``, each field computed from them by the
+       interface's definition, and every read of ``FREE_CELLS_MIN`` against it; a read after each
+       window shows that reads load nothing; the test fails if a same-cycle case never occurs. The
+       other runs read the register at every settle against the model's bounds, and write it when
+       nothing moves
    * - order
      - requests of one port back to back, a long packet to one port followed by a multicast packet
        to it and another, a port that resumes after more than 512 cells have been written since its
@@ -608,6 +619,21 @@ four of them from the design, and the fifth needs ``scan_en``, which the RTL ben
      - The core reset lasts at least 40 ns, and both registers are zero or rewritten before use
        once their inputs have been in reset for two cycles.
 
+For release 1.1 the sign-off mutant draw on the patched RTL held no mutant in the new logic (28 of
+30 caught, 17 of 20 in control logic, the same five survivors as above). A probe of 22 mutants of the
+new logic, each run through the whole bench in a scratch copy outside the build, found one gap, a load
+on any access rather than on a write, which the ``free_min`` test now catches. Two of those mutants
+survive, and no legal stimulus tells them from the design: a fall test of ``<=`` for ``<`` only opens
+the register's clock gate more often, and a reset value above 256 reads as 256, since a read returns
+the lower of the field and the count, which is 256 after a reset.
+
+The bench checks ``FREE_CELLS_MIN`` at the ports alone, so some of its cases are seen only in part:
+whether a write in the cycle of an allocation loads the count before or after it gives the same reads
+from the next cycle on (only the free case tells them apart); a free and an allocation of one bank in
+one cycle leave the count as it is, so the test proves from its totals that such cycles occurred but
+not which; the reset value reads only as at least 256; the sweep takes the crossing to be as long for
+a write as for a read; and the register's clock gate, which only saves power, is not seen.
+
 The block signs off with the sign-off command at its one level. The design is flat, with no hardened
 partition inside, so the flat timing of the routed netlist with its extracted parasitics, in
 ``func`` and ``shift`` at SS, TT and FF, is the level's own timing. Short scripts of our own cover what
@@ -618,7 +644,74 @@ targets, the early sign-off check and the equivalence proof of that netlist. ``m
 the block from a clean checkout, runs the whole sign-off with the release bars, which compares its
 figures with those recorded in ``runs/signoff.csv``, and then the project's own checks on the same
 layout; it passes only when both pass. ``make signoff-record`` records the figures in a plain whole
-run.
+run. From release 1.1 on, ``make signoff`` does this for the layout of the latest ECO, with that ECO's
+configuration (see Engineering changes), and ``make signoff-base`` for the release-1.0 layout. CI also
+runs the ECO configuration's lock, design and bench on the patched copy.
+
+Engineering changes
+-------------------
+
+A change after hand-off is made as an ECO on the routed database of the release before it, so that
+the rest of the layout, already signed off, stays as it is. The release's RTL, testbench, constraints
+and layout scripts are not edited: ``make layout`` keeps rebuilding the release database, and the
+change is a patch in ``eco/`` that the build applies to a copy of the sources under ``build/``.
+
+ECO 1 (release 1.1) adds the register ``FREE_CELLS_MIN`` (*Topix-MCW interface*, Registers). In the
+RTL it is eighteen flops in ``mcw_regs`` behind a clock gate of their own, whose enable is a fall of
+either count below its field, a write to the register or the reset; the read path gains word 5, and
+the error flag's decode gains it too. The steps, all under ``make eco-layout``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - step
+     - what it does
+   * - patched sources
+     - ``eco/eco1.patch`` (RTL, testbench, model and bench list) applied to a copy of the release
+       sources in ``build/eco1/src``
+   * - synthesis
+     - the patched RTL, with the release's synthesis script and constraints
+   * - patch of the database
+     - ``scripts/eco_cone.py`` compares the release's synthesis netlist with the new one by
+       structural signatures (ports, register outputs by register name, and each gate's function
+       over its inputs, buffers passed through) and finds the new registers and, among the registers
+       that ``eco/eco1.mk`` names as touched by the change, the input pins whose logic changed. It
+       copies each such pin's fan-in cone whole from the new netlist, down to register, clock gate
+       and macro outputs and input ports, which it names by the routed database's cell pin or port
+   * - ECO on the routed database
+     - ``flow/eco.tcl`` on the release's ``6_final.odb``: the filler cells leave; the cone's gates and
+       nets are created, the changed registers take their new next state, and gates left without a
+       load are removed, repeatedly; each new flop becomes its SDFH scan twin; the new clock gate
+       takes its clock from the tree net of the unit's read-data clock gate and drives its flops
+       directly; the new flops join the scan chain of the flop nearest to them, ahead of it, so that
+       there are still 12 chains; the new cells are placed beside the cells they connect to and
+       legalised with every other cell locked; the new logic is repaired at both corners with the
+       cells of the start kept as they are (no resize, no removal), and legalised again; only the
+       nets whose pins changed lose their wires and are routed again (incremental global route, then
+       detailed route); the fill goes back
+   * - final report and GDS
+     - the flow's final report, DEF, netlist, parasitics and GDS for the ECO's own results folder
+       (``build/flow/results/asap7/topix_mcw/eco1``), so that the release database stays as built
+   * - [frozen] table
+     - ``scripts/eco_frozen.py`` writes the removed cells and the new registers, the exceptions of
+       the ECO's sign-off configuration, into ``signoff/topix_mcw_eco1.frozen.toml``; the final
+       stage fails when the committed table differs from the build's
+   * - sign-off
+     - ``signoff/topix_mcw_eco1.toml`` includes the same locked limits and points the design, the
+       bench and the synthesis netlist at the patched copy, and the layout at the ECO's results. Its
+       ``[frozen]`` check compares the ECO's layout with the release database: ports, pins, pin order,
+       outline, placement and clock tree are kept, the exceptions aside. Its goals bound the cells
+       added, removed, resized and moved and the nets routed again (below)
+
+The ECO's goals come from the size of the synthesized patch, as its run record derives them: cells
+added at most the patch's cells plus a tenth for the repair of its paths; cells removed at most the
+gates of the routed netlist's fan-in cones of the moved pins, the most that the change can leave
+dead; no start cell moved or resized; nets routed again at most those that the patch creates or
+reads, those of the old cones, and a few of the clock tree and the scan chain. The first ECO, which
+took any net of the routed database whose old signature matched as a cone input, failed equivalence
+on 37 registers: the layout flow's repair rebuilds logic between registers, so an inner net's name
+does not keep its signal, and the cones now stop only at registers and ports.
 
 Status
 ------
@@ -648,3 +741,8 @@ Release 1.0 is commit 6cf5b66: its ``make signoff`` from a clean clone with an e
 release-1) rebuilt the same layout, passed the whole sign-off with the release bars and every own
 check, and gave the same figures, with the idle power 5.48% of full load when idle inputs are held.
 The locked limits hold the die to at most 41,236 um2, and that run met it at 41,235.94 um2.
+
+Release 1.1 adds ``FREE_CELLS_MIN`` by ECO 1 on the routed database of release 1.0 (see Engineering
+changes). Its run eco-1 passed the whole sign-off of the ECO's layout, ``frozen`` against the
+release-1.0 database included, and every own check; the clean rebuild that declares it is run
+release-1.1 (``runs/release_1_1.rst``).
