@@ -292,7 +292,8 @@ $(VIEWS_WORK)/read.txt: $(VIEWS)/topix_mcw.lef $(foreach corner,ss tt ff,$(VIEWS
   $(foreach mode,func shift,$(VIEWS)/topix_mcw_$(mode).sdc) $(FLOW)/reports/$(VIEWS_STAGE)_func.txt \
   flow/read_views.tcl scripts/read_views.sh
 	PNR="$(PNR)" PLATFORM=$(PLATFORM) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
-	  FLOW_REPORTS=$(FLOW)/reports FLOW_STAGE=$(VIEWS_STAGE) scripts/read_views.sh $(VIEWS) $(VIEWS_WORK)
+	  FLOW_REPORTS=$(FLOW)/reports FLOW_STAGE=$(VIEWS_STAGE) \
+	  SIGNOFF_NAME=topix_mcw$(if $(filter base,$(VIEWS_LAYOUT)),,_$(VIEWS_LAYOUT)) scripts/read_views.sh $(VIEWS) $(VIEWS_WORK)
 
 # port budgets of the specification against the slow and fast timing views
 $(VIEWS_WORK)/budgets.txt: $(VIEWS)/topix_mcw_ss.lib $(VIEWS)/topix_mcw_ff.lib $(VIEWS)/topix_mcw_func.sdc \

@@ -10,6 +10,8 @@ out=${2:?$usage}
 reports=${FLOW_REPORTS:-build/flow/reports}
 stage=${FLOW_STAGE:-final}
 record=${SIGNOFF_RECORD:-runs/signoff.csv}
+# the configuration whose recorded figures go with these views: topix_mcw for release 1.0's layout
+config=${SIGNOFF_NAME:-topix_mcw}
 tolerance_ps=1
 failed=()
 items=0
@@ -61,7 +63,7 @@ flow_figure() {
 
 # sign-off run's figure in ps: signoff_figure NAME
 signoff_figure() {
-  awk -F, -v name="$1" '$2 == name { printf "%.1f", $3 * 1000 }' "$record" 2> /dev/null
+  awk -F, -v name="$1" -v config="$config" '$1 == config && $2 == name { printf "%.1f", $3 * 1000 }' "$record" 2> /dev/null
 }
 
 # abstract with the technology
@@ -139,7 +141,7 @@ fi
 # the sign-off run's figures, for comparison only: it extracts its own parasitics
 signoff_setup=$(signoff_figure setup_slack_ns)
 signoff_hold=$(signoff_figure hold_slack_ns)
-note signoff "worst of every mode and corner in $record: setup ${signoff_setup:-none} ps, hold ${signoff_hold:-none} ps (not checked here)"
+note signoff "worst of every mode and corner in $record ($config): setup ${signoff_setup:-none} ps, hold ${signoff_hold:-none} ps (not checked here)"
 
 if ((${#failed[@]})); then
   note verdict "views read alone: FAIL in ${failed[*]} ($items items)"
