@@ -143,4 +143,52 @@ What failed on the way
 Release 1.1 (release-1.1)
 -------------------------
 
-The clean rebuild that signs off release 1.1 is described below once it has run.
+Commit abcf27e. The project was cloned into a new folder, its ``build/`` pointed at a new, empty
+folder under the cache, and two commands ran there one after the other at a pinned thread count::
+
+   make signoff THREADS=8
+   make views THREADS=8
+
+``make signoff`` rebuilt the release-1.0 layout from the committed files (about 5 minutes), made
+ECO 1 on it (the patched copy, its synthesis, the patch, the ECO, the final report, GDS and pictures:
+about 2 minutes), ran ``signoff run signoff/topix_mcw_eco1.toml --release`` on the ECO's layout
+(32 minutes) and then the own checks on the same layout (29 minutes, 27 of them the idle power
+runs). It took 68 minutes and ended with exit status 0::
+
+   SIGNOFF PASS topix_mcw_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   own checks: PASS, 8 of 8 passed on the eco1 layout
+   make signoff: the command passed, the own checks passed on the eco1 layout
+
+Every check of the command passed under the release bars, ``frozen`` (7 of 7, with the 579 removals
+and 19 new cells on the tree allowed by its exceptions), the ECO's goals (9 of 9 with the bench and
+outline goals) and ``record`` (22 of 22 within tolerance of eco-1's figures) among them. There is no
+pending row and no fault is marked for release; the four faults of the configuration were planted and
+each made its check fail. Excerpt: ``signoff/release_1_1.txt``.
+
+The rebuild repeated the working build byte for byte: the release-1.0 database (``6_final`` DEF, netlist,
+SPEF and odb) has the same bytes as release-1's, so ``make layout`` still rebuilds release 1.0
+unchanged, and the ECO's ``6_1_fill.odb`` and its final DEF, netlist and SPEF have the same bytes as
+those of eco-1. The generated ``[frozen]`` table of the build equals the committed one. Every figure of
+the before-and-after table above came out the same.
+
+The own checks' verdict lines, as ``build/own_checks_eco1/summary.txt`` of this run quotes them::
+
+   equivalence: PASS on build/flow/results/asap7/topix_mcw/eco1/6_final.v, EQUIVALENT, 3479 of 3479 compare points, 635 outputs, 0 differences
+   scan shift: PASS on build/flow/results/asap7/topix_mcw/eco1/6_final.v, 12 chains, 16248 flops, 19392 bits shifted and compared, macro enables: 3103 cycles checked, 0 with an enable not at 0 in 10 s
+   xcheck: PASS on eco1_final, 3 seeds, 2199 core and 219 APB cycles checked after reset, 0 unknowns, in 1 s
+   idle power: PASS, 11.50% of full load (limit 15%), the worse of 11.50% with random idle inputs and 5.49% with held ones, in 1606 s
+   clock skew: PASS at SS, clk skew 34.4 ps (limit 80 ps), insertion clk 307.3 ps and pclk 169.0 ps
+   clock skew: PASS at TT, clk skew 26.2 ps (limit 80 ps), insertion clk 219.9 ps and pclk 113.6 ps
+   clock skew: PASS at FF, clk skew 23.4 ps (limit 80 ps), insertion clk 170.6 ps and pclk 82.9 ps
+   vt share: PASS, SLVT 0.0% of 66283 cells (limit 32%)
+   floorplan check: PASS at floorplan, 2 items
+   floorplan check: PASS at final, 25 items
+
+``make views`` then wrote the hand-off views of the ECO's layout and read each alone (exit status 0):
+10 items within 1 ps of the flow's final report, and 1,704 ports within their budgets. Its
+information line that quotes the recorded sign-off figures printed both configurations' figures run
+together (``setup 86.286.2 ps``), since ``runs/signoff.csv`` now holds two; the line is not checked,
+and ``scripts/read_views.sh`` now quotes only the figures of the layout's own configuration.
+
+This run is release 1.1. CI on a clean clone of the same commit passed (10 steps, 665 seconds, with
+the ECO configuration's lock, design and bench among them).

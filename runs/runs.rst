@@ -19,12 +19,16 @@ route-3   92c7afb  clock tree  +42.9     0        +8.1      --         --     10
 route-3   92c7afb  global rt.  +65.6     0        +10.1     0          --     10,622
 route-3   92c7afb  final       +73.9     0        +8.6      0          0      10,746
 release-1 6cf5b66  final       +73.9     0        +8.6      0          0      10,746
+eco-1     3dac039  ECO, final  +74.8     0        +7.7      --         0      10,774
+rel.-1.1  abcf27e  ECO, final  +74.8     0        +7.7      --         0      10,774
 ========= ======== =========== ========= ======== ========= ========== ====== ==========
 
 The DRC column counts sign-off's routing markers; the router's log showed the same 246 on route-1.
 The rows are the flow's own reports. Sign-off read route-3's final layout at +86.2 ps of setup and
 +7.2 ps of hold. Release-1 rebuilt the same layout from a clean clone with an empty build and gave
-the same figures; sign-off read it under the release bars at the same slacks.
+the same figures; sign-off read it under the release bars at the same slacks. Eco-1 and release-1.1
+are ECO 1 on release-1's routed database (the ECO re-routes only changed nets, so no global route
+overflow is measured); sign-off read that layout at +86.2 ps of setup and +5.8 ps of hold.
 
 Records
 -------
@@ -37,3 +41,6 @@ Records
   whole sign-off run that passed
 - ``release_1.rst``: release 1.0, the clean rebuild whose ``make signoff`` passed under the release
   bars with every own check, its closure paths (``release_1_paths.md``) and exceptions
+- ``release_1_1.rst``: ECO 1 on the routed release-1.0 database, its sign-off run eco-1 and release 1.1,
+  the clean rebuild whose ``make signoff`` passed under the release bars with every own check, its
+  closure paths (``release_1_1_paths.md``)
