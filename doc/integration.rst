@@ -380,6 +380,6 @@ handed over. The layout is the same as that of run route-3 (the RTL freeze, comm
 every figure in these notes that names route-3 came out the same in release-1. Figures that rest on
 the macros' typical-only timing views are estimates.
 
-Release 1.1 (ECO 1 on the release-1.0 database) is signed off by run release-1.1, the clean rebuild
-described in ``runs/release_1_1.rst``; its figures above come from run eco-1, which the clean rebuild
-repeated.
+Release 1.1 (ECO 1 on the release-1.0 database) is commit abcf27e, signed off by run release-1.1, the
+clean rebuild described in ``runs/release_1_1.rst``; its figures above come from run eco-1, which the
+clean rebuild repeated byte for byte, and ``make views`` there wrote and read the views of release 1.1.

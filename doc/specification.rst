@@ -744,5 +744,7 @@ The locked limits hold the die to at most 41,236 um2, and that run met it at 41,
 
 Release 1.1 adds ``FREE_CELLS_MIN`` by ECO 1 on the routed database of release 1.0 (see Engineering
 changes). Its run eco-1 passed the whole sign-off of the ECO's layout, ``frozen`` against the
-release-1.0 database included, and every own check; the clean rebuild that declares it is run
-release-1.1 (``runs/release_1_1.rst``).
+release-1.0 database included, and every own check. Release 1.1 is commit abcf27e: its ``make
+signoff`` from a clean clone with an empty build (run release-1.1, ``runs/release_1_1.rst``) rebuilt
+the release-1.0 database with the same bytes, made the ECO with the same bytes, and passed the whole
+sign-off of the ECO's layout under the release bars and every own check.

@@ -25,7 +25,7 @@ cones and flops, its clock gate) are highlighted on the placement of release 1.0
 | release | commit | what | run |
 |---|---|---|---|
 | 1.0 | 6cf5b66 | the block as specified | release-1 (`runs/release_1.rst`) |
-| 1.1 | see below | 1.0 with `FREE_CELLS_MIN`, made by ECO 1 on the routed 1.0 database | release-1.1 (`runs/release_1_1.rst`) |
+| 1.1 | abcf27e | 1.0 with `FREE_CELLS_MIN`, made by ECO 1 on the routed 1.0 database | release-1.1 (`runs/release_1_1.rst`) |
 
 Release 1.1 adds the register `FREE_CELLS_MIN` at 0x014, the lowest free count of each bank since
 the core reset or the last write (*Topix-MCW interface*, Registers). It was made after hand-off, as a
@@ -34,14 +34,24 @@ scripts of release 1.0 stay as they were, `make layout` still rebuilds the relea
 byte for byte, and the change is the patch `eco/eco1.patch` with the ECO script `flow/eco.tcl`
 (*Topix-MCW specification*, Engineering changes). No port, pin, macro, clock or outline changed.
 
-Release 1.1 is the commit whose `make signoff` from a clean clone with an empty build passes; run
-release-1.1 (`runs/release_1_1.rst`) is that run.
+Release 1.1 is commit abcf27e. Run release-1.1 cloned it into a new folder with an empty `build/` and
+ran `make signoff` there at 8 threads (68 minutes, exit status 0): the release-1.0 layout was rebuilt
+with the same bytes as release-1's, ECO 1 was made on it, the sign-off command ended SIGNOFF PASS
+under the release bars on the ECO's layout (31 checks passed, `frozen` against the release-1.0
+database and the comparison with the recorded figures among them), and all eight own checks passed
+on the same layout. `make views` then wrote and read the hand-off views of the ECO's layout. Record:
+`runs/release_1_1.rst`, excerpt `runs/signoff/release_1_1.txt`, closure paths
+`runs/release_1_1_paths.md`.
+
+Commits after abcf27e change only records, documents and the information line of the views' check;
+a change to the design, its constraints or its flow makes a new release with a run of its own.
 
 ## Targets and results
 
 Figures of release 1.1 come from run eco-1, the whole sign-off run of the ECO's layout (the layout
 of commit 3dac039's RTL, ECO and flow, which later commits keep; `runs/release_1_1.rst`), and from
-the own checks on that layout. Release 1.0's figures, from run release-1, are beside them where they differ. Paths that
+the own checks on that layout; run release-1.1 at commit abcf27e rebuilt the same layout byte for byte
+and gave the same figures. Release 1.0's figures, from run release-1, are beside them where they differ. Paths that
 touch the SRAM macros rest on their typical-only timing views, so those figures are estimates.
 
 | target | limit | release 1.1 | from |
@@ -63,7 +73,7 @@ touch the SRAM macros rest on their typical-only timing views, so those figures 
 ## Status
 
 Closed: release 1.1 is signed off. `make signoff` rebuilt the release-1.0 layout, made ECO 1 on it,
-and on the ECO's layout the sign-off command passed under the release bars (30 checks passed; antenna,
+and on the ECO's layout the sign-off command passed under the release bars (31 checks passed; antenna,
 rebuilt and levels do not apply) and all eight own checks passed: equivalence with the patched RTL,
 scan shift through all 12 chains with the 18 new flops in them, the four-state check after reset,
 idle power with idle inputs random and held, clock skew at SS, TT and FF, the SLVT share, and the
