@@ -393,7 +393,7 @@ RO is read-only, RW read and write, RC read and cleared by a write, RL read and 
 Release 1.0 ends an access to 0x014 with ``pslverr``; release 1.1 adds ``FREE_CELLS_MIN`` there.
 
 Lowest free counts
-^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~
 
 ``FREE_CELLS_MIN`` tells software how low each bank's free pool fell between two of its reads, which
 ``FREE_CELLS`` alone cannot, since it gives the count at the moment of the read. Its terms, for each

@@ -102,7 +102,7 @@ placed standard cells               66,016         66,283
 standard-cell area                  10,746.1 um2   10,774.1 um2
 router markers, sign-off DRC        0, 0           0, 0
 power, sustained workload           90.48 mW       90.51 mW
-mutants killed (all, control)       93.3%, 85%    93.3%, 85%
+mutants killed (all, control)       93.3%, 85%     93.3%, 85%
 =================================== ============== ==============
 
 The worst ``func`` setup path is still +86.2 ps (now ``g_pool[0].u_pool.free_count[0]`` to
