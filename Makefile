@@ -1,5 +1,6 @@
 # Topix-MCW build: platform copy, synthesis and the layout flow to GDS
 include tools/tools.mk
+include flow/grades.mk
 
 SHELL       := bash
 .SHELLFLAGS := -eu -o pipefail -c
@@ -7,8 +8,10 @@ SHELL       := bash
 .PHONY: all setup synth synth-units floorplan place timing-place equivalence check-floorplan FORCE \
         report-place cts grt route final gds picture layout equivalence-final
 
-BUILD     = build
-PLATFORM  = $(BUILD)/platform/asap7
+# Each speed grade builds in its own folder (flow/grades.mk); the platform copy is shared.
+BUILD     = $(MCW_BUILD)
+PLATFORM  = build/platform/asap7
+PLATFORM_STAMP = build/stamps/platform.hash
 SYNTH_DIR = $(BUILD)/synth
 FLOW      = $(BUILD)/flow
 STAMPS    = $(BUILD)/stamps
@@ -42,23 +45,24 @@ TYPICAL_LIBS = $(call corner_libs,TT)
 all: place timing-place check-floorplan equivalence
 
 # A stage is redone when the content of its inputs changes, not their dates: each stamp holds a
-# hash of the inputs and the settings, and is rewritten only when that hash changes.
+# hash of the inputs and the settings, the grade's core period among them, and is rewritten only when
+# that hash changes.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); printf '%s\n' '$(2)'; } | sha256sum > $@.new
+	@{ sha256sum $(1); printf '%s\n' '$(2)' 'CORE_PERIOD_PS=$(CORE_PERIOD_PS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(@F) changed"; fi
 endef
 
 # platform copy without the withdrawn macro
 setup: $(PLATFORM)/.copied
 
-$(STAMPS)/platform.hash: FORCE
+$(PLATFORM_STAMP): FORCE
 	@mkdir -p $(@D)
 	@{ find $(FLOW_HOME)/platforms/asap7 -type f -print0 | sort -z | xargs -0 sha256sum; \
 	   sha256sum flow/setup_platform.sh; } | sed 's|$(FLOW_HOME)||' | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(@F) changed"; fi
 
-$(PLATFORM)/.copied: $(STAMPS)/platform.hash
+$(PLATFORM)/.copied: $(PLATFORM_STAMP)
 	flow/setup_platform.sh $(PLATFORM)
 	touch $@
 
@@ -67,7 +71,7 @@ synth: $(NETLIST)
 
 $(STAMPS)/synth.hash: $(PLATFORM)/.copied FORCE
 	$(call stamp,$(RTL) $(SYNTH_TCL) constraints/func.sdc constraints/layout.sdc tools/tools.mk \
-	  $(STAMPS)/platform.hash,RTL=$(RTL))
+	  $(PLATFORM_STAMP),RTL=$(RTL))
 
 $(NETLIST): $(STAMPS)/synth.hash
 	test -x "$(SYNTH_EXE)" || { echo "error: the synthesis tool is not installed" >&2; exit 1; }
@@ -104,7 +108,7 @@ outline: $(NETLIST) flow/outline.tcl
 $(STAMPS)/floorplan.hash: $(NETLIST) $(FLOW)/outline.mk FORCE
 	$(call stamp,$(NETLIST) $(FLOW)/outline.mk constraints/func.sdc constraints/layout.sdc \
 	  flow/config.mk flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/layer_rc.tcl flow/scan_swap.tcl \
-	  tools/tools.mk $(STAMPS)/platform.hash,DONT_USE=$(DONT_USE))
+	  tools/tools.mk $(PLATFORM_STAMP),DONT_USE=$(DONT_USE))
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash
 	test -x "$(PNR_EXE)" || { echo "error: the place and route tool is not installed" >&2; exit 1; }
@@ -252,13 +256,17 @@ $(PICTURES)/congestion_grt.png: $(CTS_DEF) flow/picture.tcl flow/global_route.tc
 # hand-off views of the routed block: GDS, abstract, netlist, parasitics, constraints and a timing
 # view at each corner, then the checks that every view reads alone and that the timing views leave
 # the specification's port budgets
-# the views of release 1.1 are those of the ECO's layout; VIEWS_LAYOUT=base gives release 1.0's
-VIEWS_LAYOUT ?= eco1
-VIEWS_FINAL = $(FLOW)/results/asap7/topix_mcw/$(VIEWS_LAYOUT)
-VIEWS_STAGE = $(if $(filter base,$(VIEWS_LAYOUT)),final,$(VIEWS_LAYOUT)_final)
-VIEWS      = $(BUILD)/views$(if $(filter base,$(VIEWS_LAYOUT)),,_$(VIEWS_LAYOUT))
+# make views does both speed grades, one after the other; make views-grade GRADE=... does one.
+VIEWS_FINAL = $(RESULTS)
+VIEWS_STAGE = final
+VIEWS      = $(BUILD)/views
 VIEWS_WORK = $(VIEWS)_work
-views: $(VIEWS_WORK)/read.txt $(VIEWS_WORK)/budgets.txt
+.PHONY: views-grade
+views:
+	@status=0; for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory views-grade GRADE=$$grade || status=1; done; exit $$status
+
+views-grade: $(VIEWS_WORK)/read.txt $(VIEWS_WORK)/budgets.txt
 
 $(VIEWS)/topix_mcw.gds: $(VIEWS_FINAL)/6_final.gds $(VIEWS_FINAL)/6_final.odb
 	mkdir -p $(VIEWS)
@@ -293,7 +301,7 @@ $(VIEWS_WORK)/read.txt: $(VIEWS)/topix_mcw.lef $(foreach corner,ss tt ff,$(VIEWS
   flow/read_views.tcl scripts/read_views.sh
 	PNR="$(PNR)" PLATFORM=$(PLATFORM) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 	  FLOW_REPORTS=$(FLOW)/reports FLOW_STAGE=$(VIEWS_STAGE) \
-	  SIGNOFF_NAME=topix_mcw$(if $(filter base,$(VIEWS_LAYOUT)),,_$(VIEWS_LAYOUT)) scripts/read_views.sh $(VIEWS) $(VIEWS_WORK)
+	  SIGNOFF_NAME=$(SIGNOFF_NAME) scripts/read_views.sh $(VIEWS) $(VIEWS_WORK)
 
 # port budgets of the specification against the slow and fast timing views
 $(VIEWS_WORK)/budgets.txt: $(VIEWS)/topix_mcw_ss.lib $(VIEWS)/topix_mcw_ff.lib $(VIEWS)/topix_mcw_func.sdc \
@@ -309,7 +317,7 @@ upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 equivalence: $(BUILD)/equivalence/passed
 
 $(STAMPS)/equivalence.hash: $(RESULTS)/3_place.odb FORCE
-	$(call stamp,$(RTL) $(RESULTS)/3_place.v $(EQUIV) tools/tools.mk $(STAMPS)/platform.hash,RTL=$(RTL))
+	$(call stamp,$(RTL) $(RESULTS)/3_place.v $(EQUIV) tools/tools.mk $(PLATFORM_STAMP),RTL=$(RTL))
 
 $(BUILD)/equivalence/passed: $(STAMPS)/equivalence.hash
 	rm -f $@
@@ -372,55 +380,62 @@ bench:
 early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
 
-# The sign-off of release 1.1: the release-1.0 layout is rebuilt, ECO 1 is made on it, and the
-# command runs under the release bars on the ECO's layout (signoff/topix_mcw_eco1.toml), then the
-# project's own checks on the same layout. The command refuses --record together with --release, so
-# the release run compares its figures with the recorded ones, and the -record targets write them in
-# a plain whole run. Both parts always run; the target fails when either fails, and says which.
-# signoff-base signs off the release-1.0 layout alone, as release 1.0 was.
-.PHONY: signoff signoff-record signoff-base signoff-base-record own-checks eco-bench
-define signoff_and_own
-	@status=0; \
-	signoff run $(1) --release --out $(BUILD)/signoff/$(2) || status=$$?; \
-	own=0; LAYOUT=$(3) scripts/own_checks.sh || own=1; \
-	echo "make $@: the command $$( ((status == 0)) && echo passed || echo "failed (exit $$status)"), \
-	  the own checks $$( ((own == 0)) && echo passed || echo failed) on the $(3) layout"; \
+# The sign-off of both speed grades, one after the other. Each grade's layout is rebuilt to its GDS,
+# the command runs on it, then the project's own checks on the same layout. A grade with no row in
+# signoff/pending runs under the release bars; a grade with rows gets a whole run that must end
+# SIGNOFF OPEN, which the command gives only when all that fails is on those rows. The command refuses
+# --record together with --release, so the release run compares its figures with the recorded ones,
+# and signoff-record writes them in a plain whole run. Both parts always run; a grade fails when
+# either fails, and each grade ends with a summary line.
+.PHONY: signoff signoff-grade signoff-record own-checks
+signoff:
+	@status=0; for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || status=1; done; \
+	echo "make signoff, summary of each grade:"; \
+	for grade in $(GRADES); do \
+	  cat $$($(MAKE) --no-print-directory -s print-build GRADE=$$grade)/signoff_summary.txt 2> /dev/null || \
+	    echo "grade $$grade: no summary"; done; \
+	exit $$status
+
+.PHONY: print-build
+print-build:
+	@echo $(BUILD)
+
+# rows of signoff/pending for this grade's configuration (NAME: or NAME-VARIANT:)
+PENDING_ROWS = $(shell awk '$$1 ~ /^$(SIGNOFF_NAME)(-[^:]*)?:/' signoff/pending 2> /dev/null | wc -l)
+signoff-grade: layout
+	@mkdir -p $(BUILD); rm -f $(BUILD)/signoff_summary.txt; status=0; \
+	if (( $(PENDING_ROWS) == 0 )); then \
+	  bars=release; signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release || status=$$?; \
+	else \
+	  bars="a whole run with $(PENDING_ROWS) pending rows"; \
+	  signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/release | tee $(BUILD)/signoff/release.log || status=$$?; \
+	  if ((status == 0)) && [[ "$$(tail -1 $(BUILD)/signoff/release.log)" != "SIGNOFF OPEN"* ]]; then \
+	    echo "the grade has pending rows, so its run must end SIGNOFF OPEN"; status=1; fi; \
+	fi; \
+	own=0; scripts/own_checks.sh || own=1; \
+	echo "grade $(GRADE) ($(CORE_PERIOD_PS) ps): the command $$( ((status == 0)) && echo passed || echo "failed (exit $$status)") \
+	  under $$bars; the own checks $$( ((own == 0)) && echo passed || echo failed)" | tee $(BUILD)/signoff_summary.txt; \
 	((status == 0 && own == 0))
-endef
-signoff: eco-layout
-	$(call signoff_and_own,signoff/topix_mcw_eco1.toml,release_eco1,eco1)
 
-signoff-record: eco-layout
-	signoff run signoff/topix_mcw_eco1.toml --record --out $(BUILD)/signoff/whole_eco1
-
-signoff-base: layout
-	$(call signoff_and_own,$(SIGNOFF_CONFIG),release,base)
-
-signoff-base-record: layout
+signoff-record: layout
 	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/whole
-
-# the ECO's function group on the patched copy: lock, design and bench
-eco-bench: $(BUILD)/eco1/src/.patched
-	signoff run signoff/topix_mcw_eco1.toml --only lock,design,bench -j 6 --out $(BUILD)/signoff/eco1_bench
 
 own-checks:
 	scripts/own_checks.sh
 
-# Each own check on the layout as it stands, without remaking it: scripts/own_checks.sh runs these.
-# LAYOUT=eco1 runs them on the ECO's layout, against the patched RTL and its synthesis; the floorplan
-# check reads the release floorplan, which the ECO keeps.
-LAYOUT ?= base
-FINAL       = $(FLOW)/results/asap7/topix_mcw/$(LAYOUT)
-LAYOUT_TAG  = $(if $(filter base,$(LAYOUT)),,_$(LAYOUT))
-OWN_RTL     = $(if $(filter base,$(LAYOUT)),$(RTL),$(ECO_RTL))
-OWN_STAGES  = $(if $(filter base,$(LAYOUT)),$(SYNTH_DIR),$(ECO_SYNTH))/stages
-OWN_TAG     = $(if $(filter base,$(LAYOUT)),6_final,$(LAYOUT)_final)
+# Each own check on the grade's layout as it stands, without remaking it: scripts/own_checks.sh runs
+# these.
+FINAL       = $(RESULTS)
+OWN_RTL     = $(RTL)
+OWN_STAGES  = $(SYNTH_DIR)/stages
+OWN_TAG     = 6_final
 OWN = own-equivalence own-scan_shift own-xcheck own-idle_power own-clock_skew own-vt_share \
       own-floorplan own-final_layout
 .PHONY: $(OWN)
 own-equivalence:
 	SYNTH_EXE="$(SYNTH_EXE)" EQUIV_EXE="$(EQUIV_EXE)" THREADS=$(THREADS) \
-	  $(EQUIV) $(BUILD)/equivalence_final$(LAYOUT_TAG) $(FINAL)/6_final.v $(OWN_STAGES) "$(SLOW_LIBS)" $(OWN_RTL)
+	  $(EQUIV) $(BUILD)/equivalence_final $(FINAL)/6_final.v $(OWN_STAGES) "$(SLOW_LIBS)" $(OWN_RTL)
 
 own-scan_shift:
 	SIM="$(SIM)" TAG=$(OWN_TAG) scripts/scan_shift.sh $(FINAL)/6_final.v
@@ -429,16 +444,16 @@ own-xcheck:
 	SIM="$(SIM)" scripts/xcheck.sh $(patsubst 6_%,%,$(OWN_TAG)) $(FINAL)/6_final.v
 
 own-idle_power:
-	LIBS="$(TYPICAL_LIBS)" PNR="$(PNR)" THREADS=$(THREADS) TAG=$(OWN_TAG) \
+	LIBS="$(TYPICAL_LIBS)" PNR="$(PNR)" THREADS=$(THREADS) TAG=$(OWN_TAG) PERIOD_NS=$(CORE_PERIOD_NS) \
 	  scripts/idle_power.sh $(FINAL)/6_final.v $(FINAL)/6_final.spef
 
 own-clock_skew:
-	mkdir -p $(BUILD)/skew$(LAYOUT_TAG)
+	mkdir -p $(BUILD)/skew
 	status=0; \
 	$(foreach corner,SS TT FF, \
 	  ODB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef SDC=constraints/func.sdc CORNER=$(corner) \
-	    LIBS="$(call corner_libs,$(corner))" $(PNR) scripts/clock_skew.tcl > $(BUILD)/skew$(LAYOUT_TAG)/$(corner).log 2>&1 || status=1; \
-	  grep -E '^(clk|pclk|clock skew)' $(BUILD)/skew$(LAYOUT_TAG)/$(corner).log || status=1;) \
+	    LIBS="$(call corner_libs,$(corner))" $(PNR) scripts/clock_skew.tcl > $(BUILD)/skew/$(corner).log 2>&1 || status=1; \
+	  grep -E '^(clk|pclk|clock skew)' $(BUILD)/skew/$(corner).log || status=1;) \
 	exit $$status
 
 own-vt_share:
@@ -456,129 +471,6 @@ own-final_layout:
 .PHONY: fault-signal-wire-on-m8
 fault-signal-wire-on-m8:
 	ODB=$(FINAL)/6_final.odb $(PNR) tests/faults/signal_wire_on_m8.tcl
-
-# --- ECO 1 (release 1.1) on the routed release-1.0 database ---------------------------------------
-# The patched sources are a copy under build/eco1/src; synthesis of the copy, the patch of the routed
-# database (scripts/eco_cone.py), the ECO itself (flow/eco.tcl) and the flow's final report and GDS
-# for the ECO's own results folder. The release-1.0 database stays as built.
-include eco/eco1.mk
-ECO          = $(BUILD)/eco1
-ECO_SRC      = $(ECO)/src
-ECO_RTL      = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
-ECO_SYNTH    = $(ECO)/synth
-ECO_NETLIST  = $(ECO_SYNTH)/topix_mcw.v
-ECO_RESULTS  = $(FLOW)/results/asap7/topix_mcw/eco1
-ECO_LOGS     = $(FLOW)/logs/asap7/topix_mcw/eco1
-ECO_SOURCES  = $(shell git ls-files rtl tb) design.json
-FILL_CELLS   = $(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
-                 $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
-.PHONY: eco-src eco-synth eco eco-final eco-gds eco-layout
-
-# the sources of release 1.0 with the patch applied; design.json names the copy's files
-eco-src: $(ECO_SRC)/.patched
-
-$(STAMPS)/eco_src.hash: FORCE
-	$(call stamp,$(ECO_SOURCES) eco/eco1.patch,)
-
-$(ECO_SRC)/.patched: $(STAMPS)/eco_src.hash
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp --parents $(ECO_SOURCES) $(ECO_SRC)/
-	patch -p1 -s -d $(ECO_SRC) < eco/eco1.patch
-	sed -i -E 's#"(rtl|tb)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json
-	touch $@
-
-# synthesis of the patched RTL, as for the release
-eco-synth: $(ECO_NETLIST)
-
-$(STAMPS)/eco_synth.hash: $(ECO_SRC)/.patched $(PLATFORM)/.copied FORCE
-	$(call stamp,$(ECO_RTL) $(SYNTH_TCL) constraints/func.sdc constraints/layout.sdc tools/tools.mk \
-	  $(STAMPS)/platform.hash,)
-
-$(ECO_NETLIST): $(STAMPS)/eco_synth.hash
-	rm -rf $(ECO_SYNTH) && mkdir -p $(ECO_SYNTH)
-	THREADS=$(THREADS) $(SYNTH) $(SYNTH_TCL) $(PLATFORM) $(ECO_SYNTH) constraints/layout.sdc $(ECO_RTL) 2>&1 | tee $(ECO_SYNTH)/synth.log
-
-# the patch: cones of the changed and new registers, against the routed netlist
-PATCH_LEFS = $(foreach vt,R L,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-             $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM)/lef/$(macro).lef)
-$(STAMPS)/eco_patch.hash: $(ECO_NETLIST) $(RESULTS)/6_final.odb FORCE
-	$(call stamp,$(ECO_NETLIST) $(NETLIST) $(RESULTS)/6_final.v scripts/eco_cone.py eco/eco1.mk,)
-
-$(ECO)/patch.tcl: $(STAMPS)/eco_patch.hash
-	python3 scripts/eco_cone.py --old $(NETLIST) --new $(ECO_NETLIST) --final $(RESULTS)/6_final.v \
-	  --lef $(PATCH_LEFS) --registers $(ECO1_REGISTERS) --prefix eco1_ --out $@.part | tee $(ECO)/patch.txt
-	mv $@.part $@
-
-# the ECO on the routed database, written as the fill stage of the flow's eco1 variant
-eco: $(ECO_RESULTS)/6_1_fill.odb
-
-$(STAMPS)/eco.hash: $(ECO)/patch.tcl FORCE
-	$(call stamp,$(ECO)/patch.tcl flow/eco.tcl flow/layer_rc.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc \
-	  tools/tools.mk,FILL_CELLS=$(FILL_CELLS) DONT_USE=$(DONT_USE_LATE))
-
-$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco.hash
-	rm -rf $(ECO_RESULTS) $(ECO_LOGS) && mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	ODB=$(RESULTS)/6_final.odb PATCH=$(ECO)/patch.tcl OUT=$(ECO_RESULTS) PREFIX=eco1_ SETUP_MARGIN=20 HOLD_MARGIN=10 \
-	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" SDC=$(RESULTS)/6_final.sdc PLATFORM_DIR=$(PLATFORM) \
-	  DONT_USE="$(DONT_USE_LATE)" FILL_CELLS="$(FILL_CELLS)" ROUTE_ARGS="-output_drc $(ECO_RESULTS)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1" \
-	  $(PNR) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco.log
-
-# the flow's final report, DEF, netlist, parasitics and GDS of the ECO's database
-ORFS_ECO = $(ORFS_LATE) FLOW_VARIANT=eco1
-eco-final: $(ECO_RESULTS)/6_final.odb $(FLOW)/reports/eco1_final_func.txt
-
-$(STAMPS)/eco_final.hash: $(ECO_RESULTS)/6_1_fill.odb FORCE
-	$(call stamp,$(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc flow/config.mk flow/layer_rc.tcl tools/tools.mk,)
-
-$(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco_final.hash
-	$(ORFS_ECO) do-6_report
-
-$(STAMPS)/eco_final_report.hash: $(ECO_RESULTS)/6_final.odb FORCE
-	$(call stamp,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef flow/report_stage.tcl $(LOG_FIGURES_TCL) \
-	  $(ROUTE_CHECK_TCL) scripts/check_drc_report.sh,)
-
-$(FLOW)/reports/eco1_final_func.txt: $(STAMPS)/eco_final_report.hash $(ECO)/frozen.toml
-	cmp $(ECO)/frozen.toml $(ECO_FROZEN) || \
-	  { echo "error: $(ECO_FROZEN) does not match this ECO; run make eco-frozen and commit it" >&2; exit 1; }
-	$(call report_stage,eco1_final,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,$(ECO_LOGS)/6_0_eco.log $(ECO_LOGS)/6_report.log)
-	ODB=$(ECO_RESULTS)/6_final.odb REPORT=$(FLOW)/reports/eco1_final_drc.rpt $(PNR) $(ROUTE_CHECK_TCL) > $(FLOW)/reports/eco1_final_drc.log
-	scripts/check_drc_report.sh $(FLOW)/reports/eco1_final_drc.rpt
-
-# the [frozen] table of the ECO's sign-off configuration, from the ECO's own lists; the final stage
-# fails when the committed table differs from the one that this build gives
-ECO_FROZEN = signoff/topix_mcw_eco1.frozen.toml
-.PHONY: eco-frozen
-$(ECO)/frozen.toml: $(ECO_RESULTS)/6_1_fill.odb scripts/eco_frozen.py
-	python3 scripts/eco_frozen.py --start $(RESULTS)/6_final.def --removed $(ECO_RESULTS)/eco_removed.txt \
-	  --patch $(ECO)/patch.tcl --out $@
-
-eco-frozen: $(ECO)/frozen.toml
-	cp $< $(ECO_FROZEN)
-
-eco-gds: $(ECO_RESULTS)/6_final.gds
-
-$(STAMPS)/eco_gds.hash: $(ECO_RESULTS)/6_final.odb FORCE
-	$(call stamp,$(ECO_RESULTS)/6_final.def flow/gds_pins.py flow/config.mk,)
-
-$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco_gds.hash
-	$(ORFS_ECO) do-gds
-	klayout -zz -r flow/gds_pins.py -rd source=$(ECO_RESULTS)/6_1_merged.gds -rd target=$@
-
-# pictures of the ECO's layout: its routing, and its cells (the patch's, its repair buffers aside,
-# and the new registers) highlighted on the placement
-.PHONY: eco-picture
-eco-picture: $(PICTURES)/eco1_cells.png
-
-$(PICTURES)/eco1_cells.png $(PICTURES)/eco1_layout_routed.png &: $(ECO_RESULTS)/6_final.odb flow/picture.tcl
-	mkdir -p $(PICTURES)
-	DEF=$(ECO_RESULTS)/6_final.def ECO_IMAGE=$(abspath $(PICTURES)/eco1_cells.png) \
-	  ECO_CELLS='eco1_* u_regs.free_min* u_regs.u_min_gate*' \
-	  ROUTED_IMAGE=$(abspath $(PICTURES)/eco1_layout_routed.png) $(PICTURE) > $(PICTURES)/eco1_picture.log
-
-# the release-1.0 layout, then the ECO to its GDS
-eco-layout: layout eco-final eco-gds eco-picture
 
 # ownership protocol models, outside CI
 model:

@@ -73,7 +73,8 @@
       "+test=order +seed=8",
       "+test=random +seed=9",
       "+test=random +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=free_min +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,7 +1,12 @@
 # Topix-MCW functional mode (times in ps, loads in fF)
 
 # core clock
-create_clock -name clk -period 1000 [get_ports clk]
+# The period is the speed grade's: 1000 ps for 1.0 GHz, 833 ps for 1.2 GHz (flow/grades.mk, and the
+# sign-off configuration of each grade). Nothing else in the constraints differs between the grades.
+if {![info exists ::env(CORE_PERIOD_PS)] || ![string is double -strict $::env(CORE_PERIOD_PS)]} {
+  error "CORE_PERIOD_PS, the core clock period of the speed grade in ps, is not set"
+}
+create_clock -name clk -period $::env(CORE_PERIOD_PS) [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -106,7 +111,11 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # clock crossings
 # The core samples the APB request through a synchronizer and takes the held address and data
-# only after it, so these paths need a bound, not a setup check against pclk.
+# only after it, so these paths need a bound, not a setup check against pclk. The bound is 1000 ps
+# in both speed grades, not the core period: the core samples the held word no earlier than three
+# core periods after the request reaches its synchronizer (the two synchronizer stages and the access
+# register come first), so at 833 ps the word has 2.5 ns. 1000 ps is within the specification's
+# longest bound.
 set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks clk]
 # The APB side samples the acknowledge through a synchronizer and the held read data after it.
 set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]

@@ -18,10 +18,10 @@ proc fail {what} {
 foreach sdc $::env(SDCS) {
   puts "constraints $sdc"
   read_sdc $sdc
-  set channel [open build/flow/reports/check_setup.txt w]
+  set channel [open $::env(MCW_BUILD)/flow/reports/check_setup.txt w]
   close $channel
-  check_setup -unconstrained_endpoints -no_clock -verbose > build/flow/reports/check_setup.txt
-  set channel [open build/flow/reports/check_setup.txt]
+  check_setup -unconstrained_endpoints -no_clock -verbose > $::env(MCW_BUILD)/flow/reports/check_setup.txt
+  set channel [open $::env(MCW_BUILD)/flow/reports/check_setup.txt]
   set text [read $channel]
   close $channel
   if {[regexp -nocase {unconstrained|unclocked} $text]} {

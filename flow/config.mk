@@ -4,13 +4,15 @@ include $(PROJECT_ROOT)/tools/tools.mk
 
 export DESIGN_NAME     = topix_mcw
 export PLATFORM        = asap7
+# the speed grade's build folder (flow/grades.mk); the platform copy is shared
+MCW_BUILD             ?= build
 export PLATFORM_DIR    = $(PROJECT_ROOT)/build/platform/asap7
-export WORK_HOME       = $(PROJECT_ROOT)/build/flow
+export WORK_HOME       = $(PROJECT_ROOT)/$(MCW_BUILD)/flow
 export OPENROAD_EXE   := $(PNR_EXE)
 export NUM_CORES       = $(THREADS)
 
 # synthesis, done outside the flow at the slow corner
-export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/synth/topix_mcw.v
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/$(MCW_BUILD)/synth/topix_mcw.v
 export SDC_FILE            = $(PROJECT_ROOT)/constraints/layout.sdc
 export ASAP7_USE_VT        = LVT RVT
 export CORNER              = WC

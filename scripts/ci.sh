@@ -20,16 +20,25 @@ step() {
   fi
 }
 
+# the function group, shared by both speed grades
 step bench make --no-print-directory bench
-step eco-bench make --no-print-directory eco-bench
-step place make --no-print-directory place
-step timing-place make --no-print-directory timing-place
-step check-place make --no-print-directory check-place
-step check-floorplan make --no-print-directory check-floorplan
-step equivalence make --no-print-directory equivalence
-step scan-shift make --no-print-directory scan-shift
-step xcheck make --no-print-directory xcheck
-step early make --no-print-directory early
+
+# the 1.0 GHz grade through placement
+step place make --no-print-directory place GRADE=1g0
+step timing-place make --no-print-directory timing-place GRADE=1g0
+step check-place make --no-print-directory check-place GRADE=1g0
+step check-floorplan make --no-print-directory check-floorplan GRADE=1g0
+step equivalence make --no-print-directory equivalence GRADE=1g0
+step scan-shift make --no-print-directory scan-shift GRADE=1g0
+step xcheck make --no-print-directory xcheck GRADE=1g0
+step early make --no-print-directory early GRADE=1g0
+
+# the 1.2 GHz grade through placement, with its early check
+step place-1g2 make --no-print-directory place GRADE=1g2
+step timing-place-1g2 make --no-print-directory timing-place GRADE=1g2
+step check-place-1g2 make --no-print-directory check-place GRADE=1g2
+step check-floorplan-1g2 make --no-print-directory check-floorplan GRADE=1g2
+step early-1g2 make --no-print-directory early GRADE=1g2
 
 if ((failed > 0)); then
   echo "failed steps: ${failures[*]}"

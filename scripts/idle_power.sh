@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
 # Idle against full-load standard-cell power of a netlist: scripts/idle_power.sh NETLIST SPEF
+# The bench runs at the core period PERIOD_NS (the speed grade's, 1.0 ns when unset); the results go
+# to the grade's build folder MCW_BUILD.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -8,7 +10,8 @@ netlist=${1:?$usage}
 spef=${2:?$usage}
 sdc=${SDC:-constraints/func.sdc}
 limit_pct=15
-out=$PWD/build/power/${TAG:-$(basename "$netlist" .v)}
+period_ns=${PERIOD_NS:-1.0}
+out=$PWD/${MCW_BUILD:-build}/power/${TAG:-$(basename "$netlist" .v)}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 verilator=${VERILATOR:-verilator}
 start=$SECONDS
@@ -106,9 +109,9 @@ run() {
   local log=$out/$name.log
   local status=0
   if [[ -z "$dump_from" ]]; then
-    "$out/obj/power_window" $plusargs +verilator+rand+reset+2 > "$log" 2>&1 || status=$?
+    "$out/obj/power_window" $plusargs "+period_ns=$period_ns" +verilator+rand+reset+2 > "$log" 2>&1 || status=$?
   else
-    "$out/obj/power_window" $plusargs +verilator+rand+reset+2 "+dump_from_ns=$dump_from" +dump_file=/dev/fd/3 \
+    "$out/obj/power_window" $plusargs "+period_ns=$period_ns" +verilator+rand+reset+2 "+dump_from_ns=$dump_from" +dump_file=/dev/fd/3 \
       3>&1 > "$log" 2>&1 | awk -v to_ns="$dump_to" "$trim" > "$out/$name.vcd" || status=$?
   fi
   if ((status != 0)) || ! grep -q '^BENCH PASS' "$log"; then

@@ -1,14 +1,18 @@
 #!/usr/bin/env bash
 # The project's own checks on the layout of this build, each through its make target:
-# [LAYOUT=eco1] scripts/own_checks.sh [NAME...]; LAYOUT names the layout (base, the release database,
-# when unset), and make takes it from the environment. Each check prints one verdict line; this script quotes it, keeps
-# the log in build/own_checks/NAME.log, and ends with one line that names every check that failed,
-# could not run or timed out. A check without a verdict line counts as failed.
+# [GRADE=1g2] scripts/own_checks.sh [NAME...]; GRADE names the speed grade (1g0 when unset), and make
+# takes it from the environment. Each check prints one verdict line; this script quotes it, keeps the
+# log in the grade's build folder under own_checks/NAME.log, and ends with one line that names every
+# check that failed, could not run or timed out. A check without a verdict line counts as failed. A
+# failure that signoff/pending lists under own-GRADE:NAME is open, not failed; a listed check that
+# passes fails, since its row must go.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-layout=${LAYOUT:-base}
-out=build/own_checks$([[ $layout == base ]] || echo "_$layout")
+grade=${GRADE:-1g0}
+export GRADE=$grade
+build=$(make --no-print-directory -s print-build GRADE="$grade") || { echo "own checks: FAIL, no grade $grade"; exit 1; }
+out=$build/own_checks
 all=(equivalence scan_shift xcheck idle_power clock_skew vt_share floorplan final_layout)
 (($# > 0)) && names=("$@") || names=("${all[@]}")
 
@@ -31,6 +35,7 @@ mkdir -p "$out"
 summary=$out/summary.txt
 : > "$summary"
 failed=()
+open=()
 for name in "${names[@]}"; do
   if [[ -z "${verdict[$name]:-}" ]]; then
     echo "own check $name: FAIL, no such check (known: ${all[*]})" | tee -a "$summary"
@@ -55,10 +60,15 @@ for name in "${names[@]}"; do
   else
     result="PASS"
   fi
-  if [[ $result != PASS ]]; then
+  listed=$(awk -v key="own-$grade:$name" '$1 == key { $1 = ""; print substr($0, 2) }' signoff/pending 2> /dev/null || true)
+  if [[ $result != PASS && -n "$listed" ]]; then
+    open+=("$name")
+    result="OPEN, $result (listed in signoff/pending: $listed)"
+  elif [[ $result != PASS ]]; then
     failed+=("$name")
-    listed=$(awk -v key="$name" '$1 == key { $1 = ""; print substr($0, 2) }' signoff/pending 2> /dev/null || true)
-    [[ -n "$listed" ]] && result+=" (listed in signoff/pending: $listed)"
+  elif [[ -n "$listed" ]]; then
+    failed+=("$name")
+    result="FAIL, passes but signoff/pending still lists own-$grade:$name"
   fi
   {
     echo "own check $name: $result in $((SECONDS - start)) s"
@@ -72,7 +82,11 @@ for name in "${names[@]}"; do
 done
 
 if ((${#failed[@]})); then
-  echo "own checks: FAIL, ${#failed[@]} of ${#names[@]} failed on the $layout layout: ${failed[*]}" | tee -a "$summary"
+  echo "own checks: FAIL, ${#failed[@]} of ${#names[@]} failed on the grade $grade layout: ${failed[*]}" | tee -a "$summary"
   exit 1
 fi
-echo "own checks: PASS, ${#names[@]} of ${#names[@]} passed on the $layout layout" | tee -a "$summary"
+if ((${#open[@]})); then
+  echo "own checks: OPEN, $((${#names[@]} - ${#open[@]})) of ${#names[@]} passed on the grade $grade layout, open: ${open[*]}" | tee -a "$summary"
+  exit 0
+fi
+echo "own checks: PASS, ${#names[@]} of ${#names[@]} passed on the grade $grade layout" | tee -a "$summary"

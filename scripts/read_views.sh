@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 usage="usage: scripts/read_views.sh VIEWS OUT (PNR, PLATFORM, SLOW_LIBS and FAST_LIBS in the environment)"
 views=${1:?$usage}
 out=${2:?$usage}
-reports=${FLOW_REPORTS:-build/flow/reports}
+reports=${FLOW_REPORTS:-${MCW_BUILD:-build}/flow/reports}
 stage=${FLOW_STAGE:-final}
 record=${SIGNOFF_RECORD:-runs/signoff.csv}
 # the configuration whose recorded figures go with these views: topix_mcw for release 1.0's layout

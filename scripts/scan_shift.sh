@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 netlist=${1:?usage: scripts/scan_shift.sh NETLIST [ORDER of an earlier netlist]}
 reference=${2:-}
-out=build/dft/scan/${TAG:-$(basename "$netlist" .v)}
+out=${MCW_BUILD:-build}/dft/scan/${TAG:-$(basename "$netlist" .v)}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 start=$SECONDS
 

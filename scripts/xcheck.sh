@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 name=${1:?usage: scripts/xcheck.sh NAME FILE... (RTL sources or a netlist)}
 shift
 (($# > 0)) || { echo "xcheck: FAIL, no design files for $name" >&2; exit 1; }
-out=build/dft/xcheck/$name
+out=${MCW_BUILD:-build}/dft/xcheck/$name
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 seeds=${SEEDS:-1 2 3}
 start=$SECONDS

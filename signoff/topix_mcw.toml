@@ -1,3 +1,4 @@
+# Topix-MCW, 1.0 GHz grade: the core clock at 1000 ps (flow/grades.mk), built in build/
 include = "signoff/topix_mcw.limits.toml"
 design = "design.json"
 patience = 3
@@ -10,6 +11,7 @@ gds = "build/flow/results/asap7/topix_mcw/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"

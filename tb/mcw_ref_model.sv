@@ -18,6 +18,7 @@ package mcw_ref_pkg;
   localparam bit [11:0] ADDR_BALANCE_LIMIT       = 12'h008;
   localparam bit [11:0] ADDR_FREE_CELLS          = 12'h00C;
   localparam bit [11:0] ADDR_STATUS              = 12'h010;
+  localparam bit [11:0] ADDR_FREE_CELLS_MIN      = 12'h014;
   localparam bit [11:0] ADDR_CELLS_WRITTEN       = 12'h040;
   localparam bit [11:0] ADDR_CELLS_READ          = 12'h044;
   localparam bit [11:0] ADDR_PACKETS_WRITTEN     = 12'h048;
@@ -52,6 +53,7 @@ package mcw_ref_pkg;
         ADDR_BALANCE_LIMIT:       return "BALANCE_LIMIT";
         ADDR_FREE_CELLS:          return "FREE_CELLS";
         ADDR_STATUS:              return "STATUS";
+        ADDR_FREE_CELLS_MIN:      return "FREE_CELLS_MIN";
         ADDR_CELLS_WRITTEN:       return "CELLS_WRITTEN";
         ADDR_CELLS_READ:          return "CELLS_READ";
         ADDR_PACKETS_WRITTEN:     return "PACKETS_WRITTEN";
@@ -85,10 +87,15 @@ package mcw_ref_pkg;
     static function bit mapped(bit [11:0] addr);
       bit [11:0] word;
       word = {addr[11:2], 2'b00};
-      if (word <= ADDR_STATUS) return 1;
+      if (word <= ADDR_FREE_CELLS_MIN) return 1;
       if (word >= ADDR_CELLS_WRITTEN && word <= ADDR_WRITER_CLAIMS) return 1;
       if (word >= ADDR_PORT_CELLS_READ && word < ADDR_REQ_OVERFLOW + 64) return 1;
       return 0;
+    endfunction
+
+    // FREE_CELLS_MIN, which a write loads with the current free counts
+    static function bit loadable(bit [11:0] addr);
+      return {addr[11:2], 2'b00} == ADDR_FREE_CELLS_MIN;
     endfunction
 
     // Counters, which a write clears
@@ -274,6 +281,17 @@ package mcw_ref_pkg;
     longint      reads_total;
     longint      discards_total;
 
+    // FREE_CELLS_MIN. The model cannot follow the free counts cycle by cycle, so it keeps bounds on each
+    // field: the field never rises between loads, so every read of FREE_CELLS or FREE_CELLS_MIN since
+    // the last load bounds it from above, and it falls by at most one for each cell taken at the ingress
+    // since a load whose value the model knows.
+    int          min_high [2];
+    int          min_base [2];
+    bit          min_base_known;
+    bit          min_load_quiet;
+    longint      min_cells_taken;
+    longint      cells_taken;
+
     function new();
       errors        = 0;
       error_limit   = 40;
@@ -289,6 +307,7 @@ package mcw_ref_pkg;
       discards_total = 0;
       release_cycle = 0;
       reset_sync_cycles = 2;
+      cells_taken   = 0;
       core_reset();
       stale.delete();
     endfunction
@@ -355,6 +374,7 @@ package mcw_ref_pkg;
       balance_limit   = BALANCE_DEFAULT;
       next_seq        = ((next_seq / 1024) + 2) * 1024;
       clear_counters();
+      min_reset();
     endfunction
 
     function void core_release(longint at);
@@ -396,6 +416,7 @@ package mcw_ref_pkg;
       int        free_low;
 
       last_cell_packet = null;
+      cells_taken++;
       if (open_packet != null) begin
         if (!sop && open_packet.cells() == PACKET_CELLS_MAX) begin
           close_packet(open_packet, END_TOO_LONG);
@@ -882,6 +903,70 @@ package mcw_ref_pkg;
       if (mcw_registers::counter(word)) begin
         counter[word] = 0;
         known[word]   = 1;
+      end
+    endfunction
+
+    // The core reset sets both fields to 256, and the counts are 256 too.
+    function void min_reset();
+      for (int b = 0; b < 2; b++) begin
+        min_high[b] = BANK_CELLS;
+        min_base[b] = BANK_CELLS;
+      end
+      min_base_known  = 1;
+      min_load_quiet  = 0;
+      min_cells_taken = cells_taken;
+    endfunction
+
+    // A write loads the counts of its own cycle. With traffic running the model does not know them, and
+    // the next read of FREE_CELLS gives only a bound. With no cell in flight and no traffic the counts
+    // hold still, so that read gives the loaded value.
+    function void min_written(bit quiet);
+      for (int b = 0; b < 2; b++) min_high[b] = BANK_CELLS;
+      min_base_known  = 0;
+      min_load_quiet  = quiet;
+      min_cells_taken = cells_taken;
+    endfunction
+
+    // A read of FREE_CELLS returns c_b(t), and from the next cycle on the field is at most that.
+    function void free_cells_read(int bank0, int bank1);
+      if (min_load_quiet && cells_taken == min_cells_taken) begin
+        min_base[0]    = bank0;
+        min_base[1]    = bank1;
+        min_base_known = 1;
+      end
+      min_load_quiet = 0;
+      if (bank0 < min_high[0]) min_high[0] = bank0;
+      if (bank1 < min_high[1]) min_high[1] = bank1;
+    endfunction
+
+    // The bounds of field b: exact while no cell has been taken since a known load
+    function void free_min_bounds(int b, output int low, output int high);
+      longint taken;
+      taken = cells_taken - min_cells_taken;
+      high  = min_high[b];
+      low   = 0;
+      if (min_base_known) begin
+        low = (taken >= min_base[b]) ? 0 : min_base[b] - int'(taken);
+        if (min_base[b] < high) high = min_base[b];
+      end
+    endfunction
+
+    function void check_free_min(bit [31:0] value, string where);
+      int field [2];
+      int low;
+      int high;
+      field[0] = int'(value[8:0]);
+      field[1] = int'(value[24:16]);
+      if (value[15:9] != 0 || value[31:25] != 0) begin
+        error($sformatf("%s: FREE_CELLS_MIN 0x%08x has unused bits set", where, value));
+      end
+      for (int b = 0; b < 2; b++) begin
+        free_min_bounds(b, low, high);
+        if (field[b] < low || field[b] > high) begin
+          error($sformatf("%s: FREE_CELLS_MIN bank %0d reads %0d, expected %0d to %0d", where, b, field[b], low,
+                          high));
+        end
+        if (field[b] < min_high[b]) min_high[b] = field[b];
       end
     endfunction
 

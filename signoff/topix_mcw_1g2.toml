@@ -1,18 +1,24 @@
-# ECO 1 (release 1.1): the FREE_CELLS_MIN register, made by flow/eco.tcl on the routed release-1.0
-# database. The same locked limits as the base configuration; the design, bench and synthesis netlist
-# are the patched copy's (eco/eco1.patch, applied under build/eco1/src), and the layout is the ECO's.
-include = ["signoff/topix_mcw.limits.toml", "signoff/topix_mcw_eco1.frozen.toml"]
-design = "build/eco1/src/design.json"
+# Topix-MCW, 1.2 GHz grade: the core clock at 833 ps (flow/grades.mk), built in build/1g2/. The same
+# locked limits as the 1.0 GHz grade, which a faster clock still meets; the grade's own target is the
+# goal on the period below.
+include = "signoff/topix_mcw.limits.toml"
+design = "design.json"
 patience = 3
 
+# the grade's target: the core clock at 1.2 GHz
+[[goal]]
+figure = "period_clk_ns"
+max = 0.833
+
 [files]
-synth = "build/eco1/synth/topix_mcw.v"
-def = "build/flow/results/asap7/topix_mcw/eco1/6_final.def"
-gds = "build/flow/results/asap7/topix_mcw/eco1/6_final.gds"
+synth = "build/1g2/synth/topix_mcw.v"
+def = "build/1g2/flow/results/asap7/topix_mcw/base/6_final.def"
+gds = "build/1g2/flow/results/asap7/topix_mcw/base/6_final.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "833" }
 
 [[mode]]
 name = "shift"
@@ -75,60 +81,36 @@ from = ["u_regs.bus_rdata", "u_regs.bus_err"]
 reason = "the core's read data and error are held while the acknowledge is high, and the APB side reads them after its synchronized acknowledge rises"
 
 [power]
-workload = "test=workload,seed=1"
+# the workload's run at the grade's period; the command adds the design's period after it, and the
+# bench takes the first
+workload = "test=workload,seed=1 +period_ns=0.833"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
-
-# The ECO keeps the release-1.0 layout: ports, pins, their order, the outline, the placement of every
-# cell that it does not remove, and the clock tree. The [frozen] table, with the cells that the ECO
-# removes or hangs on the tree as its exceptions, is generated from the ECO's own lists into
-# signoff/topix_mcw_eco1.frozen.toml (make eco-frozen), and the ECO's final stage fails when the
-# committed table no longer matches. The ECO's own bounds, derived in its run record from the size of
-# the synthesized patch:
-[[goal]]
-figure = "cells_added"
-max = 876
-
-[[goal]]
-figure = "cells_removed"
-max = 803
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 4028
 
 # own checks, each seen to fail on a planted fault
 [[fault]]
 name = "router_marker"
-build = "cp tests/cases/route_drc_one_marker.rpt build/flow/reports/eco1_final_drc.rpt"
-command = "scripts/check_drc_report.sh build/flow/reports/eco1_final_drc.rpt"
+build = "cp tests/cases/route_drc_one_marker.rpt build/1g2/flow/reports/final_drc.rpt"
+command = "scripts/check_drc_report.sh build/1g2/flow/reports/final_drc.rpt"
 says = "routing check: FAIL"
 
 [[fault]]
 name = "slvt_netlist"
-build = '''sed -i -E 's/^(\s*\w+)_ASAP7_75t_R /\1_ASAP7_75t_SL /' build/flow/results/asap7/topix_mcw/eco1/6_final.v'''
-command = "python3 scripts/vt_share.py build/flow/results/asap7/topix_mcw/eco1/6_final.v"
+build = '''sed -i -E 's/^(\s*\w+)_ASAP7_75t_R /\1_ASAP7_75t_SL /' build/1g2/flow/results/asap7/topix_mcw/base/6_final.v'''
+command = "python3 scripts/vt_share.py build/1g2/flow/results/asap7/topix_mcw/base/6_final.v"
 says = "vt share: FAIL"
-needs = ["build/flow/results/asap7/topix_mcw/eco1/6_final.v"]
+needs = ["build/1g2/flow/results/asap7/topix_mcw/base/6_final.v"]
 
 [[fault]]
 name = "macro_enable_in_shift"
-build = '''sed -i -E '0,/\.we_in\([^)]*\)/s//.we_in(scan_en)/' build/flow/results/asap7/topix_mcw/eco1/6_final.v'''
-command = "make --no-print-directory scan-shift-final KEEP_LAYOUT=1 LAYOUT=eco1"
+build = '''sed -i -E '0,/\.we_in\([^)]*\)/s//.we_in(scan_en)/' build/1g2/flow/results/asap7/topix_mcw/base/6_final.v'''
+command = "make --no-print-directory scan-shift-final KEEP_LAYOUT=1 GRADE=1g2"
 says = "scan shift: FAIL"
-needs = ["build/flow/results/asap7/topix_mcw/eco1/6_final.v"]
+needs = ["build/1g2/flow/results/asap7/topix_mcw/base/6_final.v"]
 
 [[fault]]
 name = "signal_wire_on_m8"
-build = "make --no-print-directory fault-signal-wire-on-m8 LAYOUT=eco1"
-command = "make --no-print-directory own-final_layout LAYOUT=eco1"
+build = "make --no-print-directory fault-signal-wire-on-m8 GRADE=1g2"
+command = "make --no-print-directory own-final_layout GRADE=1g2"
 says = "floorplan check: FAIL at final"
-needs = ["build/flow/results/asap7/topix_mcw/eco1/6_final.odb"]
+needs = ["build/1g2/flow/results/asap7/topix_mcw/base/6_final.odb"]

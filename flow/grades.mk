@@ -1,0 +1,24 @@
+# Speed grades of the block, built from one RTL: GRADE=1g0 (1.0 GHz, the default) or GRADE=1g2 (1.2 GHz).
+# The core clock's period is the only difference in the constraints: constraints/func.sdc reads it from
+# CORE_PERIOD_PS. Each grade has its own build folder, synthesis, layout and sign-off configuration;
+# the platform copy is shared.
+GRADES = 1g0 1g2
+GRADE ?= 1g0
+ifeq ($(filter $(GRADE),$(GRADES)),)
+  $(error GRADE=$(GRADE) is not a speed grade of this block ($(GRADES)))
+endif
+
+CORE_PERIOD_PS_1g0 = 1000
+CORE_PERIOD_PS_1g2 = 833
+GRADE_BUILD_1g0    = build
+GRADE_BUILD_1g2    = build/1g2
+SIGNOFF_NAME_1g0   = topix_mcw
+SIGNOFF_NAME_1g2   = topix_mcw_1g2
+
+# the flow's hooks, the constraints and the scripts read these from the environment
+export GRADE
+export CORE_PERIOD_PS = $(CORE_PERIOD_PS_$(GRADE))
+export CORE_PERIOD_NS = $(shell awk 'BEGIN { printf "%g", $(CORE_PERIOD_PS) / 1000 }')
+export MCW_BUILD      = $(GRADE_BUILD_$(GRADE))
+SIGNOFF_NAME          = $(SIGNOFF_NAME_$(GRADE))
+SIGNOFF_CONFIG        = signoff/$(SIGNOFF_NAME).toml
