@@ -3,4 +3,13 @@
 # The slice registers reach the macro inputs behind their clock gates about 35 ps before the
 # macro clock at FF, so hold there was met on global routes and missed by a hair once extracted.
 source [file join [file dirname [info script]] .. flow modes.tcl]
-repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+set extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+repair_routed_timing -hold_margin 5 -extract_args $extract_args
+
+# The port budgets count from the register whose clock arrival is nearest the mean when the
+# constraints are read. Read before extraction, that register's arrival lay 21 ps under the mean
+# with extracted wires, which sign-off reads, so the repair above stopped on an output that sign-off
+# passes with 10 ps to spare. The session now holds the repair's extracted wires: both modes are read
+# again, and the repair runs once more against the budgets that sign-off checks.
+source [file join [file dirname [info script]] .. flow modes.tcl]
+repair_routed_timing -hold_margin 5 -all_gains -extract_args $extract_args
