@@ -6,7 +6,7 @@ SHELL       := bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all setup synth synth-units floorplan place timing-place equivalence check-floorplan FORCE \
-        report-place cts grt route final gds picture layout equivalence-final
+        report-place cts grt route vt-swap final gds picture layout equivalence-final
 
 # Each speed grade builds in its own folder (flow/grades.mk); the platform copy is shared.
 BUILD     = $(MCW_BUILD)
@@ -22,7 +22,9 @@ RTL ?= $(wildcard rtl/*.sv)
 
 # The platform sets its own list of barred cells, so the flow's list goes on make's command line:
 # flops without a scan twin stay barred after the scan swap, as in synthesis.
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* SDFL* DHL* DLL*
+# SLVT is left to the last stage (flow/vt_swap.tcl) in a grade that loads it.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* SDFL* DHL* DLL* \
+           $(if $(filter SLVT,$(FLOW_VTS)),*_ASAP7_75t_SL)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
        DONT_USE_CELLS="$(DONT_USE)"
 
@@ -33,7 +35,7 @@ ORFS_LATE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
             DONT_USE_CELLS="$(DONT_USE_LATE)"
 
 # the flow's libraries at one corner (SS, FF or TT), macros last
-corner_libs = $(foreach vt,LVT RVT,$(foreach file,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+corner_libs = $(foreach vt,$(FLOW_VTS),$(foreach file,AO_$(vt)_$(1)_nldm_211120.lib.gz \
                 INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
                 SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz, \
                 $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(file))) \
@@ -197,14 +199,39 @@ $(STAMPS)/route.hash: $(RESULTS)/5_1_grt.odb FORCE
 	$(call stamp,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/config.mk $(ROUTE_REPAIR_TCL) flow/modes.tcl \
 	  flow/layer_rc.tcl constraints/layout.sdc constraints/func.sdc constraints/shift.sdc tools/tools.mk,DONT_USE=$(DONT_USE_LATE))
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route.hash | $(FLOW)/reports/grt_func.txt
+$(RESULTS)/5_2_route_repaired.odb: $(STAMPS)/route.hash | $(FLOW)/reports/grt_func.txt
 	awk -v least=$(ROUTE_LEAST_WNS) '/^overflow/ { seen = 1; if ($$2 != 0) bad = 1 } \
 	  /^slow/ { if ($$4 < least) bad = 1 } END { exit bad || !seen }' $(FLOW)/reports/grt_func.txt || \
 	  { echo "error: the global route overflows or misses setup by more than $(ROUTE_LEAST_WNS) ps" >&2; exit 1; }
-	$(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_LATE) do-5_2_route
+	mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_repaired.odb
+
+# Threshold closure on the routed database (flow/vt_swap.tcl): cells of paths short of their margin
+# move a flavor faster, judged with extracted wires and the budgets that sign-off reads. Flavors share
+# footprint and pins, so the routes stay as they are. It comes before the filler cells, which follow
+# their neighbours' flavor, and writes the database that the fill step reads.
+VT_SETUP_MARGIN = 10
+VT_PORT_MARGIN  = 30
+VT_HOLD_MARGIN  = 10
+VT_HOLD_ROOM    = 25
+VT_ROUNDS       = 12
+VT_SETTINGS     = FLAVORS="$(SWAP_FLAVORS)" SETUP_MARGIN=$(VT_SETUP_MARGIN) PORT_MARGIN=$(VT_PORT_MARGIN) \
+                  HOLD_MARGIN=$(VT_HOLD_MARGIN) HOLD_ROOM=$(VT_HOLD_ROOM) ROUNDS=$(VT_ROUNDS)
+vt-swap: $(RESULTS)/5_route.odb
+
+$(STAMPS)/vt_swap.hash: $(RESULTS)/5_2_route_repaired.odb FORCE
+	$(call stamp,$(RESULTS)/5_2_route_repaired.odb flow/config.mk flow/vt_swap.tcl flow/layer_rc.tcl constraints/func.sdc tools/tools.mk \
+	  $(PLATFORM_STAMP),$(VT_SETTINGS) LIBS=$(SLOW_LIBS) $(FAST_LIBS))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/vt_swap.hash
+	mkdir -p $(FLOW)/reports
+	$(VT_SETTINGS) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM) \
+	  ODB=$(RESULTS)/5_2_route_repaired.odb OUT=$(RESULTS)/5_2_route.odb REPORT=$(FLOW)/reports/vt_swap.txt \
+	  TIMING_SDC=constraints/func.sdc $(PNR) flow/vt_swap.tcl > $(LOGS)/5_2_vt_swap.log
+	$(ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(FLOW)/reports/route_func.txt: $(RESULTS)/5_route.odb flow/report_stage.tcl $(LOG_FIGURES_TCL)
-	$(call report_stage,route,$<,extract,$(LOGS)/5_2_route.log $(LOGS)/5_3_fillcell.log)
+	$(call report_stage,route,$<,extract,$(LOGS)/5_2_route.log $(LOGS)/5_2_vt_swap.log $(LOGS)/5_3_fillcell.log)
 
 # final database, DEF and netlist, extracted parasitics
 final: $(RESULTS)/6_final.odb $(FLOW)/reports/final_func.txt

@@ -14,7 +14,15 @@ export NUM_CORES       = $(THREADS)
 # synthesis, done outside the flow at the slow corner
 export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/$(MCW_BUILD)/synth/topix_mcw.v
 export SDC_FILE            = $(PROJECT_ROOT)/constraints/layout.sdc
-export ASAP7_USE_VT        = LVT RVT
+# LVT first (flops and clock buffers), then RVT, and SLVT where the grade's last stage may use it
+FLOW_VTS                  ?= LVT RVT
+export ASAP7_USE_VT        = $(FLOW_VTS)
+# fill and decap in each flavor that the grade loads, in the platform's order; the filler placement
+# matches each gap to its neighbours' flavor
+FILL_FLAVORS              = $(patsubst %VT,%,$(FLOW_VTS))
+override export FILL_CELLS = $(foreach vt,$(FILL_FLAVORS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                               DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+                               DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 export CORNER              = WC
 
 # macros (typical views only)

@@ -5,4 +5,8 @@
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.05
 
+# Wires are estimated before the constraints are read, so that the port budgets count from a register
+# near the mean arrival with wires (see repair_cts.tcl); the flow estimates them again on the routes.
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
 source [file join [file dirname [info script]] modes.tcl]

@@ -15,10 +15,20 @@ GRADE_BUILD_1g2    = build/1g2
 SIGNOFF_NAME_1g0   = topix_mcw
 SIGNOFF_NAME_1g2   = topix_mcw_1g2
 
+# Threshold flavors. Synthesis and the flow's repairs use LVT and RVT in both grades; the last stage
+# before the final report (flow/vt_swap.tcl) moves cells of paths short of their margin a flavor
+# faster, and in the 1.2 GHz grade that may reach SLVT, whose libraries the grade's flow then loads.
+FLOW_VTS_1g0       = LVT RVT
+FLOW_VTS_1g2       = LVT RVT SLVT
+SWAP_FLAVORS_1g0   = R L
+SWAP_FLAVORS_1g2   = R L SL
+
 # the flow's hooks, the constraints and the scripts read these from the environment
 export GRADE
 export CORE_PERIOD_PS = $(CORE_PERIOD_PS_$(GRADE))
 export CORE_PERIOD_NS = $(shell awk 'BEGIN { printf "%g", $(CORE_PERIOD_PS) / 1000 }')
 export MCW_BUILD      = $(GRADE_BUILD_$(GRADE))
 SIGNOFF_NAME          = $(SIGNOFF_NAME_$(GRADE))
+export FLOW_VTS       = $(FLOW_VTS_$(GRADE))
+SWAP_FLAVORS          = $(SWAP_FLAVORS_$(GRADE))
 SIGNOFF_CONFIG        = signoff/$(SIGNOFF_NAME).toml

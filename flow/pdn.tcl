@@ -28,6 +28,16 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macros have their supply pins on M4 and obstruct M1 to M4; the core's M5 straps cross them.
+# The bitmap and link macros (8.4 and 16.4 um wide) draw 1 mW each from 18 M4 stripes across their
+# width, and one VDD strap of the core's M5 in 5.4 um crosses a bitmap macro: in the 1.2 GHz grade's
+# first whole run the bitmap macros dropped 2.62%, 0.9 points below the cells around them. A grid of
+# their own adds M5 straps over them, so that each stripe has a via every 1.08 um.
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeregfile_128x64} \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
   -halo {1.0 1.0 1.0 1.0} -default
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -3,6 +3,7 @@ set lef_dir $::env(PLATFORM_DIR)/lef
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
   read_lef $lef_dir/$macro.lef
 }

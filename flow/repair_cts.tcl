@@ -1,6 +1,10 @@
 # After the clock tree: both modes read again against the built tree, repair at both corners
-source [file join [file dirname [info script]] modes.tcl]
 
+# The port budgets count from the register whose clock arrival is nearest the mean when the
+# constraints are read, so the wires are estimated first: without them that register's arrival lay
+# 20 ps from the mean with wires, which sign-off reads, and the repair aimed at other port budgets.
+estimate_parasitics -placement
+source [file join [file dirname [info script]] modes.tcl]
 estimate_parasitics -placement
 repair_timing_helper
 

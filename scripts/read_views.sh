@@ -29,7 +29,7 @@ mkdir -p "$out"
 : > "$out/read.txt"
 [[ -n "${PNR:-}" ]] && command -v "${PNR%% *}" > /dev/null || { fail tool "no timing tool (PNR='${PNR:-}')"; }
 tech_lef=$PLATFORM/lef/asap7_tech_1x_201209.lef
-cell_lefs="$PLATFORM/lef/asap7sc7p5t_28_R_1x_220121a.lef $PLATFORM/lef/asap7sc7p5t_28_L_1x_220121a.lef"
+cell_lefs="$PLATFORM/lef/asap7sc7p5t_28_R_1x_220121a.lef $PLATFORM/lef/asap7sc7p5t_28_L_1x_220121a.lef $PLATFORM/lef/asap7sc7p5t_28_SL_1x_220121a.lef"
 for macro in fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64; do
   cell_lefs+=" $PLATFORM/lef/$macro.lef"
 done
