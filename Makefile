@@ -366,8 +366,8 @@ check-floorplan: $(RESULTS)/3_place.odb
 	STAGE=floorplan ODB=$(RESULTS)/2_1_floorplan.odb $(PNR) scripts/check_floorplan.tcl
 	STAGE=place ODB=$(RESULTS)/3_place.odb $(PNR) scripts/check_floorplan.tcl
 
-# sign-off command: function group on the RTL, and the early checks on the placed design
-SIGNOFF_CONFIG = signoff/topix_mcw.toml
+# sign-off command: function group on the RTL, and the early checks on the placed design, with the
+# grade's configuration (SIGNOFF_CONFIG in flow/grades.mk)
 .PHONY: bench early model ci check-place scan-shift xcheck
 
 # scan shift through every chain, and four-state outputs after reset, on the placed netlist

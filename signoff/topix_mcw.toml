@@ -95,13 +95,13 @@ needs = ["build/flow/results/asap7/topix_mcw/base/6_final.v"]
 [[fault]]
 name = "macro_enable_in_shift"
 build = '''sed -i -E '0,/\.we_in\([^)]*\)/s//.we_in(scan_en)/' build/flow/results/asap7/topix_mcw/base/6_final.v'''
-command = "make --no-print-directory scan-shift-final KEEP_LAYOUT=1"
+command = "make --no-print-directory scan-shift-final KEEP_LAYOUT=1 GRADE=1g0"
 says = "scan shift: FAIL"
 needs = ["build/flow/results/asap7/topix_mcw/base/6_final.v"]
 
 [[fault]]
 name = "signal_wire_on_m8"
-build = "make --no-print-directory fault-signal-wire-on-m8"
-command = "make --no-print-directory own-final_layout"
+build = "make --no-print-directory fault-signal-wire-on-m8 GRADE=1g0"
+command = "make --no-print-directory own-final_layout GRADE=1g0"
 says = "floorplan check: FAIL at final"
 needs = ["build/flow/results/asap7/topix_mcw/base/6_final.odb"]
