@@ -407,8 +407,9 @@ bench:
 early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
 
-# The sign-off of both speed grades, one after the other. Each grade's layout is rebuilt to its GDS,
-# the command runs on it, then the project's own checks on the same layout. A grade with no row in
+# The sign-off of both speed grades. Both layouts are rebuilt to their GDS side by side (each at the
+# fixed thread count), then each grade in turn: the command runs on its layout, then the project's own
+# checks on the same layout. A grade with no row in
 # signoff/pending runs under the release bars; a grade with rows gets a whole run that must end
 # SIGNOFF OPEN, which the command gives only when all that fails is on those rows. The command refuses
 # --record together with --release, so the release run compares its figures with the recorded ones,
@@ -416,6 +417,12 @@ early: $(RESULTS)/3_place.odb
 # either fails, and each grade ends with a summary line.
 .PHONY: signoff signoff-grade signoff-record own-checks
 signoff:
+	@$(MAKE) --no-print-directory setup
+	@mkdir -p build; pids=; for grade in $(GRADES); do \
+	  echo "layout of grade $$grade, log in build/layout_$$grade.log"; \
+	  $(MAKE) --no-print-directory layout GRADE=$$grade > build/layout_$$grade.log 2>&1 & pids="$$pids $$!"; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if ((status)); then echo "make signoff: a layout failed, see build/layout_*.log"; exit 1; fi
 	@status=0; for grade in $(GRADES); do \
 	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || status=1; done; \
 	echo "make signoff, summary of each grade:"; \
