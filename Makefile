@@ -333,10 +333,17 @@ $(VIEWS_WORK)/read.txt: $(VIEWS)/topix_mcw.lef $(foreach corner,ss tt ff,$(VIEWS
 # port budgets of the specification against the slow and fast timing views
 $(VIEWS_WORK)/budgets.txt: $(VIEWS)/topix_mcw_ss.lib $(VIEWS)/topix_mcw_ff.lib $(VIEWS)/topix_mcw_func.sdc \
   scripts/check_budgets.py
-	scripts/check_budgets.py --slow $(VIEWS)/topix_mcw_ss.lib --fast $(VIEWS)/topix_mcw_ff.lib \
+	@status=0; scripts/check_budgets.py --slow $(VIEWS)/topix_mcw_ss.lib --fast $(VIEWS)/topix_mcw_ff.lib \
 	  --slow-cells $(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
 	  --fast-cells $(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
-	  --sdc $(VIEWS)/topix_mcw_func.sdc | tee $@
+	  --sdc $(VIEWS)/topix_mcw_func.sdc | tee $@.part || status=$$?; \
+	listed=$$(awk -v key="views-$(GRADE):budgets" '$$1 == key' signoff/pending 2> /dev/null); \
+	if ((status == 0)) && [[ -n "$$listed" ]]; then \
+	  echo "port budgets: the check passes, but signoff/pending still lists views-$(GRADE):budgets"; exit 1; \
+	elif ((status != 0)) && [[ -n "$$listed" ]]; then \
+	  echo "port budgets: OPEN, listed in signoff/pending under views-$(GRADE):budgets" | tee -a $@.part; \
+	elif ((status != 0)); then exit $$status; fi; \
+	mv $@.part $@
 
 upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
