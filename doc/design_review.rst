@@ -158,3 +158,76 @@ it). From an empty buffer the bank does not fill in that run. In O1, the workloa
        walker that reaches it keeps priority to the end of its packet.
      - order
      - covered
+
+Faster grade at 1.2 GHz (release 2.0)
+-------------------------------------
+
+One reviewer read the requirements, the plan for the 1.2 GHz grade and the block's records at
+release 1.1, and worked the cases below through them. Each is fixed in the plan of that grade
+(*Topix-MCW specification*, Speed grades), and the runs named in the table cover them; the figures
+come from the run records in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 17 7
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - G1
+     - The port budgets are delays outside the block in ns, so at 0.833 ns the block keeps 167 ps less
+       inside on every port path. Release 1.1's netlist at 0.833 ns gives ``in_valid`` -41.8,
+       ``req_valid[3]`` -60.3 and ``rd_data[262]`` -56.2 ps at SS, and the views' budget check more
+       below. The counter and walker paths do not reach the ports, useful skew at port registers is
+       held to about 42 ps of the mean by the clock rule, and ``req_valid`` drives clock-gate
+       enables directly.
+     - serious
+     - The port paths are a closure target of their own: the grade's own synthesis at 0.833 ns, the
+       flow's repairs against budgets read with wires, and the threshold closure stage at 30 ps of
+       margin on every port path. An RTL change that takes a clock-gate enable from an input
+       register is not made (see the status).
+     - port slacks at SS at placement, sign-off ``slack`` and ``clocks``, the grade's views check
+     - open in part: sign-off's ``slack`` and ``clocks`` pass at every port in both grades; the 1.2 GHz
+       grade's views check misses inputs into clock-gate enables (best -33.5 ps at ``in_valid``), a
+       pending row; the RTL change is proposed, not made
+   * - G2
+     - The core is 39,476 um2 with 12,266 um2 of macros, and the floorplan check allows 52% +/- 1%,
+       so the fixed outline holds about 4.8% more standard-cell area than release 1.1: a netlist
+       for 0.833 ns that grows by 5% fails it.
+     - serious
+     - The grade has its own synthesis at 0.833 ns, and its area is recorded against the cap of
+       8,657 um2.
+     - the floorplan check of each grade
+     - covered: 8,192.9 um2 of standard cells at synthesis, 52.5% at the floorplan
+   * - G3
+     - The bench is locked and the release bars allow nothing open, so an RTL change that adds logic
+       the bench does not exercise (a split counter whose carry shows only after 65,536 events)
+       fails the mutants bar for both grades, which share the RTL.
+     - serious
+     - An RTL change is adopted only when coverage, mutants and the gate-level bench pass with the
+       locked bench; a change that would need a new test is not made. No RTL change was needed to
+       close either grade, so release 2.0's RTL is release 1.1's.
+     - ``coverage``, ``mutants`` and ``gatesim`` of both grades' runs
+     - covered
+   * - G4
+     - A missed 1.2 GHz target would need a pending row, and a pending row makes a release run fail,
+       so no commit could pass both grades under ``--release``.
+     - wrong result
+     - A grade with pending rows gets a whole run that must end SIGNOFF OPEN on those rows only,
+       and the README marks it not signed off with its best figure; a grade with none runs under
+       ``--release``. ``make signoff`` does so for each grade.
+     - the release run of each grade
+     - covered when the release run of both grades passes (``runs/release_2_0.rst``)
+   * - G5
+     - ``u_apb_bridge.hold_word[9]`` to ``u_regs.bus_rdata[3]`` has 835 ps of data under the
+       1,000 ps crossing bound, so a bound that followed the core period (833 ps) would fail by
+       35 ps in both modes, although the held word is sampled no earlier than three core periods
+       after the request reaches its synchronizer.
+     - serious if taken
+     - The crossing and reset bounds stay at 1,000 ps in both grades, within the specification's
+       longest bound, with that reason in the constraint's comment.
+     - the exceptions and slack of both modes at 0.833 ns
+     - covered: the crossing paths keep +148 ps against 1,000 ps at SS in ``func`` at 0.833 ns

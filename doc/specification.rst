@@ -316,7 +316,8 @@ Clocks, resets and modes
 ======== ========= ======== ========= ==============================================
 clock    port      func     shift     domain
 ======== ========= ======== ========= ==============================================
-``clk``  ``clk``   1.0 ns   10 ns     everything but the APB slave
+``clk``  ``clk``   1.0 ns   10 ns     everything but the APB slave (0.833 ns in ``func``
+                                      in the 1.2 GHz grade)
 ``pclk`` ``pclk``  10 ns    10 ns     APB slave, asynchronous to ``clk``
 ======== ========= ======== ========= ==============================================
 
@@ -329,9 +330,26 @@ two-flop synchronizers. The held address, write data and direction on the APB si
 on the core side have no reset, and each loads only in the phase of the handshake in which the other
 side does not look at it. Neither reset can then change a value that the other side is about to use.
 Counters are read from a copy taken in the core clock, so a read is never torn. Every path between
-the clocks ends at a synchronizer or starts at a held register. Each gets a maximum delay of one core
-period rather than a false path, so that a held value settles before the synchronized request or
-acknowledge that qualifies it.
+the clocks ends at a synchronizer or starts at a held register. Each gets a maximum delay of 1,000 ps
+rather than a false path, so that a held value settles before the synchronized request or
+acknowledge that qualifies it. The bound is 1,000 ps in both speed grades, not the core period: the
+core samples the held word no earlier than three core periods after the request reaches its
+synchronizer (the two synchronizer stages and the access register come first), which is 2.5 ns at
+0.833 ns, and 1,000 ps is within the specification's longest bound.
+
+Speed grades
+~~~~~~~~~~~~
+
+From release 2.0 the block comes in two speed grades from one RTL: 1.0 GHz and 1.2 GHz. They differ
+only in the core clock's period in ``func`` (1,000 and 833 ps), which the functional constraints take
+from ``CORE_PERIOD_PS`` (``flow/grades.mk``, and each grade's sign-off configuration); scan shift and
+``pclk`` stay at 100 MHz. Each grade has its own synthesis at its period, its own layout in the fixed
+outline and its own sign-off configuration (``signoff/topix_mcw.toml`` and
+``signoff/topix_mcw_1g2.toml``), which include the same locked limits; the 1.2 GHz grade adds the goal
+``period_clk_ns`` at most 0.833. Every other target is the same in both. The port budgets are delays
+outside the block in ns and do not scale, so at 0.833 ns the block has 403 ps inside for ``in_*``,
+353 ps for ``req_*``, ``clr_*`` and ``desc_*`` and 253 ps for ``rd_*``, counted from the mean clock
+arrival. The power runs of each grade run the testbench at its period.
 
 Resets
 ~~~~~~
@@ -474,7 +492,9 @@ Timing budgets
 --------------
 
 Setup is budgeted at SS (0.63 V, 100 C) in a 1,000 ps cycle with 30 ps of uncertainty and 5% OCV,
-and hold at FF (0.77 V, 0 C) with 8 ps of uncertainty. Port budgets count from the mean clock arrival at the registers, and sign-off
+and hold at FF (0.77 V, 0 C) with 8 ps of uncertainty. The budgets below are the 1.0 GHz grade's; in
+the 1.2 GHz grade each cycle is 167 ps shorter, and so is the time inside the block on each port
+path (Speed grades). Port budgets count from the mean clock arrival at the registers, and sign-off
 also checks the skew at the port registers.
 
 .. list-table::
@@ -639,27 +659,35 @@ partition inside, so the flat timing of the routed netlist with its extracted pa
 ``func`` and ``shift`` at SS, TT and FF, is the level's own timing. Short scripts of our own cover what
 that command does not: a scan shift simulation through every chain, a four-state simulation in which
 no control output is unknown after reset, and any target above that the command does not measure. CI
-runs the bench, the mutants, the flow through global placement with a check of the floorplan and scan
-targets, the early sign-off check and the equivalence proof of that netlist. ``make signoff`` rebuilds
-the block from a clean checkout, runs the whole sign-off with the release bars, which compares its
+runs the bench, coverage and the mutants, and for each speed grade the flow through placement with a
+check of the floorplan and scan targets and the early sign-off check; for the 1.0 GHz grade also the
+check of the placed design, the equivalence proof of that netlist, the scan shift and the four-state
+check. ``make signoff`` rebuilds both speed grades from a clean checkout, one after the other: for
+each, the layout to its GDS, the whole sign-off of that grade's configuration, which compares its
 figures with those recorded in ``runs/signoff.csv``, and then the project's own checks on the same
-layout; it passes only when both pass. ``make signoff-record`` records the figures in a plain whole
-run. From release 1.1 on, ``make signoff`` does this for the layout of the latest ECO, with that ECO's
-configuration (see Engineering changes), and ``make signoff-base`` for the release-1.0 layout. CI also
-runs the ECO configuration's lock, design and bench on the patched copy.
+layout. A grade with no pending row runs under the release bars; a grade with pending rows gets a
+whole run that must end SIGNOFF OPEN, on those rows only. ``make signoff-record GRADE=...`` records a
+grade's figures in a plain whole run.
+
+The testbench is locked from release 2.0 on (it is release 1.1's), so an RTL change after that is
+adopted only when coverage, the mutants and the gate-level bench pass with it as it stands; a change
+that would need a new test is not made.
 
 Engineering changes
 -------------------
 
-A change after hand-off is made as an ECO on the routed database of the release before it, so that
-the rest of the layout, already signed off, stays as it is. The release's RTL, testbench, constraints
-and layout scripts are not edited: ``make layout`` keeps rebuilding the release database, and the
-change is a patch in ``eco/`` that the build applies to a copy of the sources under ``build/``.
+A change after hand-off can be made as an ECO on the routed database of the release before it, so
+that the rest of the layout, already signed off, stays as it is. The block's ECO flow is three
+scripts: ``scripts/eco_cone.py``, which finds the change in two synthesis netlists, ``flow/eco.tcl``,
+which makes it on a routed database, and ``scripts/eco_frozen.py``, which writes the ``[frozen]`` table
+that the sign-off command compares the ECO's layout with.
 
-ECO 1 (release 1.1) adds the register ``FREE_CELLS_MIN`` (*Topix-MCW interface*, Registers). In the
-RTL it is eighteen flops in ``mcw_regs`` behind a clock gate of their own, whose enable is a fall of
-either count below its field, a write to the register or the reset; the read path gains word 5, and
-the error flag's decode gains it too. The steps, all under ``make eco-layout``:
+ECO 1 made release 1.1: it added the register ``FREE_CELLS_MIN`` (*Topix-MCW interface*, Registers)
+on the routed database of release 1.0, as a patch applied to a copy of the sources, and its run record
+is ``runs/release_1_1.rst``. From release 2.0 on the register is in the sources, the patch and its
+configuration are gone from the build, and commit abcf27e keeps the make targets that ran each step.
+A later ECO starts from the routed database of a later release, and from each speed grade's database
+apart, since the grades share the RTL but not the layout. Its steps:
 
 .. list-table::
    :header-rows: 1
@@ -668,50 +696,47 @@ the error flag's decode gains it too. The steps, all under ``make eco-layout``:
    * - step
      - what it does
    * - patched sources
-     - ``eco/eco1.patch`` (RTL, testbench, model and bench list) applied to a copy of the release
-       sources in ``build/eco1/src``
+     - the change as a patch against the release's commit (RTL, testbench, model and bench list),
+       applied to a copy of the sources under ``build/``
    * - synthesis
-     - the patched RTL, with the release's synthesis script and constraints
+     - the patched RTL with the release's synthesis script, at the grade's period
    * - patch of the database
-     - ``scripts/eco_cone.py`` compares the release's synthesis netlist with the new one by
-       structural signatures (ports, register outputs by register name, and each gate's function
-       over its inputs, buffers passed through) and finds the new registers and, among the registers
-       that ``eco/eco1.mk`` names as touched by the change, the input pins whose logic changed. It
-       copies each such pin's fan-in cone whole from the new netlist, down to register, clock gate
-       and macro outputs and input ports, which it names by the routed database's cell pin or port
+     - ``scripts/eco_cone.py --old``, ``--new`` and ``--final`` (the release's synthesis netlist, the
+       new one and the routed netlist of the grade), ``--lef`` (the cells), ``--registers`` (regular
+       expressions over the names of the registers that the change touches) and ``--prefix``. It
+       compares the two netlists by structural signatures (ports, register outputs by register
+       name, and each gate's function over its inputs, buffers passed through), finds the new
+       registers and the input pins of the named registers whose logic changed, and copies each such
+       pin's fan-in cone whole from the new netlist, down to register, clock gate and macro outputs
+       and input ports, which it names by the routed database's cell pin or port. Cones stop only at
+       registers and ports: the layout flow's repair rebuilds logic between registers, so an inner
+       net's name does not keep its signal (ECO 1's first attempt failed equivalence on 37 registers
+       for that reason)
    * - ECO on the routed database
-     - ``flow/eco.tcl`` on the release's ``6_final.odb``: the filler cells leave; the cone's gates and
-       nets are created, the changed registers take their new next state, and gates left without a
-       load are removed, repeatedly; each new flop becomes its SDFH scan twin; the new clock gate
-       takes its clock from the tree net of the unit's read-data clock gate and drives its flops
-       directly; the new flops join the scan chain of the flop nearest to them, ahead of it, so that
-       there are still 12 chains; the new cells are placed beside the cells they connect to and
-       legalised with every other cell locked; the new logic is repaired at both corners with the
-       cells of the start kept as they are (no resize, no removal), and legalised again; only the
-       nets whose pins changed lose their wires and are routed again (incremental global route, then
-       detailed route); the fill goes back
+     - ``flow/eco.tcl`` with ``ODB`` (the grade's ``6_final.odb``), ``PATCH``, ``OUT`` (a results
+       folder of its own, so that the release database stays as built) and the margins, cells and
+       router options in the environment: the filler cells leave; the cone's gates and nets are
+       created, the changed registers take their new next state, and gates left without a load are
+       removed, repeatedly; each new flop becomes its SDFH scan twin and joins the scan chain of the
+       flop nearest to it, so that there are still 12 chains; a new clock gate takes its clock from a
+       tree net of its unit; the new cells are placed beside the cells they connect to and legalised
+       with every other cell locked; the new logic is repaired at both corners with the start's cells
+       kept as they are; only the nets whose pins changed lose their wires and are routed again; the
+       fill goes back
    * - final report and GDS
-     - the flow's final report, DEF, netlist, parasitics and GDS for the ECO's own results folder
-       (``build/flow/results/asap7/topix_mcw/eco1``), so that the release database stays as built
-   * - [frozen] table
-     - ``scripts/eco_frozen.py`` writes the removed cells and the new registers, the exceptions of
-       the ECO's sign-off configuration, into ``signoff/topix_mcw_eco1.frozen.toml``; the final
-       stage fails when the committed table differs from the build's
-   * - sign-off
-     - ``signoff/topix_mcw_eco1.toml`` includes the same locked limits and points the design, the
-       bench and the synthesis netlist at the patched copy, and the layout at the ECO's results. Its
-       ``[frozen]`` check compares the ECO's layout with the release database: ports, pins, pin order,
-       outline, placement and clock tree are kept, the exceptions aside. Its goals bound the cells
-       added, removed, resized and moved and the nets routed again (below)
+     - the flow's final report, DEF, netlist, parasitics and GDS for the ECO's results folder
+   * - [frozen] table and sign-off
+     - ``scripts/eco_frozen.py --start`` (the release's ``6_final.def``), ``--removed`` and ``--patch``
+       write the removed cells and the new registers as the exceptions of the ECO's ``[frozen]``
+       table. The ECO's sign-off configuration includes the locked limits and that table, points the
+       design, bench and synthesis netlist at the patched copy, and bounds by goals the cells added,
+       removed, resized and moved and the nets routed again
 
-The ECO's goals come from the size of the synthesized patch, as its run record derives them: cells
-added at most the patch's cells plus a tenth for the repair of its paths; cells removed at most the
-gates of the routed netlist's fan-in cones of the moved pins, the most that the change can leave
-dead; no start cell moved or resized; nets routed again at most those that the patch creates or
-reads, those of the old cones, and a few of the clock tree and the scan chain. The first ECO, which
-took any net of the routed database whose old signature matched as a cone input, failed equivalence
-on 37 registers: the layout flow's repair rebuilds logic between registers, so an inner net's name
-does not keep its signal, and the cones now stop only at registers and ports.
+The goals come from the size of the synthesized patch: cells added at most the patch's cells plus a
+tenth for the repair of its paths; cells removed at most the gates of the routed netlist's fan-in
+cones of the changed pins, the most that the change can leave dead; no start cell moved or resized;
+nets routed again at most those that the patch creates or reads, those of the old cones, and a few of
+the clock tree and the scan chain.
 
 Status
 ------
