@@ -430,22 +430,37 @@ signoff:
 	  $(MAKE) --no-print-directory layout GRADE=$$grade > build/layout_$$grade.log 2>&1 & pids="$$pids $$!"; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	if ((status)); then echo "make signoff: a layout failed, see build/layout_*.log"; exit 1; fi
-	@status=0; for grade in $(GRADES); do \
-	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || status=1; done; \
+	@status=0; own=; for grade in $(GRADES); do \
+	  build=$$($(MAKE) --no-print-directory -s print-build GRADE=$$grade); \
+	  $(MAKE) --no-print-directory signoff-command GRADE=$$grade || status=1; \
+	  if [[ -n "$$own" ]]; then wait $$own || status=1; fi; \
+	  echo "own checks of grade $$grade, log in $$build/own_checks.log"; \
+	  $(MAKE) --no-print-directory signoff-own GRADE=$$grade > $$build/own_checks.log 2>&1 & own=$$!; \
+	done; \
+	wait $$own || status=1; \
 	echo "make signoff, summary of each grade:"; \
 	for grade in $(GRADES); do \
-	  cat $$($(MAKE) --no-print-directory -s print-build GRADE=$$grade)/signoff_summary.txt 2> /dev/null || \
-	    echo "grade $$grade: no summary"; done; \
+	  build=$$($(MAKE) --no-print-directory -s print-build GRADE=$$grade); \
+	  cat $$build/signoff_command.txt $$build/signoff_own.txt 2> /dev/null || echo "grade $$grade: no summary"; \
+	  tail -1 $$build/own_checks/summary.txt 2> /dev/null | sed "s/^/grade $$grade: /"; done; \
 	exit $$status
 
-.PHONY: print-build
+.PHONY: print-build signoff-command signoff-own
 print-build:
 	@echo $(BUILD)
 
 # rows of signoff/pending for this grade's configuration (NAME: or NAME-VARIANT:)
 PENDING_ROWS = $(shell awk '$$1 ~ /^$(SIGNOFF_NAME)(-[^:]*)?:/' signoff/pending 2> /dev/null | wc -l)
+
+# one grade: the command, then the own checks (make signoff runs a grade's own checks beside the
+# next grade's command, since they need little memory)
 signoff-grade: layout
-	@mkdir -p $(BUILD); rm -f $(BUILD)/signoff_summary.txt; status=0; \
+	@status=0; $(MAKE) --no-print-directory signoff-command || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	cat $(BUILD)/signoff_command.txt $(BUILD)/signoff_own.txt; exit $$status
+
+signoff-command:
+	@mkdir -p $(BUILD)/signoff; rm -f $(BUILD)/signoff_command.txt; status=0; \
 	if (( $(PENDING_ROWS) == 0 )); then \
 	  bars=release; signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release || status=$$?; \
 	else \
@@ -454,10 +469,15 @@ signoff-grade: layout
 	  if ((status == 0)) && [[ "$$(tail -1 $(BUILD)/signoff/release.log)" != "SIGNOFF OPEN"* ]]; then \
 	    echo "the grade has pending rows, so its run must end SIGNOFF OPEN"; status=1; fi; \
 	fi; \
-	own=0; scripts/own_checks.sh || own=1; \
-	echo "grade $(GRADE) ($(CORE_PERIOD_PS) ps): the command $$( ((status == 0)) && echo passed || echo "failed (exit $$status)") \
-	  under $$bars; the own checks $$( ((own == 0)) && echo passed || echo failed)" | tee $(BUILD)/signoff_summary.txt; \
-	((status == 0 && own == 0))
+	echo "grade $(GRADE) ($(CORE_PERIOD_PS) ps): the command $$( ((status == 0)) && echo passed || echo "failed (exit $$status)") under $$bars" \
+	  | tee $(BUILD)/signoff_command.txt; \
+	((status == 0))
+
+signoff-own:
+	@rm -f $(BUILD)/signoff_own.txt; own=0; scripts/own_checks.sh || own=1; \
+	echo "grade $(GRADE) ($(CORE_PERIOD_PS) ps): the own checks $$( ((own == 0)) && echo passed || echo failed)" \
+	  | tee $(BUILD)/signoff_own.txt; \
+	((own == 0))
 
 signoff-record: layout
 	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/whole
