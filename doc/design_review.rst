@@ -230,4 +230,5 @@ come from the run records in ``runs/``.
      - The crossing and reset bounds stay at 1,000 ps in both grades, within the specification's
        longest bound, with that reason in the constraint's comment.
      - the exceptions and slack of both modes at 0.833 ns
-     - covered: the crossing paths keep +148 ps against 1,000 ps at SS in ``func`` at 0.833 ns
+     - covered: the crossing paths keep +125.7 ps against 1,000 ps at SS in ``func`` at 0.833 ns
+       (run record-1g2)

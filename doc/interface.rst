@@ -40,7 +40,7 @@ Core clock and reset
 ========== ===== =====================================================================
 port       dir   function
 ========== ===== =====================================================================
-``clk``    in    core clock, 1.0 GHz in ``func``, 100 MHz in ``shift``
+``clk``    in    core clock, 1.0 or 1.2 GHz in ``func`` by speed grade, 100 MHz in ``shift``
 ``rst_n``  in    core reset, active low, asynchronous assertion, at least 40 ns long
 ========== ===== =====================================================================
 

@@ -10,8 +10,8 @@ cell per cycle, and one read serves every port whose walk stands on that cell. E
 16-bit ownership bitmap and goes back to the free pool when every port that owned it has read or
 discarded it. The block sustains one cell written and one cell read per cycle at any fan-out.
 
-We close the block flat in ASAP7 at 1.0 GHz, as one level named ``topix_mcw``, with about 50,000
-standard cells and 12 SRAM macros. Its ports and registers, and the outcome wherever requests meet on
+We close the block flat in ASAP7 at 1.0 GHz, and from release 2.0 also at 1.2 GHz (Speed grades), as
+one level named ``topix_mcw``, with about 50,000 standard cells and 12 SRAM macros. Its ports and registers, and the outcome wherever requests meet on
 one resource, are specified in *Topix-MCW interface*, which this document does not repeat. Here we
 describe how the block works inside, how it is laid out and clocked, the budgets that follow from
 that, and how it is verified.
