@@ -48,11 +48,12 @@ all: place timing-place check-floorplan equivalence
 
 # A stage is redone when the content of its inputs changes, not their dates: each stamp holds a
 # hash of the inputs and the settings, the grade's core period among them, and is rewritten only when
-# that hash changes.
+# that hash changes. The hash is written to a file of the process's own first, since both grades'
+# builds, side by side, check the shared platform stamp.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); printf '%s\n' '$(2)' 'CORE_PERIOD_PS=$(CORE_PERIOD_PS)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(@F) changed"; fi
+	@tmp=$@.new.$$$$; { sha256sum $(1); printf '%s\n' '$(2)' 'CORE_PERIOD_PS=$(CORE_PERIOD_PS)'; } | sha256sum > $$tmp; \
+	if cmp -s $$tmp $@; then rm -f $$tmp; else mv -f $$tmp $@; echo "inputs of $(@F) changed"; fi
 endef
 
 # platform copy without the withdrawn macro
@@ -60,9 +61,9 @@ setup: $(PLATFORM)/.copied
 
 $(PLATFORM_STAMP): FORCE
 	@mkdir -p $(@D)
-	@{ find $(FLOW_HOME)/platforms/asap7 -type f -print0 | sort -z | xargs -0 sha256sum; \
-	   sha256sum flow/setup_platform.sh; } | sed 's|$(FLOW_HOME)||' | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(@F) changed"; fi
+	@tmp=$@.new.$$$$; { find $(FLOW_HOME)/platforms/asap7 -type f -print0 | sort -z | xargs -0 sha256sum; \
+	   sha256sum flow/setup_platform.sh; } | sed 's|$(FLOW_HOME)||' | sha256sum > $$tmp; \
+	if cmp -s $$tmp $@; then rm -f $$tmp; else mv -f $$tmp $@; echo "inputs of $(@F) changed"; fi
 
 $(PLATFORM)/.copied: $(PLATFORM_STAMP)
 	flow/setup_platform.sh $(PLATFORM)
