@@ -220,7 +220,8 @@ come from the run records in ``runs/``.
        and the README marks it not signed off with its best figure; a grade with none runs under
        ``--release``. ``make signoff`` does so for each grade.
      - the release run of each grade
-     - covered when the release run of both grades passes (``runs/release_2_0.rst``)
+     - covered: run release-2.0 signed off both grades under ``--release``, since neither has a row
+       of its own in ``signoff/pending`` (``runs/release_2_0.rst``)
    * - G5
      - ``u_apb_bridge.hold_word[9]`` to ``u_regs.bus_rdata[3]`` has 835 ps of data under the
        1,000 ps crossing bound, so a bound that followed the core period (833 ps) would fail by

@@ -6,6 +6,54 @@ switch. These notes are for the pipe integrator. They list what is handed over a
 block's neighbours must keep. The ports and registers are specified in *Topix-MCW interface*, and the
 design, floorplan and budgets in *Topix-MCW specification*.
 
+Speed grades
+------------
+
+From release 2.0 the block comes in two speed grades from one RTL, each with its own layout in the
+same outline, with the same pins and macros: 1.0 GHz and 1.2 GHz (*Topix-MCW specification*, Speed
+grades). ``make views`` writes each grade's views into its own folder (``build/views`` and
+``build/1g2/views``). The figures below come from the own checks and the views checks of the layouts
+that release 2.0's runs rebuilt (``runs/release_2_0.rst``); the sections after this one describe
+the views of release 1.0's layout (run route-3) and still hold for both grades in kind.
+
+============================================ ========================= =========================
+figure                                       1.0 GHz grade             1.2 GHz grade
+============================================ ========================= =========================
+core clock period in ``func``                1,000 ps                  833 ps
+``clk`` insertion delay, mean, SS / TT / FF  319.7 / 230.1 / 179.5 ps  318.7 / 226.8 / 175.1 ps
+``clk`` skew at SS / TT / FF                 39.0 / 28.7 / 27.3 ps     30.4 / 19.6 / 19.3 ps
+``pclk`` insertion delay, SS                 165.8 ps                  168.0 ps
+standard-cell power, sustained workload (TT) 26.37 mW                  32.97 mW
+standard-cell power, idle, random / held     3.23 / 1.46 mW            4.01 / 1.78 mW
+idle to full load, random / held             12.26% / 5.54%            12.16% / 5.39%
+standard-cell leakage (TT, workload run)     17.6 uW                   32.8 uW
+SLVT cells                                   0                         124 (0.2%)
+============================================ ========================= =========================
+
+The worst setup margin of each group of ports in the views' budget check (``make views``, a bound
+below the netlist's port slack; inputs from the slow model, outputs likewise):
+
+=========== ==== ======================= =======================
+ports       dir  1.0 GHz grade           1.2 GHz grade
+=========== ==== ======================= =======================
+ingress     in   +75.3 ps                -33.5 ps (``in_valid``)
+ingress     out  +55.0 ps                +82.9 ps
+requests    in   +12.3 ps                -26.5 ps (``req_head[68]``)
+requests    out  +58.6 ps                +16.3 ps
+discards    in   +131.6 ps               -0.0 ps (``clr_valid``)
+discards    out  +126.6 ps               +43.9 ps
+descriptors in   +175.4 ps               +40.7 ps
+descriptors out  +58.8 ps                +50.1 ps
+read data   out  +34.7 ps                +7.9 ps
+=========== ==== ======================= =======================
+
+In the 1.2 GHz grade the check misses 100 of 1,704 inputs: those that drive clock-gate enables and
+the request fields that a lone request writes straight into a queue's head register. The block's own
+flat timing with its parasitics meets every port budget in both grades (the sign-off command's
+``slack`` and ``clocks``), so an integrator who times the block flat, or with the hand-off SPEF and
+netlist, sees the budgets met; one who times it from the Liberty views alone, with the 5% derate on the
+whole tree and no credit for the common clock path, sees those inputs short by up to 33.5 ps.
+
 Hand-off
 --------
 

@@ -773,3 +773,9 @@ release-1.0 database included, and every own check. Release 1.1 is commit abcf27
 signoff`` from a clean clone with an empty build (run release-1.1, ``runs/release_1_1.rst``) rebuilt
 the release-1.0 database with the same bytes, made the ECO with the same bytes, and passed the whole
 sign-off of the ECO's layout under the release bars and every own check.
+
+Release 2.0 folds ECO 1 into the sources and adds the 1.2 GHz grade (Speed grades). Release 2.0 is
+commit d305f49: its ``make signoff`` from a clean clone with an empty build (run release-2.0,
+``runs/release_2_0.rst``) rebuilt both grades' layouts and passed the whole sign-off of each under
+the release bars and every own check; the 1.2 GHz grade's setup slack at SS is +19.7 ps, and its
+views' port-budget check stands open on the inputs into clock-gate enables.

@@ -21,6 +21,16 @@ route-3   92c7afb  final       +73.9     0        +8.6      0          0      10
 release-1 6cf5b66  final       +73.9     0        +8.6      0          0      10,746
 eco-1     3dac039  ECO, final  +74.8     0        +7.7      --         0      10,774
 rel.-1.1  abcf27e  ECO, final  +74.8     0        +7.7      --         0      10,774
+x833      951f723  placement   +28.3     0        --        --         --     --
+x833      951f723  global rt.  -15.0     -615.3   +9.1      0          --     10,914
+x833      951f723  final       -12.1     -19.1    +9.1      0          0      11,012
+main-1    --       final       -8.9      -23.9    +9.4      0          0      --
+main-2/0  7970568  clock tree  +38.4     0        --        --         --     10,334
+main-2/0  7970568  global rt.  +29.9     0        --        0          --     10,541
+main-2/0  7970568  final       +39.4     0        +9.9      0          0      10,637
+main-2/2  7970568  clock tree  -28.2     -89.3    --        --         --     10,843
+main-2/2  7970568  global rt.  +0.1      0        --        0          --     11,058
+main-2/2  7970568  final       +14.8     0        +10.0     0          0      11,165
 ========= ======== =========== ========= ======== ========= ========== ====== ==========
 
 The DRC column counts sign-off's routing markers; the router's log showed the same 246 on route-1.
@@ -29,6 +39,15 @@ The rows are the flow's own reports. Sign-off read route-3's final layout at +86
 the same figures; sign-off read it under the release bars at the same slacks. Eco-1 and release-1.1
 are ECO 1 on release-1's routed database (the ECO re-routes only changed nets, so no global route
 overflow is measured); sign-off read that layout at +86.2 ps of setup and +5.8 ps of hold.
+
+From x833 on the rows are release 2.0's (``release_2_0.rst``): x833 is the first layout of the
+1.2 GHz grade in a scratch copy (its commit's sources with the period at 833 ps), main-1 the 1.2 GHz
+grade with the budgets read with wires, and main-2 both grades with every fix of the release
+(``/0`` the 1.0 GHz grade, ``/2`` the 1.2 GHz grade). Sign-off read x833's layout at +1.7 ps of
+setup, and main-2's at +46.7 ps (1.0 GHz, run record-1g0) and +19.7 ps (1.2 GHz, run record-1g2),
+with hold at +9.0 and +9.8 ps. The commit column names the commit whose sources the run used, with
+the grade's period. Main-1 ran on 951f723 with the hooks that read the budgets with wires, before
+they were committed (in bad2290 and 7970568); its cells were not recorded.
 
 Records
 -------
@@ -44,3 +63,5 @@ Records
 - ``release_1_1.rst``: ECO 1 on the routed release-1.0 database, its sign-off run eco-1 and release 1.1,
   the clean rebuild whose ``make signoff`` passed under the release bars with every own check, its
   closure paths (``release_1_1_paths.md``)
+- ``release_2_0.rst``: release 2.0, ECO 1 folded into the sources, the 1.2 GHz grade's runs and fixes,
+  the three attempts at its views' port budgets, and the release run of both grades
