@@ -64,8 +64,11 @@ Fixes put into the flow
 - Threshold closure (``flow/vt_swap.tcl``), after detailed routing and before the fill: cells on
   paths below 10 ps (30 ps on port paths) move one flavor faster, RVT to LVT and, in the 1.2 GHz grade,
   LVT to SLVT, keeping hold at FF. ``rd_valid``'s path was all LVT at its largest sizes, so only SLVT
-  can speed it; flavors share footprint and pins, so no wire changes. The flow's own repairs keep
-  SLVT barred, so SLVT stands only where this stage puts it.
+  can speed it; flavors share footprint and pins, so no wire changes. The flow's own repairs are
+  meant to keep SLVT barred (``*_ASAP7_75t_SL`` in ``DONT_USE_CELLS``), but the placement repair of
+  the 1.2 GHz grade put 132 SLVT cells in (``OR3x1``, ``AND2x4``, ``AND4x2`` and others, 11 of them
+  ``*xp*`` cells that the same list bars); 124 SLVT cells stand in the final layout, 16 of them from
+  this stage. Why the bar did not hold there was not found.
 - Supply to the register-file macros. The IR map of x833 put the worst drop on the bitmap macros
   (18.3 mV), 7 mV below the cells around them: their 18 M4 supply stripes were crossed by a single
   VDD strap of the core's M5 in 5.4 um. A macro grid of their own adds M5 straps every 1.08 um over
@@ -91,7 +94,7 @@ standard cells                64,906, 10,637.0 um2  69,034, 11,164.7 um2
 The 1.2 GHz grade's own checks on that layout all passed: equivalence (3,479 compare points),
 scan shift through 12 chains, the four-state check, idle power 12.16% of full load with random idle
 inputs and 5.39% with held ones (the bench at 0.833 ns), clock skew 30.4 ps at SS (insertion
-318.7 ps), SLVT 0.2% of 69,034 cells, and the floorplan and scan check at the floorplan (52.5%) and
+318.7 ps), SLVT 0.2% of 69,034 cells (124; LVT 27.9%), and the floorplan and scan check at the floorplan (52.5%) and
 at the final layout.
 
 The grade's views check: three attempts at the port budgets
@@ -125,8 +128,64 @@ gates, ``req_valid`` into the request, head and control gates of each queue, ``c
 discard gate) and the request fields that a lone request writes straight into the head register.
 The enable of a clock gate is checked at the gate's clock pin, which the tree reaches earlier than the
 registers, and every cell on those paths that may move is already SLVT or is held by hold at FF.
-The release keeps attempt 2 (SLVT only where sign-off needs it, 0.2% of the cells); the views check
+The release keeps attempt 2 (16 cells moved to SLVT, where sign-off needs them; 0.2% SLVT in all);
+the views check
 of the 1.2 GHz grade stays open with its best figure, -33.5 ps at ``in_valid``, and a pending row.
 The cure is an RTL change that takes those enables from input registers while every cycle at the
 ports stays as it is; it is not made in this release, since it would change the idle power of every
 queue and needs a review of its own.
+
+Records and the release run
+---------------------------
+
+Run record-1g2 (``make signoff-record GRADE=1g2`` on main-2's layout) ended SIGNOFF PASS with 29
+checks and wrote the grade's figures into ``runs/signoff.csv`` (excerpt ``signoff/record_1g2.txt``).
+The 1.0 GHz grade's rows come from run record-1g0, the whole run with ``--record`` of main-2's 1.0 GHz
+layout. That run was started by ``make signoff-record GRADE=1g2`` when a later assignment in the
+Makefile still overrode the grade's configuration, so it signed off the 1.0 GHz configuration with the
+1.2 GHz grade in the environment: 28 checks passed, and ``faults`` could not run two of its four
+faults, whose commands then looked for the other grade's layout. Its figures are the 1.0 GHz layout's
+own (the release run below compared with them within 2%, ``record`` 22 of 22); the Makefile and the
+fault commands were fixed in commit 8170429, and the release run ran all four faults.
+
+Run release-2.0 cloned commit d305f49 into a new folder with an empty ``build/`` and ran ``make
+signoff`` there at 8 threads a flow (113 minutes, exit status 0): both layouts were rebuilt side by
+side, with 6_final.def files byte for byte those of main-2, then each grade was signed off in turn.
+``make views`` then wrote and read both grades' views (each read alone within 1 ps of the flow's
+final report); the 1.0 GHz grade's port budgets passed at all 1,704 ports, and the 1.2 GHz grade's
+were reported open on its pending row, with the same 100 misses as attempt 2. The own checks'
+summaries are ``signoff/release_2_0_own_1g0.txt`` and ``signoff/release_2_0_own_1g2.txt``.
+
+================================ =========================== ===========================
+release run                      1.0 GHz grade               1.2 GHz grade
+================================ =========================== ===========================
+sign-off command                 SIGNOFF PASS under          SIGNOFF PASS under
+                                 ``--release``, 30 checks    ``--release``, 30 checks
+own checks                       8 of 8 passed               8 of 8 passed
+setup, SS, ``func`` / ``shift``  +46.7 / +86.0 ps            +19.7 / +125.7 ps
+hold, FF (SS)                    +9.0 (+30.4) ps             +9.8 (+29.3) ps
+clock skew, sign-off / own SS    38.3 / 39.0 ps              22.3 / 30.4 ps
+static IR drop, VDD / VSS        1.44 / 1.35%                1.67 / 1.57%
+idle to full load, random / held 12.26 / 5.54%               12.16 / 5.39%
+SLVT cells                       0                           124 (0.2%)
+leakage, sign-off (TT, all)      1.564 mW                    1.580 mW
+power, workload (TT)             90.6 mW                     105.6 mW
+standard cells placed            64,906, 10,637.0 um2        69,034, 11,164.7 um2
+utilization, floorplan / routed  52.0 / 58.5%                52.5 / 59.8%
+router markers                   0                           0
+================================ =========================== ===========================
+
+Against release 1.1 (run release-1.1, 1.0 GHz): setup +86.2 and +132.2 ps (``func``, ``shift``), hold
++5.8 ps at FF, skew 35.0 ps, IR 2.26%, idle 11.50% random and 5.49% held, no SLVT, 90.5 mW,
+66,283 cells and 10,774.1 um2, 58.9% routed, 0 markers. The 1.0 GHz grade of release 2.0 is a new
+layout of the same function, from a new synthesis with the new M5 straps over the register-file
+macros and the hooks that read budgets with wires: it gives up 39.5 ps of setup, gains 3.2 ps of hold
+and 0.82 points of IR drop, and its idle ratio rises 0.76 points; how much of each change comes from
+which cause was not separated. The leakage figures are sign-off's for the whole block, macros included (1.547 mW of them);
+the standard cells' own leakage at TT is 17.6 uW in the 1.0 GHz grade and 32.8 uW in the 1.2 GHz
+grade (the own idle-power check's workload run), where synthesis at 0.833 ns used more LVT (27.9%
+of the final cells against 12.6%).
+
+The closure tables of the release run: ``release_2_0_paths.md``, written by
+``scripts/closure_paths.py``; excerpts ``signoff/release_2_0_1g0.txt`` and
+``signoff/release_2_0_1g2.txt``.
