@@ -34,6 +34,44 @@ A data input is free (don't care) while the valid that qualifies it is low. The 
 value on it and change it at any edge, and no output, register or later transfer of the block depends
 on it. A source can therefore hold its bus when idle or leave it toggling.
 
+Input registers at the block edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of ``clk`` is sampled by a register at the edge that ends its cycle, and a pin drives
+only the D pins of its input registers, or the enable of a leaf clock gate of its own group. A leaf
+gate sits beside its cluster of registers and drives them with no buffer below it, so its clock pin
+is reached close to its registers' clock. The reset opens every leaf gate through its test enable,
+and ``scan_en`` opens it for shift. The groups, and what each gate opens on:
+
+=================================== ================================= ============================================
+inputs                              first register                    clock
+=================================== ================================= ============================================
+``in_data``, ``in_sop``, ``in_eop``, the ingress entry that the next  30 leaf gates an entry (at most 18 registers
+``in_bytes``, ``in_bitmap``         accepted cell is written into     each), open on ``in_valid`` and the entry's
+                                    (two entries of 536 bits, in      select, a register term that is high when
+                                    turn)                             ``in_ready`` is high and the entry is next
+``in_valid``                        ``in_ready``, the entry valid     free-running; the leaf gates' enables above
+                                    bits and the write pointer
+``req_head``, ``req_cells``,        the request input register of     two leaf gates a port (14 registers each),
+``req_seq`` of port p               port p (28 bits)                  open on ``req_valid[p]``
+``req_valid[p]``                    the input register's valid flags  free-running; the leaf gates' enables above
+                                    and the accepted pulse of port p
+``clr_head``, ``clr_cells``,        the discard input register        three leaf gates (15, 15 and 14 registers),
+``clr_seq``, ``clr_mask``           (44 bits)                         open on ``clr_valid`` and the register behind
+                                                                      ``clr_ready``
+``clr_valid``                       the discard valid and             free-running; the leaf gates' enables above
+                                    ``clr_ready`` registers
+``desc_credit``                     the descriptor credit input       free-running
+                                    register
+APB inputs                          the APB bridge's registers        ``pclk``
+=================================== ================================= ============================================
+
+No input reaches a clock gate at the top of a subtree, and no input reaches a register beyond its
+first one in the same cycle. A request that finds its queue empty is shown as the queue's head from
+the request input register in the next cycle, and the queue's head register takes it from there one
+edge later unless it has already been served; every cycle at the ports stays as before (Read
+latency).
+
 Core clock and reset
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -35,23 +35,47 @@ module mcw_discard_queue (
   logic [8:0]  discard_cells;
   logic [9:0]  discard_seq;
   logic [15:0] discard_mask;
-  logic        discard_clk;
 
   assign transfer = clr_valid & clr_ready;
 
-  mcw_clock_gate u_discard_gate (
-    .clk     (clk),
-    .enable  (transfer | rst),
-    .scan_en (scan_en),
-    .gclk    (discard_clk)
-  );
+  // The input register hangs below three leaf gates, each beside its third of the register and
+  // driving it with no buffer below it. clr_valid reaches their enables through one AND with the
+  // ready register; the reset opens them through their test enable.
+  localparam int WIDTH   = 44;
+  localparam int CLUSTER = 15;
+  localparam int GATES   = (WIDTH + CLUSTER - 1) / CLUSTER;
 
-  always_ff @(posedge discard_clk) begin
-    discard_head  <= clr_head;
-    discard_cells <= clr_cells;
-    discard_seq   <= clr_seq;
-    discard_mask  <= clr_mask;
+  logic [WIDTH-1:0] incoming;
+  logic [WIDTH-1:0] discard;
+  logic             gate_open;
+
+  assign incoming  = {clr_head, clr_cells, clr_seq, clr_mask};
+  assign gate_open = scan_en | rst;
+
+  for (genvar leaf = 0; leaf < GATES; leaf++) begin : g_leaf
+    localparam int LOW  = leaf * CLUSTER;
+    localparam int HIGH = (LOW + CLUSTER < WIDTH) ? (LOW + CLUSTER - 1) : (WIDTH - 1);
+
+    logic            discard_clk;
+    logic [HIGH:LOW] part;
+
+    mcw_clock_gate #(
+      .DRIVE (4)
+    ) u_discard_gate (
+      .clk     (clk),
+      .enable  (clr_valid & ready),
+      .scan_en (gate_open),
+      .gclk    (discard_clk)
+    );
+
+    always_ff @(posedge discard_clk) begin
+      part <= incoming[HIGH:LOW];
+    end
+
+    assign discard[HIGH:LOW] = part;
   end
+
+  assign {discard_head, discard_cells, discard_seq, discard_mask} = discard;
 
   // queue state, valid entries packed from entry 0
   logic [8:0]         entry_head  [ENTRIES];

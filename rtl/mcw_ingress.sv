@@ -1,8 +1,8 @@
 // Two-entry skid buffer on the ingress stream
 //
 // Cells are written into two entries in turn and read out in the same order, so in_ready can be a
-// register: it is high whenever an entry is free after the current edge. Each entry has its own
-// clock gate, opened only by a cell that is written into it.
+// register: it is high whenever an entry is free after the current edge. Each entry's registers hang
+// below leaf clock gates, opened only by a cell that is written into the entry.
 module mcw_ingress (
   input  logic         clk,
   input  logic         rst,
@@ -35,24 +35,51 @@ module mcw_ingress (
   assign pop    = cell_valid & cell_ready;
 
   // entry storage
-  logic [535:0] entry [2];
+  //
+  // The registers of an entry hang below leaf gates, one for each cluster of at most CLUSTER
+  // registers, each beside its cluster and driving it with no buffer below it, so that the gate's
+  // clock pin is reached close to the registers' own clock. in_valid reaches the gates' enables
+  // through a buffer tree and one AND with a select made of registers; the reset opens the gates
+  // through their test enable, so that no OR stands between the pin and the enable.
+  localparam int WIDTH   = 536;
+  localparam int CLUSTER = 18;
+  localparam int GATES   = (WIDTH + CLUSTER - 1) / CLUSTER;
+
+  logic [WIDTH-1:0] incoming;
+  logic [WIDTH-1:0] entry [2];
+  logic             gate_open;
+
+  assign incoming  = {in_data, in_sop, in_eop, in_bytes, in_bitmap};
+  assign gate_open = scan_en | rst;
 
   for (genvar index = 0; index < 2; index++) begin : g_entry
-    logic         entry_clk;
-    logic [535:0] record;
+    logic selected;
 
-    mcw_clock_gate u_entry_gate (
-      .clk     (clk),
-      .enable  ((accept & (write_pointer == index)) | rst),
-      .scan_en (scan_en),
-      .gclk    (entry_clk)
-    );
+    // the entry that the next accepted cell is written into, from registers only
+    assign selected = ready & (write_pointer == index);
 
-    always_ff @(posedge entry_clk) begin
-      record <= {in_data, in_sop, in_eop, in_bytes, in_bitmap};
+    for (genvar leaf = 0; leaf < GATES; leaf++) begin : g_leaf
+      localparam int LOW  = leaf * CLUSTER;
+      localparam int HIGH = (LOW + CLUSTER < WIDTH) ? (LOW + CLUSTER - 1) : (WIDTH - 1);
+
+      logic                leaf_clk;
+      logic [HIGH:LOW]     part;
+
+      mcw_clock_gate #(
+        .DRIVE (4)
+      ) u_leaf_gate (
+        .clk     (clk),
+        .enable  (in_valid & selected),
+        .scan_en (gate_open),
+        .gclk    (leaf_clk)
+      );
+
+      always_ff @(posedge leaf_clk) begin
+        part <= incoming[HIGH:LOW];
+      end
+
+      assign entry[index][HIGH:LOW] = part;
     end
-
-    assign entry[index] = record;
   end
 
   // pointers and ready

@@ -1,10 +1,14 @@
 // Packet request queue of one egress port
 //
 // The queue holds DEPTH requests, the oldest in a head register that the walker sees and the others
-// in a FIFO behind it. A request that finds the queue empty goes straight into the head register,
-// so a lone request competes in the cycle after it arrives. Any other request waits one cycle in
-// the input register and then joins the FIFO. Each pop returns one credit, and DEPTH initial
-// credits follow sixteen cycles after the reset ends.
+// in a FIFO behind it. Every request is first written into the input register. A request that finds
+// the queue empty is shown as the head from the input register in the cycle after it arrives, so a
+// lone request competes then; a registered flag selects it, and the head register takes it from the
+// input register at the next edge unless it pops. Any other request waits one cycle in the input
+// register and then joins the FIFO or the head. The head register loads only from the input register
+// or the FIFO, and the pins reach only the input register and its leaf clock gates, and the D pins of
+// the valid flags. Each pop returns one credit, and DEPTH initial credits follow sixteen cycles after
+// the reset ends.
 module mcw_req_queue #(
   parameter int DEPTH = 16
 ) (
@@ -36,8 +40,10 @@ module mcw_req_queue #(
 
   // queue state
   logic                    request_valid;
+  logic                    shown;
   logic [ENTRY_BITS-1:0]   request;
   logic                    head_full;
+  logic                    head_taken;
   logic [ENTRY_BITS-1:0]   head;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
@@ -45,8 +51,10 @@ module mcw_req_queue #(
   logic                    fifo_empty;
   logic                    full;
 
+  // The head is taken while the head register holds it, or while the input register shows it.
+  assign head_taken = head_full | shown;
   assign fifo_empty = (count == '0);
-  assign full       = head_full & (count == FULL_COUNT);
+  assign full       = head_taken & (count == FULL_COUNT);
 
   // moves at this edge
   logic pop;
@@ -56,29 +64,64 @@ module mcw_req_queue #(
   logic to_head;
   logic store;
   logic direct;
+  logic settle;
 
   // A full queue drops the input entry even when the head pops at the same edge, which happens
   // only when the credit rule is broken.
-  assign pop     = head_pop & head_full;
-  assign vacant  = ~head_full | pop;
+  assign pop     = head_pop & head_taken;
+  assign vacant  = ~head_taken | pop;
   assign taken   = request_valid & ~full;
   assign refill  = pop & ~fifo_empty;
   assign to_head = taken & vacant & fifo_empty;
   assign store   = taken & ~(vacant & fifo_empty);
   assign direct  = req_valid & ~request_valid & vacant & fifo_empty;
+  assign settle  = shown & ~pop;
 
-  // input register
-  logic request_clk;
+  // input register, below two leaf gates of half the register each, beside their registers; the
+  // reset opens them through their test enable, so that req_valid drives the enables alone
+  localparam int HALF = ENTRY_BITS / 2;
 
-  mcw_clock_gate u_request_gate (
-    .clk     (clk),
-    .enable  (req_valid | rst),
-    .scan_en (scan_en),
-    .gclk    (request_clk)
-  );
+  logic [ENTRY_BITS-1:0] incoming;
+  logic                  gate_open;
 
-  always_ff @(posedge request_clk) begin
-    request <= {req_head, req_cells, req_seq};
+  assign incoming  = {req_head, req_cells, req_seq};
+  assign gate_open = scan_en | rst;
+
+  for (genvar leaf = 0; leaf < 2; leaf++) begin : g_request
+    logic                                request_clk;
+    logic [leaf*HALF+HALF-1:leaf*HALF]   part;
+
+    mcw_clock_gate #(
+      .DRIVE (4)
+    ) u_request_gate (
+      .clk     (clk),
+      .enable  (req_valid),
+      .scan_en (gate_open),
+      .gclk    (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      part <= incoming[leaf*HALF+HALF-1:leaf*HALF];
+    end
+
+    assign request[leaf*HALF+HALF-1:leaf*HALF] = part;
+  end
+
+  // Valid flags of the input register, on the free-running clock: their D pins are the only other
+  // loads of req_valid. shown: the input register holds the head. request_valid: it holds a request
+  // that is still to join the FIFO or the head.
+  logic accepted_pulse;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_valid  <= 1'b0;
+      shown          <= 1'b0;
+      accepted_pulse <= 1'b0;
+    end else begin
+      request_valid  <= req_valid & ~direct;
+      shown          <= direct;
+      accepted_pulse <= taken | direct;
+    end
   end
 
   // FIFO behind the head, each entry behind its own gate so that a write needs no select
@@ -128,7 +171,7 @@ module mcw_req_queue #(
 
   mcw_clock_gate u_head_gate (
     .clk     (clk),
-    .enable  (refill | to_head | direct | rst),
+    .enable  (refill | to_head | settle | rst),
     .scan_en (scan_en),
     .gclk    (head_clk)
   );
@@ -136,10 +179,8 @@ module mcw_req_queue #(
   always_ff @(posedge head_clk) begin
     if (refill) begin
       head <= oldest;
-    end else if (to_head) begin
-      head <= request;
     end else begin
-      head <= {req_head, req_cells, req_seq};
+      head <= request;
     end
   end
 
@@ -148,21 +189,19 @@ module mcw_req_queue #(
 
   mcw_clock_gate u_control_gate (
     .clk     (clk),
-    .enable  (head_full | request_valid | req_valid | rst),
+    .enable  (head_full | shown | request_valid | rst),
     .scan_en (scan_en),
     .gclk    (control_clk)
   );
 
   always_ff @(posedge control_clk) begin
     if (rst) begin
-      request_valid <= 1'b0;
       head_full     <= 1'b0;
       write_pointer <= '0;
       read_pointer  <= '0;
       count         <= '0;
     end else begin
-      request_valid <= req_valid & ~direct;
-      head_full     <= refill | to_head | direct | (head_full & ~pop);
+      head_full     <= refill | to_head | settle | (head_full & ~pop);
 
       if (store) begin
         write_pointer <= (write_pointer == LAST_POINTER) ? '0 : (write_pointer + 1'b1);
@@ -178,17 +217,19 @@ module mcw_req_queue #(
     end
   end
 
-  assign head_valid = head_full;
-  assign head_head  = head[27:19];
-  assign head_cells = head[18:10];
-  assign head_seq   = head[9:0];
+  logic [ENTRY_BITS-1:0] head_entry;
+
+  assign head_entry = shown ? request : head;
+  assign head_valid = head_taken;
+  assign head_head  = head_entry[27:19];
+  assign head_cells = head_entry[18:10];
+  assign head_seq   = head_entry[9:0];
 
   // credits
   logic [3:0]            start_count;
   logic                  start_credits;
   logic [COUNT_BITS-1:0] credits_owed;
   logic                  credit;
-  logic                  accepted_pulse;
   logic                  overflow_pulse;
 
   // The initial credits are owed when the start count reaches 14, so that the first pulse is seen
@@ -201,7 +242,7 @@ module mcw_req_queue #(
   logic credit_busy;
 
   assign credit_busy = (start_count != 4'd15) | (credits_owed != '0) | head_pop | credit
-                     | accepted_pulse | overflow_pulse | req_valid | request_valid;
+                     | overflow_pulse | request_valid;
 
   mcw_clock_gate u_credit_gate (
     .clk     (clk),
@@ -215,7 +256,6 @@ module mcw_req_queue #(
       start_count    <= '0;
       credits_owed   <= '0;
       credit         <= 1'b0;
-      accepted_pulse <= 1'b0;
       overflow_pulse <= 1'b0;
     end else begin
       if (start_count != 4'd15) begin
@@ -229,7 +269,6 @@ module mcw_req_queue #(
       end
 
       credit         <= pop | (credits_owed != '0);
-      accepted_pulse <= taken | direct;
       overflow_pulse <= request_valid & full;
     end
   end
