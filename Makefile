@@ -23,7 +23,9 @@ RTL ?= $(wildcard rtl/*.sv)
 # The platform sets its own list of barred cells, so the flow's list goes on make's command line:
 # flops without a scan twin stay barred after the scan swap, as in synthesis.
 # SLVT is left to the last stage (flow/vt_swap.tcl) in a grade that loads it.
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* SDFL* DHL* DLL* \
+# The clock gates of the DC family take about 85 to 95 ps of enable setup at SS, against 45 to 55 ps
+# for ICGx2 to ICGx5, and a clock gate whose enable comes from a pin cannot give that away.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* SDFL* DHL* DLL* ICGx*DC_ASAP7* \
            $(if $(filter SLVT,$(FLOW_VTS)),*_ASAP7_75t_SL)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
        DONT_USE_CELLS="$(DONT_USE)"
@@ -110,7 +112,7 @@ outline: $(NETLIST) flow/outline.tcl
 
 $(STAMPS)/floorplan.hash: $(NETLIST) $(FLOW)/outline.mk FORCE
 	$(call stamp,$(NETLIST) $(FLOW)/outline.mk constraints/func.sdc constraints/layout.sdc \
-	  flow/config.mk flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/layer_rc.tcl flow/scan_swap.tcl \
+	  flow/config.mk flow/dont_use.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/layer_rc.tcl flow/scan_swap.tcl \
 	  tools/tools.mk $(PLATFORM_STAMP),DONT_USE=$(DONT_USE))
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash
@@ -197,7 +199,7 @@ ROUTE_LEAST_WNS = -50
 route: $(RESULTS)/5_route.odb $(FLOW)/reports/route_func.txt
 
 $(STAMPS)/route.hash: $(RESULTS)/5_1_grt.odb FORCE
-	$(call stamp,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/config.mk $(ROUTE_REPAIR_TCL) flow/modes.tcl \
+	$(call stamp,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/config.mk flow/dont_use.tcl $(ROUTE_REPAIR_TCL) flow/modes.tcl \
 	  flow/layer_rc.tcl constraints/layout.sdc constraints/func.sdc constraints/shift.sdc tools/tools.mk,DONT_USE=$(DONT_USE_LATE))
 
 $(RESULTS)/5_2_route_repaired.odb: $(STAMPS)/route.hash | $(FLOW)/reports/grt_func.txt

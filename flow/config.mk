@@ -39,6 +39,7 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # floorplan: outline derived from the synthesized area, pins by interface
 include $(WORK_HOME)/outline.mk
 export IO_CONSTRAINTS      = $(PROJECT_ROOT)/flow/pins.tcl
+export PRE_FLOORPLAN_TCL   = $(PROJECT_ROOT)/flow/dont_use.tcl
 export IO_PLACER_H         = M4 M6
 export IO_PLACER_V         = M5 M7
 export MIN_ROUTING_LAYER   = M2
@@ -77,4 +78,5 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 50 -verbose
 
 # detailed route on the global route's layers, then repair on extracted wires
+export PRE_DETAIL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/dont_use.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/$(ROUTE_REPAIR_TCL)
