@@ -10,3 +10,23 @@ unset_case_analysis [get_ports scan_en]
 set_multicycle_path 10 -setup -from [get_ports scan_en]
 # The hold check stays at the launch edge.
 set_multicycle_path 9 -hold -from [get_ports scan_en]
+
+# Margins at the core ports (ps), in the layout flow and synthesis only. The hand-off views' check
+# of the port budgets (scripts/check_budgets.py, run by make views) counts an outside budget for
+# setup from the latest register with the late derate, and for hold from the earliest with the
+# early derate, with no credit for the common clock path, where these constraints and sign-off
+# count from the mean arrival. On the first layouts of release 2.1 that check read 61 to 67 ps less
+# input setup, 31 to 38 ps less output setup (1.2 GHz grade) and 16 to 18 ps less input hold
+# (1.0 GHz grade) than the flow's slack at the same ports, so the flow keeps that much more there.
+# Sign-off and the views check still count the budgets of the specification (constraints/func.sdc).
+set port_setup_in  70
+set port_setup_out 40
+set port_hold_in   15
+foreach {ports budget} [list $ingress_in 400 $request_in 450 $discard_in 450 [get_ports desc_credit] 450] {
+  set_input_delay {*}$core_clock -max [expr {$budget + $port_setup_in}] $ports
+  set_input_delay {*}$core_clock -min [expr {-$port_hold_in}] $ports
+}
+foreach {ports budget} [list [get_ports in_ready] 400 [get_ports req_credit*] 450 [get_ports clr_ready] 450 \
+                             $descriptor_out 450 $read_out 550] {
+  set_output_delay {*}$core_clock -max [expr {$budget + $port_setup_out}] $ports
+}
