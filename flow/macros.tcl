@@ -104,6 +104,18 @@ for {set slice 0} {$slice < 4} {incr slice} {
   set x [snap [expr {$x + $ram_width + $pair_gap}] $site_width]
 }
 
+# The south-east corner beside the row keeps no cells in its lowest 10 um. Output registers placed
+# there, 80 um under the read pins, drew the read bus along the die's south edge under the row,
+# where global routing overflowed by one track.
+set se_lx $x
+set se_uy [expr {$core_ly + 10.0}]
+# The blockage is soft: the global placer keeps cells out of it, and the fixed end caps of the rows
+# may stand in it.
+set se_blockage [odb::dbBlockage_create $block [expr {round($se_lx * $dbu)}] [expr {round($core_ly * $dbu)}] \
+  [expr {round($core_ux * $dbu)}] [expr {round($se_uy * $dbu)}]]
+$se_blockage setSoft
+puts [format "placement blockage: %.2f %.2f %.2f %.2f" $se_lx $core_ly $core_ux $se_uy]
+
 # the band above the row, clear of the row's keep-out
 set band_ly [expr {$core_ly + $ram_height + 2.0}]
 set band_height [expr {$core_uy - $band_ly}]
