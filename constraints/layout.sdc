@@ -17,11 +17,13 @@ set_multicycle_path 9 -hold -from [get_ports scan_en]
 # early derate, with no credit for the common clock path, where these constraints and sign-off
 # count from the mean arrival. On the first layouts of release 2.1 that check read 61 to 67 ps less
 # input setup, 31 to 38 ps less output setup (1.2 GHz grade) and 16 to 18 ps less input hold
-# (1.0 GHz grade) than the flow's slack at the same ports, so the flow keeps that much more there.
+# (1.0 GHz grade) than the flow's slack at the same ports, so the flow keeps about that much more
+# setup there, and 9 ps more input hold, which with the repairs' own hold margin of 10 to 11 ps
+# covers the 18 ps.
 # Sign-off and the views check still count the budgets of the specification (constraints/func.sdc).
 set port_setup_in  70
 set port_setup_out 40
-set port_hold_in   15
+set port_hold_in   9
 foreach {ports budget} [list $ingress_in 400 $request_in 450 $discard_in 450 [get_ports desc_credit] 450] {
   set_input_delay {*}$core_clock -max [expr {$budget + $port_setup_in}] $ports
   set_input_delay {*}$core_clock -min [expr {-$port_hold_in}] $ports
@@ -30,3 +32,7 @@ foreach {ports budget} [list [get_ports in_ready] 400 [get_ports req_credit*] 45
                              $descriptor_out 450 $read_out 550] {
   set_output_delay {*}$core_clock -max [expr {$budget + $port_setup_out}] $ports
 }
+
+# The APB inputs keep 5 ps more hold: sign-off read their hold at FF 2.4 ps under the flow's (pwdata
+# into the bridge's held data, +7.6 ps against the flow's +10), where their setup has nanoseconds.
+set_input_delay {*}$apb_clock -min -5 $apb_in
