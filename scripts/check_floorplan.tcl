@@ -360,7 +360,67 @@ foreach load [loads [[$block findBTerm scan_en] getNet]] {
     dict set enable_loads [$load getInst]/[[$load getMTerm] getName] 1
   }
 }
+# Pins that scan_en reaches through buffers and inverters, with the parity of the inverters on the way.
+proc enable_parity {net parity} {
+  global enable_parity
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set key [$inst getName]/[[$iterm getMTerm] getName]
+    if {[dict exists $enable_parity $key]} continue
+    dict set enable_parity $key $parity
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      set next [expr {[regexp {^(INV|CKINV)} $master] ? 1 - $parity : $parity}]
+      foreach out [$inst getITerms] {
+        if {[$out getIoType] eq "OUTPUT"} {
+          enable_parity [$out getNet] $next
+        }
+      }
+    }
+  }
+}
+set enable_parity {}
+enable_parity [[$block findBTerm scan_en] getNet] 0
+
+# A leaf clock gate may take scan_en ORed with the core reset on SE (release 2.1): its SE is good when,
+# back through buffers, it comes from an OR with scan_en on an input, or a NAND with scan_en's
+# complement on an input, so that scan_en at 1 forces SE to 1.
+proc forced_by_scan_en {iterm} {
+  global enable_parity
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate getIoType] eq "OUTPUT"} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    if {[regexp {^(OR|NAND)[0-9]} $master -> kind]} {
+      set wanted [expr {$kind eq "OR" ? 0 : 1}]
+      foreach input [$inst getITerms] {
+        set key [$inst getName]/[[$input getMTerm] getName]
+        if {[$input getIoType] eq "INPUT" && [dict exists $enable_parity $key] && [dict get $enable_parity $key] == $wanted} {
+          return 1
+        }
+      }
+    }
+    return 0
+  }
+  return 0
+}
+
 set off_enable 0
+set forced_enable 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
@@ -371,7 +431,11 @@ foreach inst [$block getInsts] {
   }
   if {[string match SDF* $master] || [string match ICG* $master]} {
     if {![dict exists $enable_loads $inst/SE]} {
-      incr off_enable
+      if {[string match ICG* $master] && [forced_by_scan_en [$inst findITerm SE]]} {
+        incr forced_enable
+      } else {
+        incr off_enable
+      }
     }
   }
   if {[regexp {^(DFFHQN|DFFHQx|DFFLQ|DHL|DLL)} $master]} {
@@ -380,6 +444,7 @@ foreach inst [$block getInsts] {
 }
 check "scan chains" [expr {$chains_ok && !$unchained}] \
   "12 chains [join $chain_lines { }], $scan_flops scan flops, $unchained plain or unchained, pclk chain 11 alone"
-check "scan enable" [expr {!$off_enable}] "$off_enable scan flops or clock gates with SE off scan_en"
+check "scan enable" [expr {!$off_enable}] \
+  "$off_enable scan flops or clock gates with SE off scan_en, $forced_enable clock gates with SE forced to 1 by scan_en through a gate"
 
 finish
