@@ -384,11 +384,14 @@ set enable_parity {}
 enable_parity [[$block findBTerm scan_en] getNet] 0
 
 # A leaf clock gate may take scan_en ORed with the core reset on SE (release 2.1): its SE is good when,
-# back through buffers, it comes from an OR with scan_en on an input, or a NAND with scan_en's
-# complement on an input, so that scan_en at 1 forces SE to 1.
+# back through buffers and inverters, it comes from a gate that scan_en at 1 forces, so that SE is 1:
+# an OR with scan_en on an input, a NAND with its complement, a NOR with scan_en or an AND with its
+# complement behind an odd number of inverters. The parity of the inverters from scan_en to the
+# gate's input and from the gate to SE is tracked.
 proc forced_by_scan_en {iterm} {
   global enable_parity
   set net [$iterm getNet]
+  set parity 0
   while {$net ne "NULL"} {
     set driver ""
     foreach candidate [$net getITerms] {
@@ -401,17 +404,26 @@ proc forced_by_scan_en {iterm} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|HB)} $master]} {
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      if {[regexp {^(INV|CKINV)} $master]} {
+        set parity [expr {1 - $parity}]
+      }
       set net [[$inst findITerm A] getNet]
       continue
     }
-    if {[regexp {^(OR|NAND)[0-9]} $master -> kind]} {
-      set wanted [expr {$kind eq "OR" ? 0 : 1}]
-      foreach input [$inst getITerms] {
-        set key [$inst getName]/[[$input getMTerm] getName]
-        if {[$input getIoType] eq "INPUT" && [dict exists $enable_parity $key] && [dict get $enable_parity $key] == $wanted} {
-          return 1
-        }
+    if {![regexp {^(OR|NAND|NOR|AND)[0-9]} $master -> kind]} {
+      return 0
+    }
+    # the input parity that forces the gate, and the value that it forces
+    set wanted [expr {$kind in {OR NOR} ? 0 : 1}]
+    set forced [expr {$kind in {OR NAND} ? 1 : 0}]
+    if {($forced ^ $parity) != 1} {
+      return 0
+    }
+    foreach input [$inst getITerms] {
+      set key [$inst getName]/[[$input getMTerm] getName]
+      if {[$input getIoType] eq "INPUT" && [dict exists $enable_parity $key] && [dict get $enable_parity $key] == $wanted} {
+        return 1
       }
     }
     return 0
