@@ -31,6 +31,15 @@ main-2/0  7970568  final       +39.4     0        +9.9      0          0      10
 main-2/2  7970568  clock tree  -28.2     -89.3    --        --         --     10,843
 main-2/2  7970568  global rt.  +0.1      0        --        0          --     11,058
 main-2/2  7970568  final       +14.8     0        +10.0     0          0      11,165
+t21-3/2   03ef568  clock tree  -22.6     -1452.3  +7.1      --         --     10,719
+t21-3/2   03ef568  global rt.  -14.2     -296.1   +8.2      3          --     --
+t21-3/2   03ef568  final       +10.3     0        +10.4     3          0      --
+r2.1/0    fed9a98  clock tree  +43.3     0        +10.0     --         --     10,330
+r2.1/0    fed9a98  global rt.  +39.1     0        +10.0     0          --     10,511
+r2.1/0    fed9a98  final       +43.9     0        +13.3     0          0      10,652
+r2.1/2    fed9a98  clock tree  -50.2     -6645.2  +10.0     --         --     10,608
+r2.1/2    fed9a98  global rt.  -33.7     -4726.0  +7.5      0          --     10,856
+r2.1/2    fed9a98  final       +10.3     0        +12.9     0          0      11,154
 ========= ======== =========== ========= ======== ========= ========== ====== ==========
 
 The DRC column counts sign-off's routing markers; the router's log showed the same 246 on route-1.
@@ -49,6 +58,15 @@ with hold at +9.0 and +9.8 ps. The commit column names the commit whose sources 
 the grade's period. Main-1 ran on 951f723 with the hooks that read the budgets with wires, before
 they were committed (in bad2290 and 7970568); its cells were not recorded.
 
+From t21-3 on the rows are release 2.1's (``release_2_1.rst``): t21-3 is the 1.2 GHz grade with the
+RTL change, the DC gates barred and the barred list set before the floorplan repair, routed past the
+flow's overflow gate by hand to learn the rest; r2.1 is the release run's rebuild of commit fed9a98
+(the flow's port margins, the corner blockage and the route repair's hold margin of 11 ps), whose
+layouts are byte for byte those that the records record21-1g0 and record21-1g2 read. The flow's
+setup figures at the clock tree and global route of the 1.2 GHz grade are read without the port
+margins that its repairs aim at, so they sit lower than release 2.0's; sign-off read r2.1 at
++55.3 ps of setup and +13.0 ps of hold (1.0 GHz) and at +18.9 and +11.9 ps (1.2 GHz).
+
 Records
 -------
 
@@ -65,3 +83,6 @@ Records
   closure paths (``release_1_1_paths.md``)
 - ``release_2_0.rst``: release 2.0, ECO 1 folded into the sources, the 1.2 GHz grade's runs and fixes,
   the three attempts at its views' port budgets, and the release run of both grades
+- ``release_2_1.rst``: release 2.1, every input registered at the block edge: the leaf gates and the
+  shown head, the barred cells, the trials at the 1.2 GHz grade's views, and the release run of both
+  grades, its closure paths (``release_2_1_paths.md``)
