@@ -233,3 +233,109 @@ come from the run records in ``runs/``.
      - the exceptions and slack of both modes at 0.833 ns
      - covered: the crossing paths keep +125.7 ps against 1,000 ps at SS in ``func`` at 0.833 ns
        (run record-1g2)
+
+Port inputs into clock-gate enables (release 2.1)
+-------------------------------------------------
+
+The plan for release 2.1 (every input registered at the block edge, *Topix-MCW specification*,
+Port-fed groups) was reviewed twice. One reviewer worked findings P1 to P3 from the requirements,
+the plan and the records of release 2.0, and each is fixed in the plan. A second reviewer, who had no
+part in the change, read the requirements, the specification, the interface and the proposed change
+with its RTL and the first trial layouts, and reported R21-1 to R21-6. That reviewer simulated the
+request queue against release 2.0's at random for about 1.2 million cycles at depth 17 (no
+mismatch, resets in mid-traffic included) and proved it equal at its ports at depth 4 with narrowed
+data (a run at depth 17 was stopped before it ended); the leaf gates' behaviour in reset and scan
+shift was reasoned, not simulated. The statuses come from run release-2.1 (``runs/release_2_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 17 7
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - P1
+     - A request on port 3 in cycle t into an empty queue is written from the pins into the head
+       register, and ``rd_valid`` rises at t+6. Writing the head from the input register instead puts
+       the winner at t+2 and ``rd_valid`` at t+7, which the locked latency run rejects; keeping the
+       direct write leaves ``req_head[68]`` at -26.5 ps in the 1.2 GHz grade's views.
+     - serious
+     - While the head register and FIFO are empty, the queue shows its input register as the head,
+       selected by a registered flag (``shown``); the head register loads only from the input
+       register or the FIFO. The head-to-winner path carries the select and is a closure item.
+     - the locked bench's latency run; the views check at ``req_head``, ``req_cells``, ``req_seq``
+     - covered in part: the locked bench's latency run gives 6 cycles in both grades' runs; the views check passes at every request field in the 1.0 GHz grade and misses 6 of them in the 1.2 GHz grade by at most 2.6 ps (open, ``views-1g2:budgets``)
+   * - P2
+     - An enable taken from a register one cycle early fails the idle limit for ``in_valid`` and
+       ``req_valid``: an idle ingress with ``in_ready`` high would open a 536-bit entry every cycle
+       (15.2% at 1.2 GHz, 15.4% at 1.0 GHz before data power), and an idle request port has no
+       register that predicts a request.
+     - wrong result
+     - Leaf gates for the ingress entries (60), the request input registers (32) and the discard
+       register (3), with the pin as enable; 76 more gate pins and 48 flags on the free-running
+       tree than release 2.0, against the 1.0 GHz grade's margin of about 140 gate pins.
+     - the idle-power check of both grades, random and held
+     - covered: idle 11.84% / 7.01% at 1.0 GHz and 10.57% / 6.00% at 1.2 GHz of full load (random / held) in run release-2.1
+   * - P3
+     - ``ICGx2`` driving 18 flops gave 99 ps of clock slew at SS and raised the SS skew from 34.4 to
+       45.8 ps; ``ICGx4`` gave 62 ps.
+     - minor
+     - The wrapper takes a drive size; leaf gates are instantiated as ``ICGx4`` with at most 18
+       registers. The flow's repair may resize them (the DC family is barred).
+     - sign-off ``clocks``; the own skew check at SS, TT and FF
+     - covered: sign-off ``clocks`` passes in both grades; own skew 31.5 ps at SS (1.0 GHz) and 41.5 ps (1.2 GHz), sign-off 26.1 and 42.9 ps
+   * - R21-1
+     - The first trial of the change still missed the 1.2 GHz views check on 113 of 1,704 inputs,
+       worst ``req_valid[7]`` -33.9 ps: the pin reaches the valid flags' D pins through three gates
+       and three hold cells, while the flat slack of those paths is +33 to +55 ps, so no repair of
+       the flow saw the miss.
+     - serious
+     - The layout flow's constraints (not sign-off's) keep 70 ps more input setup, 40 ps more output
+       setup and 9 ps more input hold at the core ports, about the differences that the views check
+       read against the flow's slack; the flow and synthesis then aim at the views' bound. The RTL was
+       left as it is (one gate from the pin to each flag was proposed); the check passes without it.
+     - the views check of both grades
+     - open in part: the 1.0 GHz grade's views pass at all 1,704 ports; the 1.2 GHz grade's miss 6 request inputs by at most 2.6 ps, a pending row (run release-2.1)
+   * - R21-2
+     - The added gates and the free-running tree's 73 to 88 more buffers were estimated at 15.2 to
+       16.3% idle at 1.0 GHz, over the limit.
+     - serious if so
+     - Measured, not estimated: the idle-power check of each grade.
+     - ``make idle-power``
+     - covered: 11.84% / 7.01% at 1.0 GHz and 10.57% / 6.00% at 1.2 GHz (random / held), run release-2.1
+   * - R21-3
+     - The repair resizes leaf gates (8 ICGx2, 30 ICGx3 in a trial), and DC gates take 84 to 115 ps
+       of enable setup. Clusters follow bit order while the pin placer does not, so 10 of the 60
+       ingress leaf gates and one request gate had clock buffers below them.
+     - minor
+     - The DC family is barred. The clusters stay in bit order; forming them by pin order or after
+       placement was not done, since the views check passes with the buffers below those gates.
+     - the views check; sign-off ``clocks``
+     - open: listed; the views check passes at every enable in both grades
+   * - R21-4
+     - The head-to-winner path, with the ``shown`` select, is the 1.2 GHz grade's worst before the
+       tree's repair (-22.5 ps at the clock tree stage) and keeps +12.2 ps routed against +25.9 ps in
+       release 2.0.
+     - minor
+     - A closure item: read at each stage (``runs/release_2_1_paths.md``).
+     - sign-off ``slack`` of both grades
+     - covered: sign-off setup +18.9 ps at SS in the 1.2 GHz grade, set by the event counters; no queue-to-walker path is among the five worst (run release-2.1, ``runs/release_2_1_paths.md``)
+   * - R21-5
+     - A mutant survives that no port can show: the request gate's test enable (``scan_en | rst``)
+       inverted. The input register is read only in the cycle after it loads, so a gate that is
+       always open costs power and changes no output.
+     - minor
+     - Listed in the specification's survivors with its reason. Hoisting the ingress and discard
+       enables into one signal an entry was proposed, not made.
+     - ``mutants``
+     - listed: both survivors with their reasons (*Topix-MCW specification*, Verification)
+   * - R21-6
+     - The specification's clock gating, unit and read arbiter text predates the change.
+     - minor
+     - The specification's Port-fed groups section states the change; the interface gains Input
+       registers at the block edge.
+     - the documents
+     - covered

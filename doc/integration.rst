@@ -13,46 +13,51 @@ From release 2.0 the block comes in two speed grades from one RTL, each with its
 same outline, with the same pins and macros: 1.0 GHz and 1.2 GHz (*Topix-MCW specification*, Speed
 grades). ``make views`` writes each grade's views into its own folder (``build/views`` and
 ``build/1g2/views``). The figures below come from the own checks and the views checks of the layouts
-that release 2.0's runs rebuilt (``runs/release_2_0.rst``); the sections after this one describe
+that run release-2.1 rebuilt (``runs/release_2_1.rst``); the sections after this one describe
 the views of release 1.0's layout (run route-3) and still hold for both grades in kind.
+
+From release 2.1 every input is registered at the block edge (*Topix-MCW interface*, Input registers
+at the block edge): no input reaches a clock gate at the top of a subtree, so the input budgets no
+longer pay for a gate reached early in the tree. Against release 2.0 the mean insertion delay of
+``clk`` at SS changed from 319.7 to 317.4 ps (1.0 GHz) and from 318.7 to 301.4 ps (1.2 GHz).
 
 ============================================ ========================= =========================
 figure                                       1.0 GHz grade             1.2 GHz grade
 ============================================ ========================= =========================
 core clock period in ``func``                1,000 ps                  833 ps
-``clk`` insertion delay, mean, SS / TT / FF  319.7 / 230.1 / 179.5 ps  318.7 / 226.8 / 175.1 ps
-``clk`` skew at SS / TT / FF                 39.0 / 28.7 / 27.3 ps     30.4 / 19.6 / 19.3 ps
-``pclk`` insertion delay, SS                 165.8 ps                  168.0 ps
-standard-cell power, sustained workload (TT) 26.37 mW                  32.97 mW
-standard-cell power, idle, random / held     3.23 / 1.46 mW            4.01 / 1.78 mW
-idle to full load, random / held             12.26% / 5.54%            12.16% / 5.39%
-standard-cell leakage (TT, workload run)     17.6 uW                   32.8 uW
-SLVT cells                                   0                         124 (0.2%)
+``clk`` insertion delay, mean, SS / TT / FF  317.4 / 227.1 / 176.0 ps  301.4 / 216.8 / 169.4 ps
+``clk`` skew at SS / TT / FF                 31.5 / 18.7 / 20.2 ps     41.5 / 35.4 / 32.1 ps
+``pclk`` insertion delay, SS                 149.8 ps                  189.4 ps
+standard-cell power, sustained workload (TT) 26.10 mW                  32.5 mW
+standard-cell power, idle, random / held     3.09 / 1.83 mW            3.44 / 1.95 mW
+idle to full load, random / held             11.84% / 7.01%            10.57% / 6.00%
+standard-cell leakage (TT, workload run)     18.4 uW                   46.3 uW
+SLVT cells                                   0                         1,423 (2.0%)
 ============================================ ========================= =========================
 
 The worst setup margin of each group of ports in the views' budget check (``make views``, a bound
-below the netlist's port slack; inputs from the slow model, outputs likewise):
+below the netlist's port slack; inputs from the slow model, outputs likewise), against release 2.0:
 
 =========== ==== ======================= =======================
 ports       dir  1.0 GHz grade           1.2 GHz grade
 =========== ==== ======================= =======================
-ingress     in   +75.3 ps                -33.5 ps (``in_valid``)
-ingress     out  +55.0 ps                +82.9 ps
-requests    in   +12.3 ps                -26.5 ps (``req_head[68]``)
-requests    out  +58.6 ps                +16.3 ps
-discards    in   +131.6 ps               -0.0 ps (``clr_valid``)
-discards    out  +126.6 ps               +43.9 ps
-descriptors in   +175.4 ps               +40.7 ps
-descriptors out  +58.8 ps                +50.1 ps
-read data   out  +34.7 ps                +7.9 ps
+ingress     in   +108.3 ps (2.0: +75.3)  +23.0 ps (2.0: -33.5)
+ingress     out  +173.0 ps (2.0: +55.0)  +32.0 ps (2.0: +82.9)
+requests    in   +102.0 ps (2.0: +12.3)  -2.6 ps (2.0: -26.5)
+requests    out  +91.0 ps (2.0: +58.6)   +0.4 ps (2.0: +16.3)
+discards    in   +157.2 ps (2.0: +131.6) +2.5 ps (2.0: -0.0)
+discards    out  +162.1 ps (2.0: +126.6) +12.9 ps (2.0: +43.9)
+descriptors in   +215.9 ps (2.0: +175.4) +45.5 ps (2.0: +40.7)
+descriptors out  +137.6 ps (2.0: +58.8)  +4.5 ps (2.0: +50.1)
+read data   out  +84.5 ps (2.0: +34.7)   +3.7 ps (2.0: +7.9)
 =========== ==== ======================= =======================
 
-In the 1.2 GHz grade the check misses 100 of 1,704 inputs: those that drive clock-gate enables and
-the request fields that a lone request writes straight into a queue's head register. The block's own
-flat timing with its parasitics meets every port budget in both grades (the sign-off command's
-``slack`` and ``clocks``), so an integrator who times the block flat, or with the hand-off SPEF and
-netlist, sees the budgets met; one who times it from the Liberty views alone, with the 5% derate on the
-whole tree and no credit for the common clock path, sees those inputs short by up to 33.5 ps.
+In the 1.2 GHz grade the check misses 6 of 1,704 inputs, request fields into the request input
+registers, by at most 2.6 ps; every input that drives a clock-gate enable passes. The block's own flat
+timing with its parasitics meets every port budget in both grades (the sign-off command's ``slack``
+and ``clocks``), so an integrator who times the block flat, or with the hand-off SPEF and netlist,
+sees the budgets met; one who times it from the Liberty views alone, with the 5% derate on the whole
+tree and no credit for the common clock path, sees those six inputs short by up to 2.6 ps.
 
 Hand-off
 --------

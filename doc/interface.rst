@@ -46,18 +46,18 @@ and ``scan_en`` opens it for shift. The groups, and what each gate opens on:
 =================================== ================================= ============================================
 inputs                              first register                    clock
 =================================== ================================= ============================================
-``in_data``, ``in_sop``, ``in_eop``, the ingress entry that the next  30 leaf gates an entry (at most 18 registers
-``in_bytes``, ``in_bitmap``         accepted cell is written into     each), open on ``in_valid`` and the entry's
+``in_*`` inputs but ``in_valid``    the ingress entry that the next   30 leaf gates an entry (at most 18 registers
+                                    accepted cell is written into     each), open on ``in_valid`` and the entry's
                                     (two entries of 536 bits, in      select, a register term that is high when
                                     turn)                             ``in_ready`` is high and the entry is next
 ``in_valid``                        ``in_ready``, the entry valid     free-running; the leaf gates' enables above
                                     bits and the write pointer
-``req_head``, ``req_cells``,        the request input register of     two leaf gates a port (14 registers each),
-``req_seq`` of port p               port p (28 bits)                  open on ``req_valid[p]``
+fields of port p (``req_head``,     the request input register of     two leaf gates a port (14 registers each),
+``req_cells``, ``req_seq``)         port p (28 bits)                  open on ``req_valid[p]``
 ``req_valid[p]``                    the input register's valid flags  free-running; the leaf gates' enables above
                                     and the accepted pulse of port p
-``clr_head``, ``clr_cells``,        the discard input register        three leaf gates (15, 15 and 14 registers),
-``clr_seq``, ``clr_mask``           (44 bits)                         open on ``clr_valid`` and the register behind
+``clr_*`` inputs but ``clr_valid``  the discard input register        three leaf gates (15, 15 and 14 registers),
+                                    (44 bits)                         open on ``clr_valid`` and the register behind
                                                                       ``clr_ready``
 ``clr_valid``                       the discard valid and             free-running; the leaf gates' enables above
                                     ``clr_ready`` registers

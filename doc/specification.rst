@@ -398,6 +398,47 @@ The tree is built below each gate and balanced together with the free-running br
 branches meet the same 80 ps skew. Every gate passes the clock while ``scan_en`` is 1, and every gate
 is forced open during the core reset.
 
+Port-fed groups (release 2.1)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A gate at the top of a subtree is reached about one subtree (three or four buffer stages) before the
+registers' mean clock arrival, from which an outside budget counts, so an enable that comes from a pin
+loses that time. Up to release 2.0, ``in_valid`` reached the two ingress entry gates, ``req_valid``
+the request, head, control and credit gates of each queue, and ``clr_valid`` the discard gate, and a
+lone request was written from the pins straight into its queue's head register; the 1.2 GHz grade's
+hand-off views then missed the port budgets at those pins (*Topix-MCW design review*, findings P1 to
+P3). From release 2.1 a pin drives only the D pins of its input registers and the enables of leaf
+gates of its own group (*Topix-MCW interface*, Input registers at the block edge):
+
+- Leaf gates. The clock-gate wrapper takes a drive size (``DRIVE``, 2 or 4). A leaf gate is an
+  ``ICGx4`` beside its cluster, driving it with no buffer below it; the sign-off slew limit on clock
+  pins holds a cluster to about 18 registers. Each ingress entry (536 registers) has 30 leaf gates
+  of at most 18, each request input register (28) two of 14, and the discard input register (44)
+  three of 15, 15 and 14. The enable is the pin, buffered as a tree from the pin's edge, and for the
+  ingress and the discard register one AND with a select of registers; the reset opens a leaf gate
+  through its test enable (``scan_en | rst``), so that no OR stands between the pin and the enable.
+  The flow bars the ``DC`` clock gates, whose enable setup at SS is 85 to 95 ps against 45 to 55 ps
+  for ``ICGx2`` to ``ICGx5``.
+- Requests. Every request is written into its queue's input register. A request that finds the queue
+  empty sets a registered flag, ``shown``, and in the next cycle the queue shows its input register as
+  the head (the walker takes it then, as before); at the following edge the head register takes it
+  from the input register unless it popped. The head register loads only from the input register or
+  the FIFO. The valid flags of the input register (``request_valid``, ``shown``) and the accepted
+  pulse are on the free-running clock, and ``req_valid`` left the enables of the control and credit
+  gates. Every cycle at the ports is as before; the read latency stays 6 cycles, since the shown head
+  is seen in the same cycle as the head register was before. The select on ``shown`` lies on the path
+  from the queue's head into the arbiter's walkers.
+- Cost. Against release 2.0 the choice adds 58 leaf gates at the ingress, 16 at the request queues
+  and 2 at the discard register, 76 gate clock pins on the free-running tree, and 48 flags on the
+  free-running clock (16 of them new). The plan's figure of about 5 uW a gate pin at 1.0 GHz puts
+  that near 0.4 mW against the 1.0 GHz grade's idle margin of about 0.7 mW. Measured (run
+  release-2.1), the idle ratio is 11.84% random and 7.01% held in the 1.0 GHz grade (release 2.0: 12.26 and 5.54%) and 10.57 and 6.00% in the 1.2 GHz grade (*Topix-MCW design review*, P2).
+
+A later clock for a port-fed group by useful skew, the other means that the plan allows, was not
+tried in this release: the leaf gates carried every input that drives a clock-gate enable (the runs
+are in the release 2.1 record, ``runs/release_2_1.rst``). The 1.2 GHz grade's views check still
+misses six request-field inputs, D-pin paths into the request input registers, by at most 2.6 ps.
+
 Scan
 ~~~~
 
@@ -441,6 +482,12 @@ longest write path              210 um                           write staging t
 The 52% utilization counts the macros, as the floorplan tool does, so the standard cells fill only
 about 30% of the area left to them. That room goes to the hold delay cells, the read bus repeaters and
 the routing of the two 512-bit buses.
+
+From release 2.1 the south-east corner beside the macro row keeps no cells in its lowest 10 um (a soft
+placement blockage from the row's east end to the core's edge, ``flow/macros.tcl``). Output registers
+placed there, some 80 um under the read pins, drew read-bus wires along the die's south edge under the
+row, where the global route of release 2.1's first layouts ended with one track over the reserve at
+single gcell edges; with the blockage both grades' global routes end without overflow.
 
 The data macros have all their pins on one long edge, with read data in the lower 37 um, write data
 above it, and address, enables and clock at the top. The western macro of each pair is mirrored so that
@@ -646,6 +693,15 @@ on any access rather than on a write, which the ``free_min`` test now catches. T
 survive, and no legal stimulus tells them from the design: a fall test of ``<=`` for ``<`` only opens
 the register's clock gate more often, and a reset value above 256 reads as 256, since a read returns
 the lower of the field and the count, which is 256 after a reset.
+
+For release 2.1 the sign-off mutant draw on the changed RTL (``make bench`` on commit 221fb0f: 51
+mutants, the mutants check passed) left seven survivors: the five above and two new ones. The request input register's gate with its test enable (``scan_en | rst``)
+inverted is always open in function, and no port tells it from the design: the input register is
+read only in the cycle after it loads, by the flags that the pins load in the same edge, so a gate
+that loads it every cycle costs only power (finding R21-5 of *Topix-MCW design review*). A stuck bit
+in the discard queue's merge of a mask into a queued entry (the mask's bit 11 forced to 1), logic
+that the release did not change, also survived; it was not analysed further, and the bench, which is
+locked, gained no test for it, so it stands as a listed weakness.
 
 The bench checks ``FREE_CELLS_MIN`` at the ports alone, so some of its cases are seen only in part:
 whether a write in the cycle of an allocation loads the count before or after it gives the same reads
