@@ -5,6 +5,7 @@
     "rtl/macros/fakeregfile_128x64.sv",
     "rtl/macros/fakeregfile_64x64.sv",
     "rtl/mcw_clock_gate.sv",
+    "rtl/mcw_revision.sv",
     "rtl/mcw_sync_bit.sv",
     "rtl/mcw_reset_sync.sv",
     "rtl/mcw_cell_sram.sv",

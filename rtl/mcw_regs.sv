@@ -54,7 +54,8 @@ module mcw_regs (
   input  logic [15:0] ev_served
 );
 
-  localparam logic [31:0] BLOCK_ID          = 32'h4D43_5701;
+  localparam logic [23:0] BLOCK_NAME        = 24'h4D_4357;
+  localparam logic [7:0]  REVISION          = 8'h01;
   localparam logic [9:0]  THRESHOLD_DEFAULT = 10'd160;
   localparam logic [8:0]  BALANCE_DEFAULT   = 9'd64;
 
@@ -225,6 +226,15 @@ module mcw_regs (
     end
   end
 
+  // ID register: the block's name and its revision field, one tie cell a bit
+  logic [7:0] revision;
+
+  mcw_revision #(
+    .VALUE (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
+
   // read value
   logic [31:0] config_value;
   logic [31:0] read_value;
@@ -242,7 +252,7 @@ module mcw_regs (
 
   always_comb begin
     case (word[2:0])
-      3'd0:    config_value = BLOCK_ID;
+      3'd0:    config_value = {BLOCK_NAME, revision};
       3'd1:    config_value = {22'd0, admit_threshold};
       3'd2:    config_value = {23'd0, balance_limit};
       3'd3:    config_value = {7'd0, pool_count[1], 7'd0, pool_count[0]};
