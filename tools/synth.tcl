@@ -58,6 +58,12 @@ set bypass [get_cells -hierarchical -filter "ref_name =~ AO22x1_ASAP7_75t_R"]
 puts "reset bypass cells instantiated: [llength $bypass]"
 set_dont_touch $bypass
 
+# The ID register's revision field is one tie cell a bit (mcw_revision), kept as cells of their own
+# so that a later revision is a change in metal only.
+set ties [get_cells -hierarchical -filter "ref_name =~ TIE*"]
+puts "revision tie cells instantiated: [llength $ties]"
+set_dont_touch $ties
+
 synthesize -effort medium -stages $out/stages
 
 report_results > $out/results.txt
