@@ -112,7 +112,7 @@ outline: $(NETLIST) flow/outline.tcl
 
 $(STAMPS)/floorplan.hash: $(NETLIST) $(FLOW)/outline.mk FORCE
 	$(call stamp,$(NETLIST) $(FLOW)/outline.mk constraints/func.sdc constraints/layout.sdc \
-	  flow/config.mk flow/dont_use.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/layer_rc.tcl flow/scan_swap.tcl \
+	  flow/config.mk flow/dont_use.tcl flow/pre_floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/layer_rc.tcl flow/scan_swap.tcl \
 	  tools/tools.mk $(PLATFORM_STAMP),DONT_USE=$(DONT_USE))
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash
@@ -128,7 +128,7 @@ place: $(RESULTS)/3_place.odb
 
 $(STAMPS)/place.hash: $(RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/pins.tcl \
-	  flow/scan_stitch.tcl flow/repair_place.tcl tools/tools.mk,DONT_USE=$(DONT_USE))
+	  flow/place_skip_io.tcl flow/spares.tcl flow/spare_mix.tcl flow/scan_stitch.tcl flow/repair_place.tcl tools/tools.mk,DONT_USE=$(DONT_USE))
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.hash
 	$(ORFS) do-place

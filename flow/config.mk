@@ -39,7 +39,7 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # floorplan: outline derived from the synthesized area, pins by interface
 include $(WORK_HOME)/outline.mk
 export IO_CONSTRAINTS      = $(PROJECT_ROOT)/flow/pins.tcl
-export PRE_FLOORPLAN_TCL   = $(PROJECT_ROOT)/flow/dont_use.tcl
+export PRE_FLOORPLAN_TCL   = $(PROJECT_ROOT)/flow/pre_floorplan.tcl
 export IO_PLACER_H         = M4 M6
 export IO_PLACER_V         = M5 M7
 export MIN_ROUTING_LAYER   = M2
@@ -53,9 +53,9 @@ export MACRO_ROWS_HALO_Y   = 1
 export PDN_TCL             = $(PROJECT_ROOT)/flow/pdn.tcl
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/layer_rc.tcl
 
-# scan: swap after the taps, stitch after the first global placement
+# scan: swap after the taps; after the first global placement the spare groups, then the stitching
 export POST_TAPCELL_TCL              = $(PROJECT_ROOT)/flow/scan_swap.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/place_skip_io.tcl
 
 # placement
 export PLACE_DENSITY       = 0.62
