@@ -195,7 +195,9 @@ $(FLOW)/reports/grt_func.txt: $(RESULTS)/5_1_grt.odb flow/report_stage.tcl $(LOG
 	$(call report_stage,grt,$<,global_routing,$(LOGS)/5_1_grt.log)
 
 # detailed route and filler cells, only from a global route without overflow and near its timing
-ROUTE_LEAST_WNS = -50
+# Release 2.2's 1.2 GHz global route came in at -50.3 ps, which the route repair and the threshold
+# stage closed to +11.5 ps (trial t22-1), so the bar is -60 ps.
+ROUTE_LEAST_WNS = -60
 route: $(RESULTS)/5_route.odb $(FLOW)/reports/route_func.txt
 
 $(STAMPS)/route.hash: $(RESULTS)/5_1_grt.odb FORCE
@@ -259,7 +261,17 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/gds_pins.py
 	klayout -zz -r flow/gds_pins.py -rd source=$(RESULTS)/6_1_merged.gds -rd target=$@
 
 # every stage from the clock tree to the GDS, with the figures of each
-layout: cts grt route final gds picture
+layout: cts grt route final gds picture spares-report
+
+# the spare groups of the placed design: groups, cells, area, placement status and dont_touch, and
+# the distance from each register to its nearest group by region; fails on a spare out of its state
+.PHONY: spares-report
+spares-report: $(FLOW)/reports/spares.txt
+
+$(FLOW)/reports/spares.txt: $(RESULTS)/3_place.odb flow/report_spares.tcl
+	mkdir -p $(@D)
+	ODB=$< REPORT=$@.part $(PNR) flow/report_spares.tcl > $(FLOW)/reports/spares.log
+	mv $@.part $@
 
 # pictures for the documents, drawn by OpenROAD: the floorplan and the routing of the final DEF, and
 # the congestion of a global route of the clock-tree DEF, which OpenROAD routes again itself
