@@ -564,3 +564,6 @@ idle-power: $(FINAL)/6_final.odb
 # core clock skew and clock pin slew of the final layout, one corner a session
 clock-skew: $(FINAL)/6_final.odb
 	$(MAKE) --no-print-directory own-clock_skew
+
+# --- ECO 2 (release 2.3) in metal only on the routed release-2.2 database -------------------------
+include flow/eco2_layout.mk

@@ -1,0 +1,27 @@
+# ECO 2 in metal only, last part: the spliced DEF becomes the fill stage's database of the flow's
+# eco2 variant, whose final report, netlist, parasitics and GDS the flow then writes.
+# The environment gives LEFS (technology LEF first), DEF and ODB.
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+puts "eco2: read $::env(DEF)"
+
+# DEF carries no dont_touch: the spares that the ECO left free, and their tie nets, get it again,
+# so that a later repair or ECO step finds them as release 2.2 left them. The spare flops stay free.
+set block [ord::get_db_block]
+set kept 0
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_[a-z0-9]+_(.*)$} [$inst getName] -> part] || $part eq "dff"} continue
+  set out [expr {[string match tie* $part] ? "" : [$inst findITerm Y]}]
+  if {$out ne "" && [$out getNet] ne "NULL"} continue
+  $inst setDoNotTouch 1
+  incr kept
+}
+foreach net [$block getNets] {
+  if {[regexp {^spare_[a-z0-9]+_(lo|hi)$} [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+write_db $::env(ODB)
+puts "eco2: dont_touch again on $kept free spare gates and ties"
