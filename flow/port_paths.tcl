@@ -1,0 +1,223 @@
+# Input port paths against the hand-off views' bounds, on the routed database after the threshold
+# stage (flow/vt_swap.tcl) and before the filler cells.
+#
+# The views' check counts each input budget for setup from the latest register of the tree and for
+# hold from the earliest, where the constraints count both from a register near the mean arrival.
+# The hold cells that the earliest register needs on a request field cost setup at SS, and the check
+# takes that setup from the latest register. Here each input whose setup, counted the views' way,
+# is below SETUP_MARGIN gets the cells of its worst path moved a flavor faster, one cell at a time.
+# A hold buffer of a faster flavor loses about four times as much delay at SS as at FF, so the
+# port keeps most of its hold. A flavor has the same footprint, pins and wiring, so no cell moves
+# and no wire changes. The check's own model reads 41 to 48 ps less setup at the core inputs than
+# this bound (release 2.1, 1.2 GHz grade), and SETUP_MARGIN covers that.
+#
+# Environment: ODB (in), OUT (the database written), REPORT, SLOW_LIBS, FAST_LIBS, PLATFORM_DIR,
+# TIMING_SDC (the functional constraints), PORTS (patterns of the inputs whose budgets the views'
+# check holds), FLAVORS (slowest first: "R L" or "R L SL"), SETUP_MARGIN and HOLD_MARGIN (ps, the
+# port's setup and hold counted the views' way), MOVES (the most cells moved for one port).
+
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $::env([string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ODB)
+source [file join [file dirname [info script]] layer_rc.tcl]
+
+set spef [file rootname $::env(REPORT)].spef
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+# the sign-off modes' functional constraints: scan_en held at 0
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+set_case_analysis 0 [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+set flavors $::env(FLAVORS)
+set setup_margin $::env(SETUP_MARGIN)
+set hold_margin $::env(HOLD_MARGIN)
+set db [ord::get_db]
+set report [open $::env(REPORT) w]
+proc say {text} {
+  global report
+  puts $report $text
+  puts $text
+}
+
+# the next faster flavor of a master, or "" when there is none
+proc faster {master} {
+  global flavors db
+  if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem flavor]} { return "" }
+  set at [lsearch -exact $flavors $flavor]
+  if {$at < 0 || $at == [llength $flavors] - 1} { return "" }
+  set name $stem[lindex $flavors [expr {$at + 1}]]
+  if {[$db findMaster $name] eq "NULL"} { return "" }
+  return $name
+}
+
+# Reference register of each input's budget, as the constraints set it. The written constraints
+# name it in each set_input_delay.
+set written [file rootname $::env(REPORT)].sdc
+write_sdc $written
+set source [open $written]
+set delay {^set_input_delay \S+ -clock \[get_clocks \{(\S+)\}\] -(min|max) .*-reference_pin \[get_pins \{(\S+)\}\] \[get_ports \{(\S+)\}\]$}
+set inputs {}
+while {[gets $source line] >= 0} {
+  if {[regexp $delay $line -> clock kind reference port]} {
+    dict set inputs $port clock $clock
+    dict set inputs $port $kind [get_pins $reference]
+  }
+}
+close $source
+
+# latest late arrival (SS) and earliest early arrival (FF) at the register clock pins of each clock
+set latest {}
+set earliest {}
+foreach clock [lsort -unique [lmap {port item} $inputs {dict get $item clock}]] {
+  set late {}
+  set early {}
+  foreach pin [all_registers -clock_pins -rise_clock $clock] {
+    lappend late [get_property $pin arrival_max_rise]
+    lappend early [get_property $pin arrival_min_rise]
+  }
+  dict set latest $clock [tcl::mathfunc::max {*}$late]
+  dict set earliest $clock [tcl::mathfunc::min {*}$early]
+  say [format "%s: registers clocked from %.1f ps (FF, early) to %.1f ps (SS, late)" $clock \
+         [dict get $earliest $clock] [dict get $latest $clock]]
+}
+
+# setup and hold of an input with its budget counted the views' way
+proc setup_bound {port} {
+  global inputs latest
+  set item [dict get $inputs $port]
+  set shift [expr {[dict get $latest [dict get $item clock]] - [get_property [dict get $item max] arrival_max_rise]}]
+  return [expr {[get_property [get_ports $port] slack_max] - $shift}]
+}
+proc hold_bound {port} {
+  global inputs earliest
+  set item [dict get $inputs $port]
+  set shift [expr {[get_property [dict get $item min] arrival_min_rise] - [dict get $earliest [dict get $item clock]]}]
+  return [expr {[get_property [get_ports $port] slack_min] - $shift}]
+}
+
+# the cells of a port's worst setup path at SS that can move, from the port to the register
+proc path_cells {port} {
+  set path [lindex [find_timing_paths -from [get_ports $port] -path_delay max -scene slow] 0]
+  set endpoint [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+  set cells {}
+  set after_port 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} {
+      set after_port [expr {[get_full_name $pin] eq $port}]
+      continue
+    }
+    if {!$after_port} continue
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {$name ne $endpoint && $name ni $cells && [faster [get_property [get_cells $name] ref_name]] ne ""} {
+      lappend cells $name
+    }
+  }
+  return $cells
+}
+
+# hold of every path through a cell, which may not fall below the block's worst
+proc cell_hold {name} {
+  set worst INF
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF" && ($worst eq "INF" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set start_setup [worst_slack -max -scene slow]
+set start_hold [worst_slack -min -scene fast]
+say [format "start: setup %.1f ps at SS, hold %.1f ps at FF" $start_setup $start_hold]
+
+# The scan inputs are timed here through the SI pins with the tester's budget, which the shift mode
+# holds, so only the interfaces of the views' check are taken.
+set short {}
+foreach port [get_ports -filter "direction == input" $::env(PORTS)] {
+  set port [get_full_name $port]
+  if {![dict exists $inputs $port]} continue
+  set item [dict get $inputs $port]
+  if {![dict exists $item max] || ![dict exists $item min]} continue
+  set setup [setup_bound $port]
+  if {$setup < $setup_margin} {
+    lappend short [list $port $setup]
+  }
+}
+set short [lsort -real -index 1 $short]
+say [format "inputs below %.1f ps of setup from the latest register: %d" $setup_margin [llength $short]]
+
+# Each move is the candidate that closes the port's setup with the least hold lost, or failing
+# that, the one with the most setup per ps of hold.
+set moved {}
+foreach entry $short {
+  set port [lindex $entry 0]
+  set setup_before [setup_bound $port]
+  set hold_before [hold_bound $port]
+  for {set count 0} {$count < $::env(MOVES)} {incr count} {
+    set setup [setup_bound $port]
+    set hold [hold_bound $port]
+    if {$setup >= $setup_margin} break
+    set best {}
+    foreach name [path_cells $port] {
+      set cell [get_cells $name]
+      set from [get_property $cell ref_name]
+      set to [faster $from]
+      replace_cell $cell $to
+      set gain [expr {[setup_bound $port] - $setup}]
+      set new_hold [hold_bound $port]
+      set other [cell_hold $name]
+      replace_cell $cell $from
+      if {$gain <= 0 || $new_hold < $hold_margin} continue
+      if {$other ne "INF" && $other < $start_hold} continue
+      set lost [expr {max($hold - $new_hold, 0.01)}]
+      set closes [expr {$setup + $gain >= $setup_margin}]
+      set score [expr {$closes ? 1e6 - $lost : $gain / $lost}]
+      if {$best eq "" || $score > [lindex $best 0]} {
+        set best [list $score $name $from $to]
+      }
+    }
+    if {$best eq ""} break
+    lassign $best score name from to
+    replace_cell [get_cells $name] $to
+    if {[worst_slack -min -scene fast] < $start_hold || [worst_slack -max -scene slow] < $start_setup} {
+      replace_cell [get_cells $name] $from
+      say "  $port: $name to $to would take the block below its start, left"
+      break
+    }
+    lappend moved [list $name $from $to $port]
+  }
+  say [format "%-18s setup %6.1f -> %6.1f ps, hold %6.1f -> %6.1f ps, %s" $port $setup_before \
+         [setup_bound $port] $hold_before [hold_bound $port] \
+         [expr {[setup_bound $port] >= $setup_margin ? "met" : "short"}]]
+}
+
+# figures of the stage
+set count {}
+foreach move $moved {
+  regexp {_([A-Z]+)$} [lindex $move 2] -> flavor
+  dict incr count $flavor
+}
+set text "cells moved: [llength $moved]"
+if {[dict size $count]} {
+  append text " ([join [lmap {k v} $count {format "%d to %s" $v $k}] {, }])"
+}
+say $text
+say [format "end: setup %.1f ps at SS, hold %.1f ps at FF" [worst_slack -max -scene slow] [worst_slack -min -scene fast]]
+foreach move $moved {
+  say "moved [join $move { }]"
+}
+close $report
+file delete $written
+write_db $::env(OUT)
