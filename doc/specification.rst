@@ -385,7 +385,8 @@ subtree, so that the whole subtree, buffers included, stops when the group is id
 ingress data, the write staging, the slice registers, the output register, each request queue, the
 walkers, the ownership pipelines, the free pools and the counters. Enables are taken one pipeline stage
 early wherever the pipeline allows, so that a gate is open in the cycle that needs it. Only the input
-valid registers, the gate enables and the synchronizers stay on the free-running tree.
+valid registers, the gate enables, the synchronizers and, from release 2.2, the spare flops (see Spare
+cells and the revision field) stay on the free-running tree.
 
 Gates that would each be a sink of the free-running tree are grouped behind a gate of their own where a
 group has many of them. In each request queue the sixteen FIFO entry gates hang below one store gate,
@@ -445,12 +446,13 @@ Scan
 Full scan uses ASAP7's ``SDFH`` flops in 12 chains. Chains 0 to 10 hold the ``clk`` flops and are
 balanced in length. Chain 11 holds the ``pclk`` flops alone, because a lockup latch between the two
 asynchronous clocks would corrupt a mixed chain whenever ``pclk`` runs well behind ``clk``. The chains
-are stitched by placement after a first global placement. ``test_mode`` bypasses both reset
-synchronizers, so that the tester drives the resets directly, and the synchronizers' own flops, which
-need an asynchronous reset that no ASAP7 scan flop has, stay off the chains. In ``shift`` the clock
-gates pass the clock and the wrappers hold every macro's chip enable and write enable low, so shifting
-leaves the memories as they were. The shift runs at 100 MHz, with the scan ports timed at 40% of the
-period.
+are stitched by placement after a first global placement, and from release 2.2 the spare flops,
+created just before, are stitched with the rest (see Spare cells and the revision field).
+``test_mode`` bypasses both reset synchronizers, so that the tester drives the resets directly, and
+the synchronizers' own flops, which need an asynchronous reset that no ASAP7 scan flop has, stay off
+the chains. In ``shift`` the clock gates pass the clock and the wrappers hold every macro's chip
+enable and write enable low, so shifting leaves the memories as they were. The shift runs at
+100 MHz, with the scan ports timed at 40% of the period.
 
 Floorplan
 ---------
@@ -595,6 +597,108 @@ the read bus and the south pins also use.
 SLVT cells are at most 32% of the cells, and LVT is unrestricted. We expect the link hop and the
 bitmap pipeline to need SLVT and the rest to close in LVT and RVT. SLVT also leaks most, and leakage
 counts in the idle figure, so it is kept to the paths that need it.
+
+Spare cells and the revision field
+----------------------------------
+
+From release 2.2 the layout carries spare cells, so that a change after masks can be made in metal
+only. The base layers (diffusion, poly, the cells and their places, fill included) then stay as they
+are, and the change rewires cells that are already there. Up to release 2.1 the block had no cell to
+rewire, so any change after hand-off would have needed a full set of masks. The spares are created by
+the layout flow and are not RTL, since the RTL holds only cells that serve the function. The ID
+register's revision field is built for the same kind of change.
+
+Spare groups
+~~~~~~~~~~~~
+
+The spares stand in groups of three kinds:
+
+======== ======================================================================= ================
+group    place                                                                   instances
+======== ======================================================================= ================
+grid     on a regular grid about 30 um apart over the standard-cell area, which  ``spare_gNN_*``
+         skips the macros and their halos
+channel  at mid-height in each channel between two data macros                   ``spare_cNN_*``
+APB      beside the APB slave, the counters and the register read multiplexer,   ``spare_apb_*``
+         centred on the register unit's read-data register
+======== ======================================================================= ================
+
+The channels are as deep as the macro row, so without groups of their own the slice registers and
+read-bus repeaters in them would lie far from every grid group. The APB group stands where most late
+changes are expected, in the register and APB logic. Its place is the centre of the cells of
+``u_regs.bus_rdata``.
+
+Every group holds the same cells:
+
+- the gate mix, each gate named ``spare_<group>_<kind>_<n>``
+- one scan flop (``SDFHx1``), named ``spare_<group>_dff``
+- one tie-low and one tie-high cell, named ``spare_<group>_tielo`` and ``spare_<group>_tiehi``
+
+The mix follows the control logic, where a late change is most likely to land.
+``scripts/spare_mix.py`` reads the synthesized netlist, takes the cells in the fan-in cones of the
+registers of the register unit, the APB slave, the read arbiter, the request and discard queues and
+the free pools, and ranks their kinds by count. It writes the kinds used most to
+``flow/spare_mix.tcl``, each at the smallest size that the flow does not bar (no ``*xp*`` or ``x1p``
+size). The generated file is committed with its generator.
+
+Every input of a spare gate is tied to the group's tie-low or tie-high cell, alternately by pin
+order, and the outputs are left unconnected. No input floats, and every spare gate rests in a fixed
+state.
+
+The spare flop is a scan flop like every other. Its D is tied to the group's tie-low and its SE is on
+``scan_en``. Its clock pin is on ``clk``, a sink of the free-running tree that the tree builder
+balances with the other sinks, and the location stitcher puts it into the scan chain of its region.
+A flop that a later change takes is therefore already clocked and scanned, and the scan shift
+simulation shifts through every spare flop. Its clock pin costs idle power, and the idle-power check
+measures the layout with the spares in it.
+
+The spare gates and tie cells are placed FIXED and carry dont_touch, on the instances and on the tie
+nets, so that no repair, buffer removal or tie repair touches them. The spare flop is placed FIXED
+only. The database refuses a pin connection on a dont_touch instance, and scan stitching connects the
+flop's SI and QN and the tree builder moves its clock pin to a leaf net, so a dont_touch flop would
+stop the flow.
+
+``flow/spares.tcl`` creates the groups in the layout flow, right after the first global placement
+(the one made before the pins are placed) and before scan stitching, so that the stitcher and the
+tree builder take the spare flops as they take every other flop. It finds the standard-cell area, the
+macros with their halos, the channels and the read-data register by query.
+
+The spares are in the netlist but not in the RTL. They need no entry in the sign-off configuration
+unless a check reports one, and a spare that a check reports is listed there with its reason and is
+never removed.
+
+Taking a spare
+~~~~~~~~~~~~~~
+
+A later change in metal only takes the spares nearest to the logic that it changes. Its ECO script
+finds them by query and clears dont_touch on each one that it rewires. It then reconnects pins. The
+inputs that the change needs leave the tie nets for the change's nets, and the output drives the
+changed load. A spare flop is taken the same way, with its D moved off the tie-low, and it keeps its
+place in the scan chain and on the clock tree. No cell is added, removed, moved or resized, and only
+the changed nets are routed, by the held-net method (see Engineering changes, Changes in metal only
+(ECO 2)).
+
+Revision field
+~~~~~~~~~~~~~~
+
+``ID[7:0]`` holds the revision, 0x01 in release 2.2, below the block's name in ``ID[31:8]``
+(*Topix-MCW interface*, Registers). The field comes from ``mcw_revision``, a wrapper of eight bit
+cells in the register unit, whose parameter ``VALUE`` gives the revision. Each bit is one tie cell
+instantiated in the RTL, a ``TIEHIx1_ASAP7_75t_R`` for a 1 and a ``TIELOx1_ASAP7_75t_R`` for a 0,
+named ``u_regs.u_revision.g_bit[i].g_one.u_tie`` or ``u_regs.u_revision.g_bit[i].g_zero.u_tie``,
+and each drives one input of the register read multiplexer.
+
+Synthesis keeps the eight tie cells (dont_touch), so the multiplexer reads real inputs rather than
+constants folded into its logic. The layout flow reads the netlist without that attribute and sets
+dont_touch on the tie cells again before the floorplan stage's tie repair (``flow/pre_floorplan.tcl``),
+which would otherwise replace each tie with a new one beside its load. Each bit thus stays a cell of
+its own beside the multiplexer.
+
+A later revision changes only the bits that differ. The loads of each such bit move to a tie of the
+other polarity in the APB group, so that only vias and wires change, and the old tie cell stays in
+place without a load. One tie a bit is enough, because the APB group always has the other polarity
+at hand. A pair of ties a bit would not help, since the tie repair leaves an unloaded tie without a
+net, placed anywhere (*Topix-MCW design review*, S3).
 
 Verification
 ------------
@@ -793,6 +897,45 @@ tenth for the repair of its paths; cells removed at most the gates of the routed
 cones of the changed pins, the most that the change can leave dead; no start cell moved or resized;
 nets routed again at most those that the patch creates or reads, those of the old cones, and a few of
 the clock tree and the scan chain.
+
+Changes in metal only (ECO 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 2 makes release 2.3 on each grade's routed release-2.2 database and changes only metal and vias,
+by rewiring the spare cells and the revision field (see Spare cells and the revision field). It sets
+the revision to 0x02, changes the reset value of ``ADMIT_THRESHOLD`` in bits 5 and 6, and ends a
+write to a read-only register with ``pslverr``. The function is specified in *Topix-MCW interface*,
+Release 2.3, and every other cycle at the ports is that of release 2.2.
+
+As for ECO 1, the change to the RTL, the model, the testbench and the bench list is a patch,
+``eco/eco2.patch``, that make applies to a copy of the sources under ``build/eco2/src``. The copy's
+bench tests each of the three changes, and the copy is synthesized for the equivalence check of the
+ECO's layout.
+
+The layout change is not made by the steps above, which add and place cells and take the fill out.
+``flow/eco2.tcl`` opens the grade's routed release-2.2 database, finds every object by query, clears
+dont_touch on each spare that it rewires, and reconnects pins of spare gates, tie cells and existing
+logic. The loads of revision bit 0 move to the APB group's tie-low and those of bit 1 to its
+tie-high, and the two old tie cells stay in place without a load. No instance is added, removed,
+moved or resized, and the fill stays as it is.
+
+When the router routes a few nets on a routed database, it also moves neighbouring wires and clock
+trunks, whatever their wire type, and in metal only a hold or clock loss cannot be repaired with
+cells (*Topix-MCW design review*, S2). ECO 2 therefore routes only the changed nets, by the held-net
+method. In a scratch session read from the DEF, every other net is made special with its shapes, so
+that the router keeps it as it is, the changed nets are routed, and their new wiring is spliced into
+the patched DEF.
+
+Each grade has a sign-off configuration of its own for the ECO, ``signoff/topix_mcw_eco2.toml`` and
+``signoff/topix_mcw_1g2_eco2.toml``. Each includes the same locked limits and a ``[frozen]`` table
+that keeps the base layers, ports, pins, pin order, outline and clock tree, each with its reason. Its
+goals are zero on ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized``, and at
+most the number of nets that the ECO changes on ``nets_rerouted``, so that a moved neighbour fails
+the run. The sign-off command's frozen check judges the metal-only rule.
+
+A change that cannot be made in metal, because no spare of the needed kind is near enough or because
+only a resize would meet timing, is recorded with its case, and the gate mix or the grid of a later
+base is changed from it. Such a change is not made with new cells under the metal-only name.
 
 Status
 ------
