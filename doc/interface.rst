@@ -398,7 +398,8 @@ the access reaches the core, so a read is never torn. A write of any value to a 
 ======= ======================= ====== ========== ===========================================================
 address name                    access reset      function
 ======= ======================= ====== ========== ===========================================================
-0x000   ``ID``                  RO     0x4D435701 block identifier
+0x000   ``ID``                  RO     0x4D435701 [31:8] the block's name, 0x4D4357 (``MCW`` in ASCII),
+                                                  [7:0] the revision, 0x01 in release 2.2
 0x004   ``ADMIT_THRESHOLD``     RW     160        [9:0] free cells needed to admit a packet
 0x008   ``BALANCE_LIMIT``       RW     64         [8:0] free-count difference above which the writer claims
 0x00C   ``FREE_CELLS``          RO     256, 256   [8:0] free cells of bank 0, [24:16] of bank 1
