@@ -308,6 +308,51 @@ x (um)      pins, west to east
 
 The abstract gives each pin's exact shape and layer.
 
+Spare cells and the revision field
+----------------------------------
+
+From release 2.2 the layout holds groups of spare cells, so that a later change can be made in metal
+only, on the same base layers (*Topix-MCW specification*, Spare cells and the revision field). The
+spares are made by the layout flow, not by the RTL, and they are in the handed-over netlist, GDS and
+SPEF like every other cell. The abstract, the pins and the supply hook-up do not change with them.
+
+======== ====================================================================== ================
+group    place                                                                  instances
+======== ====================================================================== ================
+grid     a grid about 30 um apart over the standard-cell area, outside the      ``spare_gNN_*``
+         macros and their halos
+channel  mid-height in each channel between two data macros                     ``spare_cNN_*``
+APB      beside the APB slave, the counters and the register read multiplexer   ``spare_apb_*``
+======== ====================================================================== ================
+
+Each group holds a mix of small gates of the kinds that the block's control logic uses most
+(``spare_<group>_<kind>_<n>``), one ``SDFHx1`` scan flop (``spare_<group>_dff``), and a tie-low and a
+tie-high cell (``spare_<group>_tielo``, ``spare_<group>_tiehi``). Every gate input is tied to the
+group's tie cells and every gate output is open. In the block's database the gates and tie cells are
+FIXED and dont_touch and the flops are FIXED, but the netlist carries no such mark. A chip-level tool
+that reads the block's netlist must therefore not remove its logic without a load, or a later change
+in metal only has nothing to rewire.
+
+The spare flops are ordinary scan flops. Each has D tied low and SE on ``scan_en``, sits in the scan
+chain of its region, and has its clock pin on the free-running tree of ``clk``, balanced with the
+other sinks. They therefore add to the length of chains 0 to 10 and to the sinks of ``clk``, and the
+chain lengths and sink counts above, from run route-3, are those of the layout before the spares.
+Chain 11 and ``pclk`` do not change. A spare flop shifts like any other flop, and its captured value
+is 0 in function.
+
+A later change takes the spares nearest to the logic that it changes. Its ECO script clears
+dont_touch on each spare that it rewires, reconnects its pins to the changed nets, and routes only
+those nets, with every other net held as it is. No cell is added, removed, moved or resized, so the
+base layers, the abstract and the pins stay those of the release before. A spare flop that a change
+takes keeps its place in its chain and on the clock tree.
+
+``ID[7:0]`` holds the revision, 0x01 in release 2.2, below the block's name 0x4D4357 in ``ID[31:8]``
+(*Topix-MCW interface*, Registers). Each bit is one tie cell
+(``u_regs.u_revision.g_bit[i].g_one.u_tie`` for a 1, ``u_regs.u_revision.g_bit[i].g_zero.u_tie``
+for a 0) that drives the register read multiplexer. A later revision moves the loads of each bit
+that changes to a tie of the other polarity in the APB group, in metal only, so software can read
+``ID`` to tell which metal revision a die carries.
+
 Power
 -----
 
