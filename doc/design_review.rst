@@ -339,3 +339,87 @@ shift was reasoned, not simulated. The statuses come from run release-2.1 (``run
        registers at the block edge.
      - the documents
      - covered
+
+Spare cells and a metal-only ECO (releases 2.2 and 2.3)
+-------------------------------------------------------
+
+One reviewer read the requirements, the plan for release 2.2 (spare cells and the revision field)
+and release 2.3 (ECO 2, in metal only), the block's sources and records at release 2.1 and the
+sign-off command's notes on ECOs, and worked the cases below through them. Each is fixed in the plan
+(*Topix-MCW specification*, Spare cells and the revision field, and Engineering changes, Changes in
+metal only (ECO 2)). The run column names the run that is to decide each finding: the placed trial
+t22-1 with the spares in both grades, the clean run release-2.2, and the ECO's runs eco2-1g0 and
+eco2-1g2. A finding stays open until its run passes. The built change gets a review of its own, as
+release 2.1's did, by a reviewer who had no part in it, and its findings join this table under names
+of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 17 7
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - run
+     - status
+   * - S1
+     - The groups were to be dont_touch, flop included, before global placement. Scan stitching
+       connects the spare flop's SI and QN, and the database refuses a pin connection on a dont_touch
+       instance, so the flow stops at global placement. With the stitching mended, the tree builder
+       stops in the same way when it moves the flop's clock pin to a leaf net, and so would a hold
+       buffer at SI in ``shift``.
+     - serious
+     - Spare gates and tie cells are FIXED and dont_touch, the spare flop is FIXED only, and an ECO
+       script clears dont_touch on each spare that it rewires.
+     - placed trial t22-1 with the scan shift simulation and the floorplan and scan check; the clock
+       tree stage of run release-2.2
+     - open
+   * - S2
+     - ECO 1's incremental route (run eco-1, ``runs/release_1_1.rst``) routed 2,167 nets, and
+       sign-off counted 2,865 nets with changed wiring. The clock of slice 0's bank-0 cell macro
+       arrived 3 ps later at FF, and its write-data path fell from +8.2 to +5.8 ps of hold. The
+       ``[frozen]`` table's clock tree item judges the tree's cells, places and sinks, not its wires,
+       and in metal only no hold buffer or resize can win such a loss back, so ``slack`` would fail
+       with ``frozen`` passing.
+     - serious
+     - Only the changed nets are routed, by the held-net method: in a scratch session from the DEF
+       every other net is made special with its shapes, and the new wiring is spliced into the
+       patched DEF. The goal on ``nets_rerouted`` is at most the nets that the ECO changes.
+     - runs eco2-1g0 and eco2-1g2 (sign-off ``frozen``, ``goals`` and ``slack``); run release-2.3
+     - open
+   * - S3
+     - The revision field's tie pairs do not survive the floorplan stage. Its tie repair replaces each
+       loaded tie with a new one at its load and leaves the unloaded partner with no net, placed
+       anywhere, so the pair is gone by the time of an ECO and the unloaded ties serve nothing.
+     - minor
+     - One tie cell a bit, dont_touch through synthesis and again before the tie repair; the other
+       polarity is taken from the APB group beside the register read multiplexer.
+     - the netlist of placed trial t22-1; the rewiring of ``ID[1:0]`` in runs eco2-1g0 and eco2-1g2
+     - open
+   * - S4
+     - The grid skipped the channels, which are as deep as the macro row (84 um), so the channels'
+       registers (slice 0's read register near y 18 um among them) lay 50 to 70 um from the nearest
+       group.
+     - minor
+     - A small group at mid-height in each channel between two data macros.
+     - the distance from every register to its nearest group, read at placement on placed trial
+       t22-1
+     - open
+   * - S5
+     - Tying every spare input would tie the spare flop's SE, which the scan shift simulation and the
+       floorplan and scan check reject. With ``*xp*`` cells barred, a group is about 15 cells and
+       1.55 um2 (the review's estimate), not the plan's 12 cells and 1.3 um2.
+     - minor
+     - SE on ``scan_en`` and D tied low. The larger groups are counted against the 52% +/- 1%
+       utilization of the floorplan check.
+     - the floorplan check of both grades in placed trial t22-1 and run release-2.2
+     - open
+
+The reviewer also found that ECO 2's three changes fit the planned gate mix (the bus error on a
+write to a read-only register in about four gates, if the decode of the word's range is one net, the
+two bits of the threshold's reset value in about eight gates over two groups, and the revision bits
+in ties alone), and that ASAP7 has no antenna rules, so no diode is needed. By the review's estimate
+the spares leave utilization, idle power, skew and the 1.2 GHz grade's setup margin within their
+limits, which the runs above measure. The run time of a ``make signoff`` that builds two bases and two
+ECOs was not worked out.
