@@ -224,19 +224,32 @@ VT_SETTINGS     = FLAVORS="$(SWAP_FLAVORS)" SETUP_MARGIN=$(VT_SETUP_MARGIN) PORT
                   HOLD_MARGIN=$(VT_HOLD_MARGIN) HOLD_ROOM=$(VT_HOLD_ROOM) ROUNDS=$(VT_ROUNDS)
 vt-swap: $(RESULTS)/5_route.odb
 
+# Then the input paths short of the hand-off views' setup bound (flow/port_paths.tcl): cells of
+# such a path move a flavor faster where the port keeps its hold; the margin covers the 41 to 48 ps
+# by which the views' own model reads less setup than this bound (release 2.1, 1.2 GHz grade).
+PORT_INPUTS       = in_* req_* clr_* desc_* paddr* psel penable pwrite pwdata*
+PORT_SETUP_MARGIN = 50
+PORT_HOLD_MARGIN  = 12
+PORT_MOVES        = 4
+PORT_SETTINGS     = PORTS="$(PORT_INPUTS)" FLAVORS="$(SWAP_FLAVORS)" SETUP_MARGIN=$(PORT_SETUP_MARGIN) \
+                    HOLD_MARGIN=$(PORT_HOLD_MARGIN) MOVES=$(PORT_MOVES)
+
 $(STAMPS)/vt_swap.hash: $(RESULTS)/5_2_route_repaired.odb FORCE
-	$(call stamp,$(RESULTS)/5_2_route_repaired.odb flow/config.mk flow/vt_swap.tcl flow/layer_rc.tcl constraints/func.sdc tools/tools.mk \
-	  $(PLATFORM_STAMP),$(VT_SETTINGS) LIBS=$(SLOW_LIBS) $(FAST_LIBS))
+	$(call stamp,$(RESULTS)/5_2_route_repaired.odb flow/config.mk flow/vt_swap.tcl flow/port_paths.tcl flow/layer_rc.tcl \
+	  constraints/func.sdc tools/tools.mk $(PLATFORM_STAMP),$(VT_SETTINGS) $(PORT_SETTINGS) LIBS=$(SLOW_LIBS) $(FAST_LIBS))
 
 $(RESULTS)/5_route.odb: $(STAMPS)/vt_swap.hash
 	mkdir -p $(FLOW)/reports
 	$(VT_SETTINGS) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM) \
-	  ODB=$(RESULTS)/5_2_route_repaired.odb OUT=$(RESULTS)/5_2_route.odb REPORT=$(FLOW)/reports/vt_swap.txt \
+	  ODB=$(RESULTS)/5_2_route_repaired.odb OUT=$(RESULTS)/5_2_route_vt.odb REPORT=$(FLOW)/reports/vt_swap.txt \
 	  TIMING_SDC=constraints/func.sdc $(PNR) flow/vt_swap.tcl > $(LOGS)/5_2_vt_swap.log
+	$(PORT_SETTINGS) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM) \
+	  ODB=$(RESULTS)/5_2_route_vt.odb OUT=$(RESULTS)/5_2_route.odb REPORT=$(FLOW)/reports/port_paths.txt \
+	  TIMING_SDC=constraints/func.sdc $(PNR) flow/port_paths.tcl > $(LOGS)/5_2_port_paths.log
 	$(ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(FLOW)/reports/route_func.txt: $(RESULTS)/5_route.odb flow/report_stage.tcl $(LOG_FIGURES_TCL)
-	$(call report_stage,route,$<,extract,$(LOGS)/5_2_route.log $(LOGS)/5_2_vt_swap.log $(LOGS)/5_3_fillcell.log)
+	$(call report_stage,route,$<,extract,$(LOGS)/5_2_route.log $(LOGS)/5_2_vt_swap.log $(LOGS)/5_2_port_paths.log $(LOGS)/5_3_fillcell.log)
 
 # final database, DEF and netlist, extracted parasitics
 final: $(RESULTS)/6_final.odb $(FLOW)/reports/final_func.txt
