@@ -20,6 +20,16 @@ NETLIST   = $(SYNTH_DIR)/topix_mcw.v
 
 RTL ?= $(wildcard rtl/*.sv)
 
+# The layout that the own checks and the sign-off read: the grade's release layout (base), or with
+# LAYOUT=eco2 the ECO's layout on it, against the patched RTL and its synthesis; the floorplan check
+# reads the release floorplan, which the ECO keeps.
+LAYOUT     ?= base
+FINAL       = $(FLOW)/results/asap7/topix_mcw/$(LAYOUT)
+LAYOUT_TAG  = $(if $(filter base,$(LAYOUT)),,_$(LAYOUT))
+OWN_RTL     = $(if $(filter base,$(LAYOUT)),$(RTL),$(ECO2_RTL))
+OWN_STAGES  = $(if $(filter base,$(LAYOUT)),$(SYNTH_DIR),$(ECO2_SYNTH))/stages
+OWN_TAG     = $(if $(filter base,$(LAYOUT)),6_final,$(LAYOUT)_final)
+
 # The platform sets its own list of barred cells, so the flow's list goes on make's command line:
 # flops without a scan twin stay barred after the scan swap, as in synthesis.
 # SLVT is left to the last stage (flow/vt_swap.tcl) in a grade that loads it.
@@ -311,15 +321,16 @@ $(PICTURES)/congestion_grt.png: $(CTS_DEF) flow/picture.tcl flow/global_route.tc
 # hand-off views of the routed block: GDS, abstract, netlist, parasitics, constraints and a timing
 # view at each corner, then the checks that every view reads alone and that the timing views leave
 # the specification's port budgets
-# make views does both speed grades, one after the other; make views-grade GRADE=... does one.
-VIEWS_FINAL = $(RESULTS)
-VIEWS_STAGE = final
-VIEWS      = $(BUILD)/views
+# make views does every signed layout (both speed grades, release 2.2's and ECO 2's), one after the
+# other; make views-grade GRADE=... [LAYOUT=eco2] does one.
+VIEWS_FINAL = $(FINAL)
+VIEWS_STAGE = $(if $(filter base,$(LAYOUT)),final,$(LAYOUT)_final)
+VIEWS      = $(BUILD)/views$(LAYOUT_TAG)
 VIEWS_WORK = $(VIEWS)_work
 .PHONY: views-grade
 views:
-	@status=0; for grade in $(GRADES); do \
-	  $(MAKE) --no-print-directory views-grade GRADE=$$grade || status=1; done; exit $$status
+	@status=0; for item in $(SIGNED); do \
+	  $(MAKE) --no-print-directory views-grade GRADE=$${item%%:*} LAYOUT=$${item##*:} || status=1; done; exit $$status
 
 views-grade: $(VIEWS_WORK)/read.txt $(VIEWS_WORK)/budgets.txt
 
@@ -365,11 +376,11 @@ $(VIEWS_WORK)/budgets.txt: $(VIEWS)/topix_mcw_ss.lib $(VIEWS)/topix_mcw_ff.lib $
 	  --slow-cells $(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
 	  --fast-cells $(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
 	  --sdc $(VIEWS)/topix_mcw_func.sdc | tee $@.part || status=$$?; \
-	listed=$$(awk -v key="views-$(GRADE):budgets" '$$1 == key' signoff/pending 2> /dev/null); \
+	listed=$$(awk -v key="views-$(GRADE)$(LAYOUT_TAG):budgets" '$$1 == key' signoff/pending 2> /dev/null); \
 	if ((status == 0)) && [[ -n "$$listed" ]]; then \
-	  echo "port budgets: the check passes, but signoff/pending still lists views-$(GRADE):budgets"; exit 1; \
+	  echo "port budgets: the check passes, but signoff/pending still lists views-$(GRADE)$(LAYOUT_TAG):budgets"; exit 1; \
 	elif ((status != 0)) && [[ -n "$$listed" ]]; then \
-	  echo "port budgets: OPEN, listed in signoff/pending under views-$(GRADE):budgets" | tee -a $@.part; \
+	  echo "port budgets: OPEN, listed in signoff/pending under views-$(GRADE)$(LAYOUT_TAG):budgets" | tee -a $@.part; \
 	elif ((status != 0)); then exit $$status; fi; \
 	mv $@.part $@
 
@@ -442,89 +453,90 @@ bench:
 early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
 
-# The sign-off of both speed grades. Both layouts are rebuilt to their GDS side by side (each at the
-# fixed thread count), then each grade in turn: the command runs on its layout, then the project's own
-# checks on the same layout. A grade with no row in
-# signoff/pending runs under the release bars; a grade with rows gets a whole run that must end
-# SIGNOFF OPEN, which the command gives only when all that fails is on those rows. The command refuses
-# --record together with --release, so the release run compares its figures with the recorded ones,
-# and signoff-record writes them in a plain whole run. Both parts always run; a grade fails when
-# either fails, and each grade ends with a summary line.
+# The sign-off of both speed grades and of ECO 2 on each. Both release layouts are rebuilt to their
+# GDS side by side (each at the fixed thread count), and ECO 2 is made on each; then each layout in
+# turn (release 2.2's at 1.0 and 1.2 GHz, then ECO 2's at 1.0 and 1.2 GHz): the command runs on it with
+# its configuration, then the project's own checks on the same layout, beside the next layout's
+# command. A layout with no row in signoff/pending runs under the release bars; one with rows gets a
+# whole run that must end SIGNOFF OPEN, which the command gives only when all that fails is on those
+# rows. The command refuses --record together with --release, so the release run compares its figures
+# with the recorded ones, and signoff-record writes them in a plain whole run. Both parts always run;
+# a layout fails when either fails, and each ends with a summary line.
+SIGNED = 1g0:base 1g2:base 1g0:eco2 1g2:eco2
 .PHONY: signoff signoff-grade signoff-record own-checks
 signoff:
 	@$(MAKE) --no-print-directory setup
 	@mkdir -p build; pids=; for grade in $(GRADES); do \
-	  echo "layout of grade $$grade, log in build/layout_$$grade.log"; \
-	  $(MAKE) --no-print-directory layout GRADE=$$grade > build/layout_$$grade.log 2>&1 & pids="$$pids $$!"; done; \
+	  echo "layout and ECO 2 of grade $$grade, log in build/layout_$$grade.log"; \
+	  $(MAKE) --no-print-directory layout eco2-layout GRADE=$$grade > build/layout_$$grade.log 2>&1 & pids="$$pids $$!"; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	if ((status)); then echo "make signoff: a layout failed, see build/layout_*.log"; exit 1; fi
-	@status=0; own=; for grade in $(GRADES); do \
+	@status=0; own=; for item in $(SIGNED); do \
+	  grade=$${item%%:*}; layout=$${item##*:}; tag=$$([[ $$layout == base ]] || echo _$$layout); \
 	  build=$$($(MAKE) --no-print-directory -s print-build GRADE=$$grade); \
-	  $(MAKE) --no-print-directory signoff-command GRADE=$$grade || status=1; \
+	  $(MAKE) --no-print-directory signoff-command GRADE=$$grade LAYOUT=$$layout || status=1; \
 	  if [[ -n "$$own" ]]; then wait $$own || status=1; fi; \
-	  echo "own checks of grade $$grade, log in $$build/own_checks.log"; \
-	  $(MAKE) --no-print-directory signoff-own GRADE=$$grade > $$build/own_checks.log 2>&1 & own=$$!; \
+	  echo "own checks of grade $$grade, $$layout layout, log in $$build/own_checks$$tag.log"; \
+	  $(MAKE) --no-print-directory signoff-own GRADE=$$grade LAYOUT=$$layout > $$build/own_checks$$tag.log 2>&1 & own=$$!; \
 	done; \
 	wait $$own || status=1; \
-	echo "make signoff, summary of each grade:"; \
-	for grade in $(GRADES); do \
+	echo "make signoff, summary of each layout:"; \
+	for item in $(SIGNED); do \
+	  grade=$${item%%:*}; layout=$${item##*:}; tag=$$([[ $$layout == base ]] || echo _$$layout); \
 	  build=$$($(MAKE) --no-print-directory -s print-build GRADE=$$grade); \
-	  cat $$build/signoff_command.txt $$build/signoff_own.txt 2> /dev/null || echo "grade $$grade: no summary"; \
-	  tail -1 $$build/own_checks/summary.txt 2> /dev/null | sed "s/^/grade $$grade: /"; done; \
+	  cat $$build/signoff_command$$tag.txt $$build/signoff_own$$tag.txt 2> /dev/null || echo "grade $$grade, $$layout: no summary"; \
+	  tail -1 $$build/own_checks$$tag/summary.txt 2> /dev/null | sed "s/^/grade $$grade, $$layout: /"; done; \
 	exit $$status
 
 .PHONY: print-build signoff-command signoff-own
 print-build:
 	@echo $(BUILD)
 
-# rows of signoff/pending for this grade's configuration (NAME: or NAME-VARIANT:)
+# rows of signoff/pending for this layout's configuration (NAME: or NAME-VARIANT:)
 PENDING_ROWS = $(shell awk '$$1 ~ /^$(SIGNOFF_NAME)(-[^:]*)?:/' signoff/pending 2> /dev/null | wc -l)
 
-# one grade: the command, then the own checks (make signoff runs a grade's own checks beside the
-# next grade's command, since they need little memory)
-signoff-grade: layout
+# one layout: the command, then the own checks (make signoff runs a layout's own checks beside the
+# next layout's command, since they need little memory)
+signoff-grade: $(if $(filter base,$(LAYOUT)),layout,eco2-layout)
 	@status=0; $(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
-	cat $(BUILD)/signoff_command.txt $(BUILD)/signoff_own.txt; exit $$status
+	cat $(BUILD)/signoff_command$(LAYOUT_TAG).txt $(BUILD)/signoff_own$(LAYOUT_TAG).txt; exit $$status
 
+SIGNOFF_OUT = $(BUILD)/signoff/release$(LAYOUT_TAG)
 signoff-command:
-	@mkdir -p $(BUILD)/signoff; rm -f $(BUILD)/signoff_command.txt; status=0; \
+	@mkdir -p $(BUILD)/signoff; rm -f $(BUILD)/signoff_command$(LAYOUT_TAG).txt; status=0; \
 	if (( $(PENDING_ROWS) == 0 )); then \
-	  bars=release; signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release || status=$$?; \
+	  bars=release; signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT) || status=$$?; \
 	else \
 	  bars="a whole run with $(PENDING_ROWS) pending rows"; \
-	  signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/release | tee $(BUILD)/signoff/release.log || status=$$?; \
-	  if ((status == 0)) && [[ "$$(tail -1 $(BUILD)/signoff/release.log)" != "SIGNOFF OPEN"* ]]; then \
-	    echo "the grade has pending rows, so its run must end SIGNOFF OPEN"; status=1; fi; \
+	  signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) | tee $(SIGNOFF_OUT).log || status=$$?; \
+	  if ((status == 0)) && [[ "$$(tail -1 $(SIGNOFF_OUT).log)" != "SIGNOFF OPEN"* ]]; then \
+	    echo "the layout has pending rows, so its run must end SIGNOFF OPEN"; status=1; fi; \
 	fi; \
-	echo "grade $(GRADE) ($(CORE_PERIOD_PS) ps): the command $$( ((status == 0)) && echo passed || echo "failed (exit $$status)") under $$bars" \
-	  | tee $(BUILD)/signoff_command.txt; \
+	echo "grade $(GRADE) ($(CORE_PERIOD_PS) ps), $(LAYOUT) layout ($(SIGNOFF_CONFIG)): the command $$( ((status == 0)) && echo passed || echo "failed (exit $$status)") under $$bars" \
+	  | tee $(BUILD)/signoff_command$(LAYOUT_TAG).txt; \
 	((status == 0))
 
 signoff-own:
-	@rm -f $(BUILD)/signoff_own.txt; own=0; scripts/own_checks.sh || own=1; \
-	echo "grade $(GRADE) ($(CORE_PERIOD_PS) ps): the own checks $$( ((own == 0)) && echo passed || echo failed)" \
-	  | tee $(BUILD)/signoff_own.txt; \
+	@rm -f $(BUILD)/signoff_own$(LAYOUT_TAG).txt; own=0; LAYOUT=$(LAYOUT) scripts/own_checks.sh || own=1; \
+	echo "grade $(GRADE) ($(CORE_PERIOD_PS) ps), $(LAYOUT) layout: the own checks $$( ((own == 0)) && echo passed || echo failed)" \
+	  | tee $(BUILD)/signoff_own$(LAYOUT_TAG).txt; \
 	((own == 0))
 
-signoff-record: layout
-	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/whole
+signoff-record: $(if $(filter base,$(LAYOUT)),layout,eco2-layout)
+	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/whole$(LAYOUT_TAG)
 
 own-checks:
 	scripts/own_checks.sh
 
 # Each own check on the grade's layout as it stands, without remaking it: scripts/own_checks.sh runs
-# these.
-FINAL       = $(RESULTS)
-OWN_RTL     = $(RTL)
-OWN_STAGES  = $(SYNTH_DIR)/stages
-OWN_TAG     = 6_final
+# these (the layout, RTL and synthesis that they read are set at the top).
 OWN = own-equivalence own-scan_shift own-xcheck own-idle_power own-clock_skew own-vt_share \
       own-floorplan own-final_layout
 .PHONY: $(OWN)
 own-equivalence:
 	SYNTH_EXE="$(SYNTH_EXE)" EQUIV_EXE="$(EQUIV_EXE)" THREADS=$(THREADS) \
-	  $(EQUIV) $(BUILD)/equivalence_final $(FINAL)/6_final.v $(OWN_STAGES) "$(SLOW_LIBS)" $(OWN_RTL)
+	  $(EQUIV) $(BUILD)/equivalence_final$(LAYOUT_TAG) $(FINAL)/6_final.v $(OWN_STAGES) "$(SLOW_LIBS)" $(OWN_RTL)
 
 own-scan_shift:
 	SIM="$(SIM)" TAG=$(OWN_TAG) scripts/scan_shift.sh $(FINAL)/6_final.v
@@ -537,12 +549,12 @@ own-idle_power:
 	  scripts/idle_power.sh $(FINAL)/6_final.v $(FINAL)/6_final.spef
 
 own-clock_skew:
-	mkdir -p $(BUILD)/skew
+	mkdir -p $(BUILD)/skew$(LAYOUT_TAG)
 	status=0; \
 	$(foreach corner,SS TT FF, \
 	  ODB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef SDC=constraints/func.sdc CORNER=$(corner) \
-	    LIBS="$(call corner_libs,$(corner))" $(PNR) scripts/clock_skew.tcl > $(BUILD)/skew/$(corner).log 2>&1 || status=1; \
-	  grep -E '^(clk|pclk|clock skew)' $(BUILD)/skew/$(corner).log || status=1;) \
+	    LIBS="$(call corner_libs,$(corner))" $(PNR) scripts/clock_skew.tcl > $(BUILD)/skew$(LAYOUT_TAG)/$(corner).log 2>&1 || status=1; \
+	  grep -E '^(clk|pclk|clock skew)' $(BUILD)/skew$(LAYOUT_TAG)/$(corner).log || status=1;) \
 	exit $$status
 
 own-vt_share:

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # The project's own checks on the layout of this build, each through its make target:
-# [GRADE=1g2] scripts/own_checks.sh [NAME...]; GRADE names the speed grade (1g0 when unset), and make
-# takes it from the environment. Each check prints one verdict line; this script quotes it, keeps the
+# [GRADE=1g2] [LAYOUT=eco2] scripts/own_checks.sh [NAME...]; GRADE names the speed grade (1g0 when
+# unset) and LAYOUT the layout (base, the release layout, when unset), and make takes both from the
+# environment. Each check prints one verdict line; this script quotes it, keeps the
 # log in the grade's build folder under own_checks/NAME.log, and ends with one line that names every
 # check that failed, could not run or timed out. A check without a verdict line counts as failed. A
 # failure that signoff/pending lists under own-GRADE:NAME is open, not failed; a listed check that
@@ -11,8 +12,11 @@ cd "$(dirname "$0")/.."
 
 grade=${GRADE:-1g0}
 export GRADE=$grade
+layout=${LAYOUT:-base}
+export LAYOUT=$layout
+tag=$([[ $layout == base ]] || echo "_$layout")
 build=$(make --no-print-directory -s print-build GRADE="$grade") || { echo "own checks: FAIL, no grade $grade"; exit 1; }
-out=$build/own_checks
+out=$build/own_checks$tag
 all=(equivalence scan_shift xcheck idle_power clock_skew vt_share floorplan final_layout)
 (($# > 0)) && names=("$@") || names=("${all[@]}")
 
@@ -60,7 +64,7 @@ for name in "${names[@]}"; do
   else
     result="PASS"
   fi
-  listed=$(awk -v key="own-$grade:$name" '$1 == key { $1 = ""; print substr($0, 2) }' signoff/pending 2> /dev/null || true)
+  listed=$(awk -v key="own-$grade$tag:$name" '$1 == key { $1 = ""; print substr($0, 2) }' signoff/pending 2> /dev/null || true)
   if [[ $result != PASS && -n "$listed" ]]; then
     open+=("$name")
     result="OPEN, $result (listed in signoff/pending: $listed)"
@@ -68,7 +72,7 @@ for name in "${names[@]}"; do
     failed+=("$name")
   elif [[ -n "$listed" ]]; then
     failed+=("$name")
-    result="FAIL, passes but signoff/pending still lists own-$grade:$name"
+    result="FAIL, passes but signoff/pending still lists own-$grade$tag:$name"
   fi
   {
     echo "own check $name: $result in $((SECONDS - start)) s"
@@ -82,11 +86,11 @@ for name in "${names[@]}"; do
 done
 
 if ((${#failed[@]})); then
-  echo "own checks: FAIL, ${#failed[@]} of ${#names[@]} failed on the grade $grade layout: ${failed[*]}" | tee -a "$summary"
+  echo "own checks: FAIL, ${#failed[@]} of ${#names[@]} failed on the grade $grade $layout layout: ${failed[*]}" | tee -a "$summary"
   exit 1
 fi
 if ((${#open[@]})); then
-  echo "own checks: OPEN, $((${#names[@]} - ${#open[@]})) of ${#names[@]} passed on the grade $grade layout, open: ${open[*]}" | tee -a "$summary"
+  echo "own checks: OPEN, $((${#names[@]} - ${#open[@]})) of ${#names[@]} passed on the grade $grade $layout layout, open: ${open[*]}" | tee -a "$summary"
   exit 0
 fi
-echo "own checks: PASS, ${#names[@]} of ${#names[@]} passed on the grade $grade layout" | tee -a "$summary"
+echo "own checks: PASS, ${#names[@]} of ${#names[@]} passed on the grade $grade $layout layout" | tee -a "$summary"
