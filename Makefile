@@ -552,3 +552,23 @@ idle-power: $(FINAL)/6_final.odb
 # core clock skew and clock pin slew of the final layout, one corner a session
 clock-skew: $(FINAL)/6_final.odb
 	$(MAKE) --no-print-directory own-clock_skew
+
+# --- ECO 2 (release 2.3) --------------------------------------------------------------------------
+# the sources of release 2.2 with eco/eco2.patch applied, and the function group of the sign-off on them
+include eco/eco2.mk
+.PHONY: eco2-src eco2-bench
+
+eco2-src: $(ECO2_SRC)/.patched
+
+$(STAMPS)/eco2_src.hash: FORCE
+	$(call stamp,$(ECO2_SOURCES) $(ECO2_PATCH),)
+
+$(ECO2_SRC)/.patched: $(STAMPS)/eco2_src.hash
+	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
+	cp --parents $(ECO2_SOURCES) $(ECO2_SRC)/
+	patch -p1 -s -d $(ECO2_SRC) < $(ECO2_PATCH)
+	sed -i -E 's#"(rtl|tb)/#"$(ECO2_SRC)/\1/#' $(ECO2_SRC)/design.json
+	touch $@
+
+eco2-bench: $(ECO2_SRC)/.patched
+	signoff run signoff/topix_mcw_eco2.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/eco2_bench
