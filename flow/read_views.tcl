@@ -58,14 +58,16 @@ link_design topix_mcw
 read_sdc $::env(SDC)
 read_spef $::env(SPEF)
 
-# Unused outputs (macro read data, adder carries) have no wire in the SPEF; a driver with a load
-# and no parasitics is counted.
+# Unused outputs (macro read data, adder carries, the spare gates) have no wire in the SPEF; a driver
+# with a load and no parasitics is counted.
 with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 set bare 0
 foreach name [lrange [split [string trim $text] \n] 1 end] {
   set name [string trim $name]
   if {[string match Found* $name]} continue
   set net [get_nets -quiet -of_objects [get_pins $name]]
+  # the outputs of the spare gates have no net at all
+  if {$net eq "NULL"} continue
   if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + \
         [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
     incr bare
