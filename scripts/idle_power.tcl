@@ -88,9 +88,28 @@ if {$found != 12} {
 }
 set cells [expr {[dict get $groups Total] - $macro_power}]
 
+# the spare flops, whose clock pins are sinks of the free-running tree (Topix-MCW specification,
+# Spare cells and the revision field): their share of the standard cells' power
+set spares [get_cells -quiet spare_*_dff]
+set spare_power 0.0
+set spare_found 0
+if {[llength $spares]} {
+  with_output_to_variable text { report_power -digits 6 -instances $spares }
+  foreach {line internal switching leakage total name} [regexp -all -inline -line "^\\s*$number\\s+$number\\s+$number\\s+$number\\s+(\\S+)\\s*$" $text] {
+    set spare_power [expr {$spare_power + $total}]
+    incr spare_found
+  }
+  if {$spare_found != [llength $spares]} {
+    puts "FAIL: power of $spare_found spare flops in the report, not [llength $spares]"
+    exit 1
+  }
+}
+
 set report [open $::env(REPORT) w]
 puts $report [format "%-24s %10.4f" standard_cells_mw [expr {1e3 * $cells}]]
 puts $report [format "%-24s %10.4f" macros_mw [expr {1e3 * $macro_power}]]
+puts $report [format "%-24s %10.4f" spare_flops_mw [expr {1e3 * $spare_power}]]
+puts $report [format "%-24s %10d" spare_flops $spare_found]
 foreach group {Clock Sequential Combinational} {
   puts $report [format "%-24s %10.4f" [string tolower $group]_mw [expr {1e3 * [dict get $groups $group]}]]
 }
