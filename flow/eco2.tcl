@@ -13,8 +13,8 @@
 #     decode ~w[9] & .. & ~w[3] & ((~w[2] & w[1] & w[0]) | (~w[1] & ~w[0])) & bus_write, added into
 #     its data pin (~mapped) by an AND-OR.
 # The wires of every net whose pins change are taken off; flow/eco2_route.tcl routes those nets
-# alone. Writes OUT/eco2_patched.odb and .def, the changed nets (OUT/eco2_nets.txt) and a record
-# of the change (REPORT).
+# alone. Writes OUT/eco2_patched.odb and .def, the changed nets (OUT/eco2_nets.txt), the spares
+# taken (OUT/eco2_spares.txt) and a record of the change (REPORT).
 #
 # The environment gives ODB, OUT and REPORT; MAX_DISTANCE (um) bounds how far a spare may lie from
 # the logic that it serves.
@@ -324,9 +324,12 @@ foreach net [$block getNets] {
   }
 }
 note "spares taken, with the distance of their group from the logic (um):"
+set spares [open $::env(OUT)/eco2_spares.txt w]
 dict for {name d} $taken {
   note "  $name $d"
+  puts $spares $name
 }
+close $spares
 
 # the wires of every changed net come off; the nets are routed again alone
 set nets [open $::env(OUT)/eco2_nets.txt w]

@@ -17,7 +17,7 @@ ECO2_LEFS     = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 FILL_FLAVORS  = $(patsubst %VT,%,$(FLOW_VTS))
 ORFS_ECO2     = $(ORFS_LATE) FLOW_VARIANT=eco2
 
-.PHONY: eco2-synth eco2 eco2-final eco2-gds eco2-layout
+.PHONY: eco2-synth eco2 eco2-final eco2-gds eco2-layout eco2-picture
 
 # synthesis of the patched copy, the reference of equiv and of the own equivalence check
 eco2-synth: $(ECO2_NETLIST)
@@ -73,4 +73,12 @@ $(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.odb flow/gds_pins.py
 	$(ORFS_ECO2) do-gds
 	klayout -zz -r flow/gds_pins.py -rd source=$(ECO2_RESULTS)/6_1_merged.gds -rd target=$@
 
-eco2-layout: eco2-synth eco2-final eco2-gds
+# the ECO on the placement: the spares that it takes and the nets that it routes, highlighted
+eco2-picture: $(PICTURES)/eco2_layout.png
+
+$(PICTURES)/eco2_layout.png: $(ECO2_RESULTS)/6_final.odb flow/picture.tcl
+	mkdir -p $(@D)
+	DEF=$(ECO2_RESULTS)/6_final.def ECO_IMAGE=$(abspath $@) ECO_NETS=$(ECO2_RESULTS)/eco2_nets.txt \
+	  ECO_CELLS="$$(cat $(ECO2_RESULTS)/eco2_spares.txt)" $(PICTURE) > $(PICTURES)/eco2_picture.log
+
+eco2-layout: eco2-synth eco2-final eco2-gds eco2-picture

@@ -72,11 +72,19 @@ gui::show {
     gui::set_display_controls "Misc/Labels" visible true
   }
 
-  # an ECO's cells, highlighted on the placement: ECO_CELLS holds the patterns of their names
+  # an ECO's cells, highlighted on the placement: ECO_CELLS holds the patterns of their names, and
+  # ECO_NETS a file of the nets that it routed, highlighted with their wires in a colour of their own
   if {[info exists ::env(ECO_IMAGE)]} {
     gui::set_display_controls "Shape Types/Routing/*" visible false
     foreach pattern $::env(ECO_CELLS) {
       select -type Inst -name $pattern -highlight 0
+    }
+    if {[info exists ::env(ECO_NETS)]} {
+      set channel [open $::env(ECO_NETS)]
+      foreach name [split [string trim [read $channel]] \n] {
+        select -type Net -name $name -highlight 1
+      }
+      close $channel
     }
     save_image -width $width $::env(ECO_IMAGE)
     gui::clear_highlights -1
