@@ -234,15 +234,20 @@ VT_SETTINGS     = FLAVORS="$(SWAP_FLAVORS)" SETUP_MARGIN=$(VT_SETUP_MARGIN) PORT
                   HOLD_MARGIN=$(VT_HOLD_MARGIN) HOLD_ROOM=$(VT_HOLD_ROOM) ROUNDS=$(VT_ROUNDS)
 vt-swap: $(RESULTS)/5_route.odb
 
-# Then the input paths short of the hand-off views' setup bound (flow/port_paths.tcl): cells of
-# such a path move a flavor faster where the port keeps its hold; the margin covers the 41 to 48 ps
-# by which the views' own model reads less setup than this bound (release 2.1, 1.2 GHz grade).
-PORT_INPUTS       = in_* req_* clr_* desc_* paddr* psel penable pwrite pwdata*
-PORT_SETUP_MARGIN = 50
-PORT_HOLD_MARGIN  = 12
-PORT_MOVES        = 4
-PORT_SETTINGS     = PORTS="$(PORT_INPUTS)" FLAVORS="$(SWAP_FLAVORS)" SETUP_MARGIN=$(PORT_SETUP_MARGIN) \
-                    HOLD_MARGIN=$(PORT_HOLD_MARGIN) MOVES=$(PORT_MOVES)
+# Then the port paths short of the hand-off views' setup bound (flow/port_paths.tcl): cells of
+# such a path move a flavor faster where the port keeps its hold. At the inputs the margin covers the
+# 41 to 48 ps by which the views' own model reads less setup than this bound (release 2.1, 1.2 GHz
+# grade). At the outputs the model reads 1.7 to 2.4 ps more (release 2.2, 1.2 GHz grade), and the
+# margin keeps a few ps above the check's zero.
+PORT_INPUTS        = in_* req_* clr_* desc_* paddr* psel penable pwrite pwdata*
+PORT_OUTPUTS       = rd_* in_ready req_credit* clr_ready desc_* prdata* pready pslverr
+PORT_SETUP_MARGIN  = 50
+PORT_OUTPUT_MARGIN = 2
+PORT_HOLD_MARGIN   = 12
+PORT_MOVES         = 4
+PORT_SETTINGS      = PORTS="$(PORT_INPUTS)" FLAVORS="$(SWAP_FLAVORS)" SETUP_MARGIN=$(PORT_SETUP_MARGIN) \
+                     HOLD_MARGIN=$(PORT_HOLD_MARGIN) MOVES=$(PORT_MOVES) OUTPUTS="$(PORT_OUTPUTS)" \
+                     OUTPUT_MARGIN=$(PORT_OUTPUT_MARGIN)
 
 $(STAMPS)/vt_swap.hash: $(RESULTS)/5_2_route_repaired.odb FORCE
 	$(call stamp,$(RESULTS)/5_2_route_repaired.odb flow/config.mk flow/vt_swap.tcl flow/port_paths.tcl flow/layer_rc.tcl \
