@@ -6,7 +6,8 @@
 # gates and ties by group, nearest first. Each spare that the change takes has its dont_touch cleared
 # before it is connected. The change (Topix-MCW interface, Release 2.3):
 #   - ID[1:0]: the load of revision bit 0 moves to the tie-low of the APB group and that of bit 1 to
-#     its tie-high, so the field reads 0x02; the field's own tie cells stay in place with no load;
+#     its tie-high, so the field reads 0x02; the field's own tie cells stay in place on their nets,
+#     which have no load and no wire now;
 #   - ADMIT_THRESHOLD's reset value 160 -> 192: bit 5 takes D & ~rst and bit 6 takes D | rst, on the
 #     data pin of each register, whose D is rst ? reset value : next value;
 #   - a write to a read-only word (0 ID, 3 FREE_CELLS, 4 STATUS) sets the error register with the
@@ -68,7 +69,6 @@ proc register {field} {
 
 # --- the record of what changes -------------------------------------------------------------------
 set changed {}
-set removed_nets {}
 set taken {}
 proc touch {net} {
   global changed
@@ -265,15 +265,9 @@ foreach {bit value} {0 0 1 1} {
   if {$loads == 0} {
     error "eco2: revision bit $bit has no load"
   }
-  # the field's own tie keeps its place with no net
-  $tie setDoNotTouch 0
-  foreach iterm [$old getITerms] {
-    $iterm disconnect
-  }
-  lappend removed_nets [$old getName]
-  dict unset changed [$old getName]
-  odb::dbNet_destroy $old
-  note [format "  revision bit %d: %d load(s) to %s; %s left with no load" $bit $loads [$target getName] [plain [$tie getName]]]
+  # the field's own tie keeps its place and its net, which has no load now and loses its wire
+  note [format "  revision bit %d: %d load(s) to %s; %s left with no load on %s" $bit $loads [$target getName] \
+    [plain [$tie getName]] [$old getName]]
 }
 
 # --- ADMIT_THRESHOLD's reset value ---------------------------------------------------------------
@@ -345,7 +339,7 @@ foreach name [lsort [dict keys $changed]] {
   incr count
 }
 close $nets
-note "nets changed: $count (to be routed), nets removed: [llength $removed_nets] ([join $removed_nets {, }])"
+note "nets changed: $count (each loses its wire and is routed again where it has two pins or more)"
 note "spares taken: [dict size $taken]"
 write_db $::env(OUT)/eco2_patched.odb
 write_def $::env(OUT)/eco2_patched.def

@@ -16,6 +16,8 @@ ECO2_LEFS     = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
                 $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM)/lef/$(macro).lef)
 FILL_FLAVORS  = $(patsubst %VT,%,$(FLOW_VTS))
 ORFS_ECO2     = $(ORFS_LATE) FLOW_VARIANT=eco2
+# the ECO's sign-off configuration, whose goal on nets_rerouted is the number of nets that it changes
+ECO2_CONFIG   = signoff/$(SIGNOFF_NAME_$(GRADE))_eco2.toml
 
 .PHONY: eco2-synth eco2 eco2-final eco2-gds eco2-layout eco2-picture
 
@@ -37,12 +39,16 @@ eco2: $(ECO2_RESULTS)/6_1_fill.odb
 
 $(STAMPS)/eco2.hash: $(RESULTS)/6_final.odb FORCE
 	$(call stamp,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc flow/eco2.tcl flow/eco2_route.tcl \
-	  flow/eco2_load.tcl scripts/def_splice.py tools/tools.mk,LEFS=$(ECO2_LEFS))
+	  flow/eco2_load.tcl scripts/def_splice.py $(ECO2_CONFIG) tools/tools.mk,LEFS=$(ECO2_LEFS))
 
 $(ECO2_RESULTS)/6_1_fill.odb: $(STAMPS)/eco2.hash
 	rm -rf $(ECO2_RESULTS) $(ECO2_LOGS) && mkdir -p $(ECO2_RESULTS) $(ECO2_LOGS)
 	ODB=$(RESULTS)/6_final.odb OUT=$(ECO2_RESULTS) REPORT=$(ECO2_RESULTS)/eco2.txt \
 	  $(PNR) flow/eco2.tcl > $(ECO2_LOGS)/6_0_eco2.log 2>&1 || { tail -20 $(ECO2_LOGS)/6_0_eco2.log; exit 1; }
+	@count=$$(wc -l < $(ECO2_RESULTS)/eco2_nets.txt); \
+	goal=$$(awk '/figure = "nets_rerouted"/ { found = 1 } found && $$1 == "max" { print $$3; exit }' $(ECO2_CONFIG)); \
+	if [[ "$$count" != "$$goal" ]]; then \
+	  echo "error: ECO 2 changes $$count nets, and $(ECO2_CONFIG) bounds nets_rerouted at '$$goal': set that goal to $$count" >&2; exit 1; fi
 	LEFS="$(ECO2_LEFS)" DEF=$(ECO2_RESULTS)/eco2_patched.def NETS=$(ECO2_RESULTS)/eco2_nets.txt \
 	  OUT_DEF=$(ECO2_RESULTS)/eco2_routed.def DRC_REPORT=$(ECO2_RESULTS)/eco2_route_drc.rpt MIN_LAYER=M2 MAX_LAYER=M7 \
 	  $(PNR) flow/eco2_route.tcl > $(ECO2_LOGS)/6_0_eco2_route.log 2>&1 || { tail -20 $(ECO2_LOGS)/6_0_eco2_route.log; exit 1; }

@@ -58,10 +58,12 @@ set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
 global_route -verbose
 detailed_route -output_drc $::env(DRC_REPORT) -no_timing -verbose 1
 
-# every changed net must now have wiring
+# every changed net with two pins or more must now have wiring (a revision bit's old net keeps only
+# its tie)
 set unrouted {}
 dict for {name _} $changed {
-  if {[[$block findNet $name] getWire] eq "NULL"} {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
     lappend unrouted $name
   }
 }

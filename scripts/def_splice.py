@@ -5,7 +5,8 @@
 
 Each net of NETS (one a line) takes its whole entry in the NETS section of ROUTED, connections and
 wiring; every other line of PATCHED stays as it is. The connections of each spliced net must be the
-same in both files, and each must have wiring in ROUTED. Stops on any difference.
+same in both files, and each with two pins or more must have wiring in ROUTED. Stops on any
+difference.
 """
 import argparse
 import re
@@ -69,7 +70,7 @@ def main():
         c, d = source_entries[name]
         if connections(into[a:b]) != connections(source[c:d]):
             problems.append(f"{name}: its connections differ between the two files")
-        if not any("ROUTED" in l for l in source[c:d]):
+        if len(connections(source[c:d])) >= 2 and not any("ROUTED" in l for l in source[c:d]):
             problems.append(f"{name}: no wiring in {args.source}")
         replace[a] = (b, source[c:d])
     if problems:

@@ -84,8 +84,9 @@ to_ns = "steady_end_ns"
 # ECO 2 is made in metal only: the base layers (every cell in its place, fill included), the ports,
 # the pins with their shapes and order, the outline and the clock tree stay those of the routed
 # release-2.2 database. No cell is added, removed, moved or resized, and only the nets that the ECO
-# changes are routed (flow/eco2.tcl lists them in eco2_nets.txt, with the two nets of the revision
-# field that it removes).
+# changes are routed (flow/eco2.tcl lists them in eco2_nets.txt; the two old nets of the revision
+# field keep only their tie cells and lose their wires). The goal on nets_rerouted is that number,
+# which the ECO's make recipe holds to the list.
 [frozen]
 start = "build/flow/results/asap7/topix_mcw/base/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
@@ -109,7 +110,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 32
+max = 34
 
 # own checks, each seen to fail on a planted fault
 [[fault]]
