@@ -138,7 +138,7 @@ place: $(RESULTS)/3_place.odb
 
 $(STAMPS)/place.hash: $(RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/pins.tcl \
-	  flow/place_skip_io.tcl flow/spares.tcl flow/spare_mix.tcl flow/scan_stitch.tcl flow/repair_place.tcl tools/tools.mk,DONT_USE=$(DONT_USE))
+	  flow/place_skip_io.tcl flow/spares.tcl flow/spares_apb.tcl flow/spare_mix.tcl flow/scan_stitch.tcl flow/repair_place.tcl tools/tools.mk,DONT_USE=$(DONT_USE))
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.hash
 	$(ORFS) do-place
@@ -291,14 +291,20 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/gds_pins.py
 # every stage from the clock tree to the GDS, with the figures of each
 layout: cts grt route final gds picture spares-report
 
-# the spare groups of the placed design: groups, cells, area, placement status and dont_touch, and
-# the distance from each register to its nearest group by region; fails on a spare out of its state
+# the spare groups of the placed and of the final design: groups, cells, area, and the distance from
+# each register to its nearest group by region, with the check of every spare and of the revision
+# ties (flow/report_spares.tcl); fails on a problem
 .PHONY: spares-report
-spares-report: $(FLOW)/reports/spares.txt
+spares-report: $(FLOW)/reports/spares.txt $(FLOW)/reports/spares_final.txt
 
-$(FLOW)/reports/spares.txt: $(RESULTS)/3_place.odb flow/report_spares.tcl
+$(FLOW)/reports/spares.txt: $(RESULTS)/3_place.odb flow/report_spares.tcl flow/spare_mix.tcl
 	mkdir -p $(@D)
 	ODB=$< REPORT=$@.part $(PNR) flow/report_spares.tcl > $(FLOW)/reports/spares.log
+	mv $@.part $@
+
+$(FLOW)/reports/spares_final.txt: $(RESULTS)/6_final.odb flow/report_spares.tcl flow/spare_mix.tcl
+	mkdir -p $(@D)
+	ODB=$< REPORT=$@.part $(PNR) flow/report_spares.tcl > $(FLOW)/reports/spares_final.log
 	mv $@.part $@
 
 # pictures for the documents, drawn by OpenROAD: the floorplan and the routing of the final DEF, and

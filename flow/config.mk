@@ -56,6 +56,8 @@ export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/layer_rc.tcl
 # scan: swap after the taps; after the first global placement the spare groups, then the stitching
 export POST_TAPCELL_TCL              = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/place_skip_io.tcl
+# the APB spare group moves beside the register unit once the pins are placed
+export POST_GLOBAL_PLACE_TCL         = $(PROJECT_ROOT)/flow/spares_apb.tcl
 
 # placement
 export PLACE_DENSITY       = 0.62

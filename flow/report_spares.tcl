@@ -1,5 +1,10 @@
-# Spare groups of a placed or routed database: groups, cells and area, their placement status and
-# dont_touch, and the distance from each register to the centre of its nearest group, by region.
+# Spare groups of a placed, routed or ECO database: groups, cells and area, and the distance from
+# each register to the centre of its nearest group, by region; and a check of every spare and of the
+# revision field's ties. Every spare is FIXED with its master (the mix of flow/spare_mix.tcl, SDFHx1,
+# the ties). A gate is taken once its output has a net, and must then be free of dont_touch; a free
+# gate is dont_touch with every input on its group's tie nets. Ties and tie nets are dont_touch, and
+# each tie drives its group's net. Flops are never dont_touch; one whose D has left the tie-low is
+# taken. The revision ties and their nets are dont_touch. Exits 1 on any problem.
 #   ODB=... REPORT=... $(PNR) flow/report_spares.tcl
 # Regions: the channels (inside the row of data macros, between them) and the standard-cell area
 # (the rest of the core). The APB slave and the register unit's registers other than the event
@@ -14,12 +19,20 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
+source [file join [file dirname [info script]] spare_mix.tcl]
+set gate_masters [dict keys $spare_mix]
+
 set groups {}
 set cells 0
 set area 0.0
 set flops 0
+set used {}
 set problems {}
 set data_macros {}
+proc problem {text} {
+  global problems
+  lappend problems $text
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] eq "fakeram_256x128"} {
@@ -27,20 +40,76 @@ foreach inst [$block getInsts] {
     lappend data_macros [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
       [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
   }
-  if {![regexp {^spare_([a-z0-9]+)_(.*)$} [$inst getName] -> group part]} continue
+  set name [$inst getName]
+  if {[string match {u_regs.u_revision.*} [string map {\\ {}} $name]] && [string match TIE* [$master getName]]} {
+    if {![$inst isDoNotTouch]} {
+      problem "revision tie $name is not dont_touch"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isDoNotTouch]} {
+        problem "the net of revision tie $name is not dont_touch"
+      }
+    }
+    continue
+  }
+  if {![regexp {^spare_([a-z0-9]+)_(.*)$} $name -> group part]} continue
   incr cells
   set area [expr {$area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
   dict lappend groups $group [centre $inst]
   if {[$inst getPlacementStatus] ne "FIRM"} {
-    lappend problems "[$inst getName] is [$inst getPlacementStatus], not FIXED"
+    problem "$name is [$inst getPlacementStatus], not FIXED"
   }
-  if {$part eq "dff"} {
+  set low [$block findNet spare_${group}_lo]
+  set high [$block findNet spare_${group}_hi]
+  if {[string match dff* $part]} {
+    # a flop: never dont_touch; taken once its D leaves the tie-low
     incr flops
-    if {[$inst isDoNotTouch]} {
-      lappend problems "[$inst getName] is dont_touch"
+    if {[$master getName] ne "SDFHx1_ASAP7_75t_R"} {
+      problem "$name is a [$master getName]"
     }
-  } elseif {![$inst isDoNotTouch]} {
-    lappend problems "[$inst getName] is not dont_touch"
+    if {[$inst isDoNotTouch]} {
+      problem "$name is dont_touch"
+    }
+    if {[[$inst findITerm D] getNet] ne $low} {
+      dict set used $name flop
+    }
+  } elseif {[string match tie?? $part]} {
+    # a tie: dont_touch, driving its group's tie net
+    set expected [expr {$part eq "tielo" ? $low : $high}]
+    if {![$inst isDoNotTouch]} {
+      problem "$name is not dont_touch"
+    }
+    set out [lindex [lmap iterm [$inst getITerms] { expr {[$iterm getSigType] eq "SIGNAL" ? [$iterm getNet] : [continue]} }] 0]
+    if {$out ne $expected} {
+      problem "$name does not drive spare_${group}_[expr {$part eq "tielo" ? "lo" : "hi"}]"
+    }
+  } else {
+    # a gate: taken once its output has a net, and then free of dont_touch; else dont_touch, every
+    # input on its group's ties, the output open
+    if {[$master getName] ni $gate_masters} {
+      problem "$name is a [$master getName], not a master of the spare mix"
+    }
+    if {[[$inst findITerm Y] getNet] ne "NULL"} {
+      dict set used $name gate
+      if {[$inst isDoNotTouch]} {
+        problem "$name is taken and still dont_touch"
+      }
+    } else {
+      if {![$inst isDoNotTouch]} {
+        problem "$name is free and not dont_touch"
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
+        if {[$iterm getNet] ni [list $low $high]} {
+          problem "$name/[[$iterm getMTerm] getName] is free and off its group's ties"
+        }
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[regexp {^spare_[a-z0-9]+_(lo|hi)$} [$net getName]] && ![$net isDoNotTouch]} {
+    problem "tie net [$net getName] is not dont_touch"
   }
 }
 if {![dict size $groups]} {
@@ -102,7 +171,8 @@ foreach inst [$block getInsts] {
 }
 
 set out [open $::env(REPORT) w]
-puts $out [format "spare groups: %d, cells %d (%d flops), area %.2f um2" [dict size $groups] $cells $flops $area]
+puts $out [format "spare groups: %d, cells %d (%d flops), area %.2f um2; %d taken (%s)" [dict size $groups] \
+  $cells $flops $area [dict size $used] [join [dict keys $used] ", "]]
 puts $out "distance from each register to the centre of its nearest group (um):"
 puts $out [format "  %-50s %7s %7s %7s %7s %9s" region registers median p95 max "over 20"]
 dict for {region list} $distances {
@@ -119,12 +189,12 @@ dict for {region item} $worst {
   puts $out [format "  %-50s %6.1f um  %s (group %s)" $region $d $name $group]
 }
 if {[llength $problems]} {
-  puts $out "spares report: FAIL, [llength $problems] spare cells out of their placement or dont_touch:"
+  puts $out "spares report: FAIL, [llength $problems] problems with the spares or the revision ties:"
   foreach problem $problems {
     puts $out "  $problem"
   }
 } else {
-  puts $out "spares report: every gate and tie FIXED and dont_touch, every flop FIXED and free"
+  puts $out "spares report: PASS, every spare FIXED with its master; free gates and ties dont_touch on their group's ties, taken ones free of it; flops free; revision ties dont_touch"
 }
 close $out
 puts [read [open $::env(REPORT)]]

@@ -45,7 +45,8 @@ set apb_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set source [clock_source [$inst findITerm CLK]]
-  set apb_slave [string match u_apb_bridge.* [$inst getName]]
+  # the APB slave's flops and the APB spare group's pclk flop
+  set apb_slave [expr {[string match u_apb_bridge.* [$inst getName]] || [string match spare_apb_dff_pclk [$inst getName]]}]
   if {$source eq "pclk" && $apb_slave} {
     lappend apb_flops $inst
   } elseif {$source eq "clk" && !$apb_slave} {

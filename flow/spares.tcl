@@ -3,20 +3,24 @@
 #
 # Sites by query: a regular grid over the standard-cell area, about 30 um apart, that skips the
 # macros and their keep-outs (a grid site near a macro moves up to 10 um to leave it, except into the
-# row of data macros); one group at mid-height in each channel between two data macros;
-# one group beside the APB slave, counters and register read multiplexer, at the centre of the
-# register unit's read-data register. A group holds the gate mix of flow/spare_mix.tcl, one scan flop
-# and a tie-low and a tie-high cell; a channel group holds one gate of each kind. Each gate input is
-# tied, alternately by pin, to the group's tie-low and tie-high cell; outputs stay unconnected.
+# row of data macros); one group at mid-height in each channel between two data macros; one group
+# beside the APB slave, counters and register read multiplexer, at the centre of the register
+# unit's registers (placed again after the global placement with pins, flow/spares_apb.tcl). A group
+# holds the gate mix of flow/spare_mix.tcl, one scan flop and a tie-low and a tie-high cell; a
+# channel group holds one gate of each kind, and the APB group a second scan flop, on pclk, for the
+# APB slave. Each gate input is tied, alternately by pin, to the group's tie-low and tie-high cell;
+# outputs stay unconnected.
 #
-# Gates and ties are FIXED (FIRM in the database, FIXED in DEF) and dont_touch (instances and tie nets), so that no repair, buffer
-# removal or tie repair touches them. The flop is FIXED only: a dont_touch flop stops the scan
-# stitching and the tree builder. Its D is tied low, SE is on scan_en and its clock pin on the core
-# clock clk, a sink of the free-running tree; the location stitcher puts it into its region's chain.
+# Gates and ties are FIXED (FIRM in the database, FIXED in DEF) and dont_touch (instances and tie
+# nets), so that no repair, buffer removal or tie repair touches them. The flops are FIXED only: a
+# dont_touch flop stops the scan stitching and the tree builder. A flop's D is tied low, SE is on
+# scan_en and its clock pin on the core clock clk (the APB group's second on pclk), a sink of the
+# free-running tree; the location stitcher puts it into its region's chain (the pclk flop into the
+# APB slave's chain).
 # The flow sources its hooks inside a procedure: the variables that the procedures below share are
 # global.
 global block dbu pitch keepout nudge group_width tie_lo_master tie_hi_master flop_master spare_mix \
-  data_row core_lx core_ly core_ux core_uy macros data_macros blocked taken rows clock_net scan_en_net \
+  data_row core_lx core_ly core_ux core_uy macros data_macros blocked taken rows clock_net apb_clock_net scan_en_net \
   groups cells area
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -160,7 +164,11 @@ proc place_group {name x y masters} {
       set width [$master getWidth]
       set at [legal_x $row $cursor $width]
       if {$at < 0 || $at + $width > $x0 + $limit} break
-      set inst [odb::dbInst_create $block $master $inst_name]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [odb::dbInst_create $block $master $inst_name]
+      }
+      $inst setPlacementStatus PLACED
       $inst setOrient [$row getOrient]
       $inst setLocation $at [lindex [$row getOrigin] 1]
       $inst setPlacementStatus FIRM
@@ -187,14 +195,15 @@ proc master {name} {
 }
 
 set clock_net [[$block findBTerm clk] getNet]
+set apb_clock_net [[$block findBTerm pclk] getNet]
 set scan_en_net [[$block findBTerm scan_en] getNet]
-if {$clock_net eq "NULL" || $scan_en_net eq "NULL"} {
-  error "spares: clk or scan_en has no net"
+if {$clock_net eq "NULL" || $apb_clock_net eq "NULL" || $scan_en_net eq "NULL"} {
+  error "spares: clk, pclk or scan_en has no net"
 }
 
 # one group: gates of the mix (each kind NUMBER times, or once in a small group), a flop and ties
 proc make_group {name x y small} {
-  global block spare_mix tie_lo_master tie_hi_master flop_master clock_net scan_en_net
+  global block spare_mix tie_lo_master tie_hi_master flop_master clock_net apb_clock_net scan_en_net
   set masters {}
   dict for {gate number} $spare_mix {
     if {$small} { set number 1 }
@@ -205,6 +214,9 @@ proc make_group {name x y small} {
     }
   }
   lappend masters [list spare_${name}_dff [master $flop_master]]
+  if {$name eq "apb"} {
+    lappend masters [list spare_${name}_dff_pclk [master $flop_master]]
+  }
   lappend masters [list spare_${name}_tielo [master $tie_lo_master]]
   lappend masters [list spare_${name}_tiehi [master $tie_hi_master]]
   set insts [place_group $name $x $y $masters]
@@ -215,10 +227,10 @@ proc make_group {name x y small} {
   [[$block findInst spare_${name}_tiehi] findITerm H] connect $high
   foreach inst $insts {
     set inst_name [$inst getName]
-    if {$inst_name eq "spare_${name}_dff"} {
+    if {$inst_name in [list spare_${name}_dff spare_${name}_dff_pclk]} {
       [$inst findITerm D] connect $low
       [$inst findITerm SE] connect $scan_en_net
-      [$inst findITerm CLK] connect $clock_net
+      [$inst findITerm CLK] connect [expr {[string match *_pclk $inst_name] ? $apb_clock_net : $clock_net}]
       continue
     }
     if {[string match *_tie?? $inst_name]} {
@@ -255,6 +267,55 @@ proc record {name kind insts} {
   }
   set n [llength $insts]
   lappend groups [list $name $kind [um [expr {$sum_x / $n}]] [um [expr {$sum_y / $n}]] $n]
+}
+
+# The APB group stands at the centre of the register unit's registers other than its event registers
+# and counters (which spread over the west of the die): its read-data register, configuration,
+# error and handshake registers, beside the register read multiplexer and the APB slave. After the
+# first global placement, which has no pins yet, it takes a first place there; after the global
+# placement with the pins (spares_mode apb, flow/spares_apb.tcl) it moves to the same centre again.
+proc apb_anchor {} {
+  global block
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match u_regs.* $name] || [string match u_regs.count* $name] || [string match u_regs.event_q* $name]} continue
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  if {$count == 0} {
+    error "spares: no register of the register unit to place the APB group by"
+  }
+  set point [free_point [um [expr {$sum_x / $count}]] [um [expr {$sum_y / $count}]]]
+  if {![llength $point]} {
+    error "spares: no free site near the register unit's registers"
+  }
+  return $point
+}
+
+if {[info exists ::spares_mode] && $::spares_mode eq "apb"} {
+  # the APB group's cells leave the occupancy, and take the same masters at the new centre
+  set group {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_apb_* [$inst getName]]} {
+      lappend group [list [$inst getName] [$inst getMaster]]
+      set box [$inst getBBox]
+      set taken [lsearch -all -inline -not -exact $taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    }
+  }
+  if {![llength $group]} {
+    error "spares: no APB group to move"
+  }
+  set point [apb_anchor]
+  place_group apb {*}$point $group
+  puts [format "spares: APB group (%d cells) moved to %.2f %.2f, the centre of the register unit's registers" \
+    [llength $group] {*}$point]
+  return
 }
 
 # The row of data macros, with its channels, keeps its grid sites out: each channel has a group of
@@ -302,25 +363,7 @@ for {set m 1} {$m < [llength $data_macros]} {incr m} {
   record $name channel [make_group $name $x $y 1]
 }
 
-# the APB group, at the centre of the register unit's read-data register
-set sum_x 0
-set sum_y 0
-set count 0
-foreach inst [$block getInsts] {
-  if {![string match {u_regs.bus_rdata*} [string map {\\ {}} [$inst getName]]]} continue
-  set box [$inst getBBox]
-  set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-  set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-  incr count
-}
-if {$count == 0} {
-  error "spares: no register u_regs.bus_rdata* to place the APB group by"
-}
-set point [free_point [um [expr {$sum_x / $count}]] [um [expr {$sum_y / $count}]]]
-if {![llength $point]} {
-  error "spares: no free site near the register read-data register"
-}
-record apb apb [make_group apb {*}$point 0]
+record apb apb [make_group apb {*}[apb_anchor] 0]
 
 puts [format "spares: %d groups (%d grid, %d channel, 1 APB), %d cells, %.2f um2; %d grid sites on macros skipped" \
         [llength $groups] $index $channel $cells $area $skipped]
