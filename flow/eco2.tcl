@@ -2,12 +2,13 @@
 #
 # On the routed release-2.2 database, and in metal only: no instance is added, removed, moved or
 # resized. Every object is found by query: the registers by name, their output and data nets by pin,
-# the core reset's nets by tracing its tree from the reset synchronizer's bypass cell, and the spare
-# gates and ties by group, nearest first. Each spare that the change takes has its dont_touch cleared
+# the core reset's nets by tracing its tree from the reset synchronizer's bypass cell (the one with the
+# fewest loads near the register), and the spare gates by the wire that they add, the ties by the
+# group nearest their load. Each spare that the change takes has its dont_touch cleared
 # before it is connected. The change (Topix-MCW interface, Release 2.3):
-#   - ID[1:0]: the load of revision bit 0 moves to the tie-low of the APB group and that of bit 1 to
-#     its tie-high, so the field reads 0x02; the field's own tie cells stay in place on their nets,
-#     which have no load and no wire now;
+#   - ID[1:0]: the load of revision bit 0 moves to the tie-low, and that of bit 1 to the tie-high, of
+#     the spare group nearest the load, so the field reads 0x02; the field's own tie cells stay in
+#     place on their nets, which have no load and no wire now;
 #   - ADMIT_THRESHOLD's reset value 160 -> 192: bit 5 takes D & ~rst and bit 6 takes D | rst, on the
 #     data pin of each register, whose D is rst ? reset value : next value;
 #   - a write to a read-only word (0 ID, 3 FREE_CELLS, 4 STATUS) sets the error register with the
@@ -126,39 +127,68 @@ proc tie_net {group value} {
   return $net
 }
 
-# the nearest free spare of a kind (its master's name up to the drive, such as ao32) to a point
-proc take {kind x y} {
-  global groups taken max_distance by_name
+# The free spare of a kind (its master's name up to the drive, such as ao32) that adds the least wire:
+# the half perimeter of the box around its group and the POINTS that it joins (the drivers of its
+# input nets and the load it serves at X Y). Its group must lie within max_distance of X Y.
+proc take {kind x y points} {
+  global groups taken max_distance
   set best ""
-  set best_d 1e9
+  set best_cost 1e9
+  set best_d 0
   dict for {group insts} $groups {
     lassign [group_centre $group] gx gy
     set d [expr {hypot($gx - $x, $gy - $y)}]
-    if {$d >= $best_d} continue
+    if {$d > $max_distance} continue
+    set xs [list $gx $x]
+    set ys [list $gy $y]
+    foreach point $points {
+      lappend xs [lindex $point 0]
+      lappend ys [lindex $point 1]
+    }
+    set cost [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$cost >= $best_cost} continue
     foreach inst $insts {
       set name [plain [$inst getName]]
       if {![regexp "^spare_${group}_${kind}_\\d+\$" $name] || [dict exists $taken $name]} continue
       set best $inst
+      set best_cost $cost
       set best_d $d
       break
     }
   }
   if {$best eq ""} {
-    error "eco2: no free spare $kind"
+    error [format "eco2: no free spare %s within %.0f um of %.1f,%.1f" $kind $max_distance $x $y]
   }
-  if {$best_d > $max_distance} {
-    error [format "eco2: the nearest free spare %s lies %.1f um from %.1f,%.1f, over %.0f um" $kind $best_d $x $y $max_distance]
-  }
-  dict set taken [plain [$best getName]] [format %.1f $best_d]
+  dict set taken [plain [$best getName]] [format "%.1f um from the load, %.1f um of box" $best_d $best_cost]
   $best setDoNotTouch 0
   return $best
+}
+
+# the centre of the driver of a net, or {} for a tie or a port
+proc driver_point {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [centre [$iterm getInst]]
+    }
+  }
+  return {}
 }
 
 # A spare gate of KIND near a point, its input pins on the nets of PINS (a dict; 0 and 1 are the
 # ties of the gate's own group) and its output on a new net NAME. Returns the new net.
 proc gate {kind x y pins name} {
   set block [ord::get_db_block]
-  set inst [take $kind $x $y]
+  set points {}
+  dict for {pin net} $pins {
+    if {$net ni {0 1}} {
+      set point [driver_point $net]
+      if {[llength $point]} {
+        lappend points $point
+      }
+    }
+  }
+  set inst [take $kind $x $y $points]
   regexp {^spare_([a-z0-9]+)_} [plain [$inst getName]] -> group
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
@@ -221,22 +251,35 @@ proc reset_nets {} {
   }
   return $found
 }
-# the reset net of a polarity whose driver lies nearest to a point, or {}
+# The reset net of a polarity to tap near a point: of the nets whose driver lies within 30 um, the one
+# with the fewest loads, since the ECO routes each tapped net again whole; else the nearest. Or {}.
 proc reset_net {polarity x y} {
+  set near {}
   set best {}
   set best_d 1e9
   foreach item [reset_nets] {
     lassign $item net value
     if {$value != $polarity} continue
+    set loads 0
+    set d 1e9
     foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      lassign [centre [$iterm getInst]] dx dy
-      set d [expr {hypot($dx - $x, $dy - $y)}]
-      if {$d < $best_d} {
-        set best $net
-        set best_d $d
+      if {[$iterm isOutputSignal]} {
+        lassign [centre [$iterm getInst]] dx dy
+        set d [expr {hypot($dx - $x, $dy - $y)}]
+      } else {
+        incr loads
       }
     }
+    if {$d <= 30.0} {
+      lappend near [list $loads $d $net]
+    }
+    if {$d < $best_d} {
+      set best $net
+      set best_d $d
+    }
+  }
+  if {[llength $near]} {
+    return [lindex [lsort -integer -index 0 [lsort -real -index 1 $near]] 0 2]
   }
   return $best
 }
@@ -255,19 +298,32 @@ foreach {bit value} {0 0 1 1} {
     error "eco2: no tie cell of revision bit $bit"
   }
   set old [pin_net $tie [expr {[string match TIEHI* [[$tie getMaster] getName]] ? "H" : "L"}]]
-  set target [tie_net apb $value]
   set loads 0
   foreach iterm [$old getITerms] {
     if {[$iterm getInst] eq $tie} continue
+    # the tie of the other polarity in the group nearest the load
+    lassign [centre [$iterm getInst]] lx ly
+    set nearest ""
+    set nearest_d 1e9
+    dict for {group insts} $groups {
+      lassign [group_centre $group] gx gy
+      set d [expr {hypot($gx - $lx, $gy - $ly)}]
+      if {$d < $nearest_d} {
+        set nearest $group
+        set nearest_d $d
+      }
+    }
+    set target [tie_net $nearest $value]
     move [$iterm getInst] [[$iterm getMTerm] getName] $target
     incr loads
+    note [format "  revision bit %d: load %s/%s to %s, %.1f um away" $bit [plain [[$iterm getInst] getName]] \
+      [[$iterm getMTerm] getName] [$target getName] $nearest_d]
   }
   if {$loads == 0} {
     error "eco2: revision bit $bit has no load"
   }
   # the field's own tie keeps its place and its net, which has no load now and loses its wire
-  note [format "  revision bit %d: %d load(s) to %s; %s left with no load on %s" $bit $loads [$target getName] \
-    [plain [$tie getName]] [$old getName]]
+  note [format "  revision bit %d: %s left with no load on %s" $bit [plain [$tie getName]] [$old getName]]
 }
 
 # --- ADMIT_THRESHOLD's reset value ---------------------------------------------------------------
@@ -317,7 +373,7 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
-note "spares taken, with the distance of their group from the logic (um):"
+note "spares taken, with the distance of their group from the load that they serve and the box of what they join:"
 set spares [open $::env(OUT)/eco2_spares.txt w]
 dict for {name d} $taken {
   note "  $name $d"

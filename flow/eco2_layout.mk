@@ -19,7 +19,7 @@ ORFS_ECO2     = $(ORFS_LATE) FLOW_VARIANT=eco2
 # the ECO's sign-off configuration, whose goal on nets_rerouted is the number of nets that it changes
 ECO2_CONFIG   = signoff/$(SIGNOFF_NAME_$(GRADE))_eco2.toml
 
-.PHONY: eco2-synth eco2 eco2-final eco2-gds eco2-layout eco2-picture
+.PHONY: eco2-synth eco2 eco2-final eco2-gds eco2-layout eco2-picture eco2-spares eco2-paths
 
 # synthesis of the patched copy, the reference of equiv and of the own equivalence check
 eco2-synth: $(ECO2_NETLIST)
@@ -87,4 +87,25 @@ $(PICTURES)/eco2_layout.png: $(ECO2_RESULTS)/6_final.odb flow/picture.tcl
 	DEF=$(ECO2_RESULTS)/6_final.def ECO_IMAGE=$(abspath $@) ECO_NETS=$(ECO2_RESULTS)/eco2_nets.txt \
 	  ECO_CELLS="$$(cat $(ECO2_RESULTS)/eco2_spares.txt)" $(PICTURE) > $(PICTURES)/eco2_picture.log
 
-eco2-layout: eco2-synth eco2-final eco2-gds eco2-picture
+# the spares of the ECO's database: the ones it took free of dont_touch, the rest as release 2.2 left
+# them (flow/report_spares.tcl)
+eco2-spares: $(FLOW)/reports/eco2_spares.txt
+
+$(FLOW)/reports/eco2_spares.txt: $(ECO2_RESULTS)/6_final.odb flow/report_spares.tcl flow/spare_mix.tcl
+	ODB=$< REPORT=$@.part $(PNR) flow/report_spares.tcl > $(FLOW)/reports/eco2_spares.log
+	mv $@.part $@
+
+# the paths through the nets that the ECO changes, before (release 2.2) and after, in both modes
+# (flow/eco2_paths.tcl)
+ECO2_PATHS = $(foreach layout,base eco2,$(foreach mode,func shift,$(FLOW)/reports/eco2_paths_$(layout)_$(mode).txt))
+eco2-paths: $(ECO2_PATHS)
+
+$(FLOW)/reports/eco2_paths_%.txt: $(ECO2_RESULTS)/6_final.odb flow/eco2_paths.tcl
+	layout=$$(echo $* | cut -d_ -f1); mode=$$(echo $* | cut -d_ -f2); \
+	dir=$(FLOW)/results/asap7/topix_mcw/$$layout; \
+	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM) ODB=$$dir/6_final.odb \
+	  SPEF=$$dir/6_final.spef SDC=constraints/$$mode.sdc NETS=$(ECO2_RESULTS)/eco2_nets.txt REPORT=$@.part \
+	  $(PNR) flow/eco2_paths.tcl > $(FLOW)/reports/eco2_paths_$*.log 2>&1
+	mv $@.part $@
+
+eco2-layout: eco2-synth eco2-final eco2-gds eco2-picture eco2-spares eco2-paths

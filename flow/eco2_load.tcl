@@ -7,8 +7,9 @@ foreach lef $::env(LEFS) {
 read_def $::env(DEF)
 puts "eco2: read $::env(DEF)"
 
-# DEF carries no dont_touch: the spares that the ECO left free, and their tie nets, get it again,
-# so that a later repair or ECO step finds them as release 2.2 left them. The spare flops stay free.
+# DEF carries no dont_touch: the spares that the ECO left free, their tie nets and the revision
+# field's ties get it again, so that a later repair or ECO step finds them as release 2.2 left them.
+# The spare flops and the spares that the ECO took stay free.
 set block [ord::get_db_block]
 set kept 0
 foreach inst [$block getInsts] {
@@ -21,6 +22,16 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
   if {[regexp {^spare_[a-z0-9]+_(lo|hi)$} [$net getName]]} {
     $net setDoNotTouch 1
+  }
+}
+# the revision field's ties and their nets, as the floorplan stage set them
+foreach inst [$block getInsts] {
+  if {![string match {u_regs.u_revision.*} [string map {\\ {}} [$inst getName]]]} continue
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
   }
 }
 write_db $::env(ODB)
