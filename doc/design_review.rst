@@ -415,6 +415,76 @@ of their own.
        utilization of the floorplan check.
      - the floorplan check of both grades in placed trial t22-1 and run release-2.2
      - open
+   * - R22-1
+     - The spares report reads only the placed database (``make spares-report`` on ``3_place.odb``),
+       so no check sees the spares after the clock tree, the repairs, the threshold stage on the
+       routed database or an ECO. Run on the trial ECO 2 database of the 1.0 GHz grade (the one
+       recorded with 32 nets and 9 spares), it fails with all 478 spare gates and ties without
+       dont_touch, which an earlier ``flow/eco2_load.tcl`` left and no make target reported. With the
+       committed load script on the same spliced DEF, 469 free spares get dont_touch back, but the
+       report still fails on the 9 taken ones, because it expects every gate to be dont_touch, and the
+       six unchanged revision ties (``ID[7:2]``) and their nets, dont_touch in release 2.2, come out
+       without it. A later stage or ECO that resizes, moves, unties or frees a spare passes every
+       check.
+     - minor
+     - Run the report on each grade's ``6_final.odb`` and on the ECO's database, and fail the target.
+       In an ECO database a spare is taken when its output has a net and must then be free of
+       dont_touch; every other spare keeps dont_touch, its master and place from the placed database,
+       each input on its own group's tie net and an open output. The load script and the report also
+       keep the revision ties and their nets dont_touch.
+     - the spares report on both grades' release-2.2 and ECO databases, seen to fail once on the
+       trial ECO database above
+     - open
+   * - R22-2
+     - ``flow/eco2.tcl`` chooses a spare, and bounds it by ``MAX_DISTANCE`` (60 um), by its group's
+       distance from the register that it serves, not from the nets that it joins. In ECO 2 at
+       1.0 GHz the four decode gates of group c00 are recorded at 11.6 um, but one of them reads
+       ``hold_word[7]`` to ``[9]`` near y 13 to 17 um, whose output nets grow from 0.4 to 1.3 um of
+       wire to 28 to 32 um (``bus_write``'s from 10.3 to 27.3 um). The slack through
+       ``hold_word[9]``'s output, an ``SDFHx1``, falls from 129.1 to 60.0 ps at SS, and the
+       design's worst setup in ``shift`` at SS from 124.7 to 60.0 ps (final reports of the two trial
+       databases). The ECO's record of touched paths reads ``func`` at 1.0 GHz only, and each
+       changed net is routed again whole, so the two reset nets that it taps (32 and 9 sinks before)
+       change their wiring to every old sink. In metal only none of this can be repaired with cells.
+     - minor
+     - Choose and bound a spare by the wire that it adds (the bounding box of its group with the
+       drivers and loads of the nets that it joins), record that figure, and tap the reset net with
+       the fewest sinks. Read the touched paths in ``func`` and ``shift`` in both grades, before and
+       after.
+     - the ECO's path record in both modes and grades; sign-off ``slack`` of runs eco2-1g0 and
+       eco2-1g2
+     - open
+   * - R22-3
+     - Every spare flop is clocked by ``clk`` and stitched into chains 0 to 10, the APB group's
+       included, so the APB slave (its ``pclk`` flops form chain 11) has no spare register. A change
+       there that needs one cannot be made in metal: moving a spare flop's clock pin to the ``pclk``
+       tree changes the sinks of both trees, which the ECO's ``[frozen]`` clock tree item rejects,
+       and leaves a ``pclk`` flop in a ``clk`` chain, which the scan plan forbids (chain 11 holds the
+       ``pclk`` flops alone). The stitcher also stops on a ``pclk`` flop outside ``u_apb_bridge``,
+       so such a spare cannot simply be added under its own name.
+     - minor
+     - A second flop in the APB group on the ``pclk`` tree, D tied low and SE on ``scan_en``,
+       stitched into chain 11 (the stitcher takes the APB group's flops by their clock).
+     - the scan shift simulation through chain 11 and the floorplan and scan check of both grades;
+       the idle-power check
+     - open
+   * - R22-4
+     - The APB group is placed at the centre of ``u_regs.bus_rdata`` as it stands after the first
+       global placement, before the pins are placed. In the trial 1.0 GHz layout it stands in
+       channel 0 near (50, 71) um, while the revision field's ties beside the multiplexer inputs
+       stand at y 96 to 104 um, 25 to 34 um away, and grid group g07 stands 3 to 6 um from them with
+       both polarities. ECO 2 moves ``ID[1:0]`` to the APB group's ties, as the specification
+       prescribes, and the group's two tie nets, which now carry them, grow from 5.9 and 5.1 um to
+       36.9 and 39.6 um of wire; each later revision bit adds another 25 to 34 um. 63 of the 137
+       registers of the APB slave and register unit lie over 20 um from the group, up to 77.5 um (92,
+       up to 72.6 um, at 1.2 GHz), so the reason given for one tie a bit, that the APB group has the
+       other polarity at hand, does not hold in the layout.
+     - minor
+     - Take the other polarity from the tie of the group nearest to each load (``flow/eco2.tcl`` and
+       the specification's revision rule), and place the APB group from the register unit's
+       registers after the global placement with pins.
+     - the ECO's record with each moved load's tie and distance; the spares report of both grades
+     - open
 
 The reviewer also found that ECO 2's three changes fit the planned gate mix (the bus error on a
 write to a read-only register in about four gates, if the decode of the word's range is one net, the
@@ -423,3 +493,19 @@ in ties alone), and that ASAP7 has no antenna rules, so no diode is needed. By t
 the spares leave utilization, idle power, skew and the 1.2 GHz grade's setup margin within their
 limits, which the runs above measure. The run time of a ``make signoff`` that builds two bases and two
 ECOs was not worked out.
+
+The built change was reviewed separately, from the requirements, the specification, the interface
+and the committed scripts of releases 2.2 and 2.3, with the trial outputs of both grades (the spares
+reports, the ECO's records, and the touched paths before and after at 1.0 GHz). Findings R22-1 to
+R22-4 come from that review. It evaluated the changed registers' input cones in both grades' trial
+ECO netlists. The error register's data equals ``~mapped``, or a write to word 0, 3 or 4, for all
+1,024 word addresses with and without ``bus_write``. The data pins of ``ADMIT_THRESHOLD[5]`` and
+``[6]`` give the bits of the reset value 192 and otherwise the old next value in 2,176 cases over
+the reset, ``test_mode``, the access, the write, the data, the register's value and 17 word
+addresses. A read of word 0 gives 0x4D435702. The facts that ``flow/eco2.tcl`` relies on hold in
+both netlists: the registers that it reads and changes keep their polarity, the reset bypass cell's
+output is the active-high reset, and the error register's data pin is ``~mapped``. Against the trial
+release-2.2 database of the 1.0 GHz grade only the 32 listed nets and the two removed tie nets
+changed, no cell moved or changed master, every changed net is connected in the extracted
+parasitics, and the router's check of the ECO's layout found no violation. The review ran no bench,
+equivalence check or sign-off on the ECO.
