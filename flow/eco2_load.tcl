@@ -13,7 +13,7 @@ puts "eco2: read $::env(DEF)"
 set block [ord::get_db_block]
 set kept 0
 foreach inst [$block getInsts] {
-  if {![regexp {^spare_[a-z0-9]+_(.*)$} [$inst getName] -> part] || $part eq "dff"} continue
+  if {![regexp {^spare_[a-z0-9]+_(.*)$} [$inst getName] -> part] || [string match dff* $part]} continue
   set out [expr {[string match tie* $part] ? "" : [$inst findITerm Y]}]
   if {$out ne "" && [$out getNet] ne "NULL"} continue
   $inst setDoNotTouch 1
