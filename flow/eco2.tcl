@@ -3,8 +3,9 @@
 # On the routed release-2.2 database, and in metal only: no instance is added, removed, moved or
 # resized. Every object is found by query: the registers by name, their output and data nets by pin,
 # the core reset's nets by tracing its tree from the reset synchronizer's bypass cell (the one with the
-# fewest loads near the register), and the spare gates by the wire that they add, the ties by the
-# group nearest their load. Each spare that the change takes has its dont_touch cleared
+# fewest loads near the register), the spare gates by the wire that they add (from their group to
+# the load and to the nearest pin of each net that they join), the ties by the group nearest their
+# load. Each spare that the change takes has its dont_touch cleared
 # before it is connected. The change (Topix-MCW interface, Release 2.3):
 #   - ID[1:0]: the load of revision bit 0 moves to the tie-low, and that of bit 1 to the tie-high, of
 #     the spare group nearest the load, so the field reads 0x02; the field's own tie cells stay in
@@ -128,9 +129,10 @@ proc tie_net {group value} {
 }
 
 # The free spare of a kind (its master's name up to the drive, such as ao32) that adds the least wire:
-# the half perimeter of the box around its group and the POINTS that it joins (the drivers of its
-# input nets and the load it serves at X Y). Its group must lie within max_distance of X Y.
-proc take {kind x y points} {
+# the Manhattan distance from its group to the load that it serves at X Y, and from its group to the
+# nearest pin of each net that it joins (which is routed again whole, so the new branch starts
+# there). Its group must lie within max_distance of X Y.
+proc take {kind x y nets} {
   global groups taken max_distance
   set best ""
   set best_cost 1e9
@@ -139,14 +141,17 @@ proc take {kind x y points} {
     lassign [group_centre $group] gx gy
     set d [expr {hypot($gx - $x, $gy - $y)}]
     if {$d > $max_distance} continue
-    set xs [list $gx $x]
-    set ys [list $gy $y]
-    foreach point $points {
-      lappend xs [lindex $point 0]
-      lappend ys [lindex $point 1]
+    set cost [expr {abs($gx - $x) + abs($gy - $y)}]
+    foreach net $nets {
+      set nearest 1e9
+      foreach iterm [$net getITerms] {
+        lassign [centre [$iterm getInst]] px py
+        set nearest [expr {min($nearest, abs($gx - $px) + abs($gy - $py))}]
+      }
+      if {$nearest < 1e9} {
+        set cost [expr {$cost + $nearest}]
+      }
     }
-    set cost [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     if {$cost >= $best_cost} continue
     foreach inst $insts {
       set name [plain [$inst getName]]
@@ -160,35 +165,22 @@ proc take {kind x y points} {
   if {$best eq ""} {
     error [format "eco2: no free spare %s within %.0f um of %.1f,%.1f" $kind $max_distance $x $y]
   }
-  dict set taken [plain [$best getName]] [format "%.1f um from the load, %.1f um of box" $best_d $best_cost]
+  dict set taken [plain [$best getName]] [format "%.1f um from the load, %.1f um of added wire" $best_d $best_cost]
   $best setDoNotTouch 0
   return $best
-}
-
-# the centre of the driver of a net, or {} for a tie or a port
-proc driver_point {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [centre [$iterm getInst]]
-    }
-  }
-  return {}
 }
 
 # A spare gate of KIND near a point, its input pins on the nets of PINS (a dict; 0 and 1 are the
 # ties of the gate's own group) and its output on a new net NAME. Returns the new net.
 proc gate {kind x y pins name} {
   set block [ord::get_db_block]
-  set points {}
+  set nets {}
   dict for {pin net} $pins {
     if {$net ni {0 1}} {
-      set point [driver_point $net]
-      if {[llength $point]} {
-        lappend points $point
-      }
+      lappend nets $net
     }
   }
-  set inst [take $kind $x $y $points]
+  set inst [take $kind $x $y $nets]
   regexp {^spare_([a-z0-9]+)_} [plain [$inst getName]] -> group
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
@@ -212,16 +204,19 @@ proc gate {kind x y pins name} {
   return $out
 }
 
-# The true value of a register: an inverter that its QN already drives, or a spare inverter.
-proc true_net {inst} {
+# The true value of a register for logic near X Y: an inverter that its QN already drives within
+# 20 um of X Y, or a spare inverter.
+proc true_net {inst x y} {
   set qn [pin_net $inst QN]
   foreach iterm [$qn getITerms] {
     set load [$iterm getInst]
     if {[$iterm isInputSignal] && [string match INV* [[$load getMaster] getName]] && ![string match spare_* [$load getName]]} {
-      return [pin_net $load Y]
+      lassign [centre $load] lx ly
+      if {hypot($lx - $x, $ly - $y) <= 20.0} {
+        return [pin_net $load Y]
+      }
     }
   }
-  lassign [centre $inst] x y
   gate inv $x $y [dict create A $qn] "[regsub -all {[^A-Za-z0-9]+} [plain [$inst getName]] _]_true"
 }
 
@@ -351,9 +346,9 @@ set q {}
 for {set i 0} {$i < 10} {incr i} {
   lappend q [pin_net [register "u_apb_bridge.hold_word\[$i\]"] QN]
 }
-set w0 [true_net [register "u_apb_bridge.hold_word\[0\]"]]
-set w1 [true_net [register "u_apb_bridge.hold_word\[1\]"]]
-set write [true_net [register u_apb_bridge.bus_write]]
+set w0 [true_net [register "u_apb_bridge.hold_word\[0\]"] $x $y]
+set w1 [true_net [register "u_apb_bridge.hold_word\[1\]"] $x $y]
+set write [true_net [register u_apb_bridge.bus_write] $x $y]
 # (~w2 & w1 & w0) | (~w1 & ~w0)
 set low [gate ao32 $x $y [dict create A1 [lindex $q 2] A2 $w1 A3 $w0 B1 [lindex $q 1] B2 [lindex $q 0]] ro_low]
 # ~w9 & ~w8 & ~w7
@@ -373,7 +368,7 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
-note "spares taken, with the distance of their group from the load that they serve and the box of what they join:"
+note "spares taken, with the distance of their group from the load that they serve and the wire that they add:"
 set spares [open $::env(OUT)/eco2_spares.txt w]
 dict for {name d} $taken {
   note "  $name $d"

@@ -117,7 +117,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 36
+max = 34
 
 # own checks, each seen to fail on a planted fault
 [[fault]]
