@@ -55,7 +55,7 @@ $(ECO2_RESULTS)/6_1_fill.odb: $(STAMPS)/eco2.hash
 	scripts/check_drc_report.sh $(ECO2_RESULTS)/eco2_route_drc.rpt
 	python3 scripts/def_splice.py --into $(ECO2_RESULTS)/eco2_patched.def --from $(ECO2_RESULTS)/eco2_routed.def \
 	  --nets $(ECO2_RESULTS)/eco2_nets.txt --out $(ECO2_RESULTS)/eco2_spliced.def
-	LEFS="$(ECO2_LEFS)" DEF=$(ECO2_RESULTS)/eco2_spliced.def ODB=$@.part $(PNR) flow/eco2_load.tcl \
+	LEFS="$(ECO2_LEFS)" DEF=$(ECO2_RESULTS)/eco2_spliced.def ODB=$@.part MIN_LAYER=M2 MAX_LAYER=M7 $(PNR) flow/eco2_load.tcl \
 	  > $(ECO2_LOGS)/6_0_eco2_load.log 2>&1
 	cp $(RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_1_fill.sdc
 	mv $@.part $@

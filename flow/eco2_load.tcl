@@ -1,11 +1,16 @@
 # ECO 2 in metal only, last part: the spliced DEF becomes the fill stage's database of the flow's
 # eco2 variant, whose final report, netlist, parasitics and GDS the flow then writes.
-# The environment gives LEFS (technology LEF first), DEF and ODB.
+# The environment gives LEFS (technology LEF first), DEF, ODB, MIN_LAYER and MAX_LAYER.
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
 read_def $::env(DEF)
 puts "eco2: read $::env(DEF)"
+
+# DEF carries no routing layers of the block: the flow's (MIN_LAYER to MAX_LAYER)
+set block [ord::get_db_block]
+$block setMinRoutingLayer [[[ord::get_db_tech] findLayer $::env(MIN_LAYER)] getRoutingLevel]
+$block setMaxRoutingLayer [[[ord::get_db_tech] findLayer $::env(MAX_LAYER)] getRoutingLevel]
 
 # DEF carries no dont_touch: the spares that the ECO left free, their tie nets and the revision
 # field's ties get it again, so that a later repair or ECO step finds them as release 2.2 left them.

@@ -337,7 +337,8 @@ for {set chain 0} {$chain < 12} {incr chain} {
   set apb 0
   foreach flop $flops {
     dict incr chained [$flop getName]
-    incr apb [string match u_apb_bridge.* [plain [$flop getName]]]
+    # the APB slave's flops and the APB spare group's pclk flop belong to chain 11
+    incr apb [expr {[string match u_apb_bridge.* [plain [$flop getName]]] || [$flop getName] eq "spare_apb_dff_pclk"}]
   }
   set last [expr {[llength $flops] ? [plain [[lindex $flops end] getName]] : ""}]
   set ok [expr {$end eq "scan_out\[$chain\]" && [llength $flops] > 0 && ![string match *_sync.meta* $last]}]

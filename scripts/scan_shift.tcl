@@ -115,12 +115,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set chain_complete($chain) $complete
 }
 
-# every scan flop on one chain, the APB slave's flops on the last
+# every scan flop on one chain, the APB slave's flops and the APB spare group's pclk flop on the last
 set unchained {}
 foreach name $scan_flops {
+  set apb [expr {[string match u_apb_bridge.* $name] || $name eq "spare_apb_dff_pclk"}]
   if {![info exists chain_of($name)]} {
     lappend unchained $name
-  } elseif {[string match u_apb_bridge.* $name] != ($chain_of($name) == $chains - 1)} {
+  } elseif {$apb != ($chain_of($name) == $chains - 1)} {
     fail "$name is on chain $chain_of($name)"
   }
 }
