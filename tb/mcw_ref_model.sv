@@ -37,7 +37,10 @@ package mcw_ref_pkg;
   localparam bit [11:0] ADDR_PORT_REQUESTS       = 12'h140;
   localparam bit [11:0] ADDR_REQ_OVERFLOW        = 12'h180;
 
-  localparam bit [31:0] ID_VALUE          = 32'h4D435701;
+  // ID: block name and revision field
+  localparam bit [23:0] ID_NAME           = 24'h4D4357;
+  localparam bit [7:0]  ID_REVISION       = 8'h01;
+  localparam bit [31:0] ID_VALUE          = {ID_NAME, ID_REVISION};
   localparam int        ADMIT_DEFAULT     = 160;
   localparam int        BALANCE_DEFAULT   = 64;
 

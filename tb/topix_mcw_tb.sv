@@ -386,6 +386,17 @@ module topix_mcw_tb;
     end
   endtask
 
+  // The whole ID word, with the revision field named apart
+  task automatic check_id(input string where);
+    bit [31:0] value;
+    reg_read(ADDR_ID, value, where);
+    if (value !== ID_VALUE) begin
+      fail($sformatf("%s: ID reads 0x%08x (name 0x%06x, revision 0x%02x), expected 0x%08x (name 0x%06x, revision 0x%02x)",
+                     where, value, value[31:8], value[7:0], ID_VALUE, ID_NAME, ID_REVISION));
+    end
+    $display("%s: ID 0x%08x, revision 0x%02x", where, value, value[7:0]);
+  endtask
+
   task automatic check_config(input string where);
     reg_expect(ADDR_ID, where);
     reg_expect(ADDR_ADMIT_THRESHOLD, where);
@@ -513,6 +524,7 @@ module topix_mcw_tb;
     reg_expect(ADDR_CELLS_WRITTEN, "idle");
     reg_expect(ADDR_CELLS_READ, "idle");
     check_free_cells("idle");
+    check_id("idle");
   endtask
 
   // Ports 0 to 4 read one 256-cell packet in turn, so that the older cells keep winning for 1280
