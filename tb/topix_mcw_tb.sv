@@ -802,6 +802,76 @@ module topix_mcw_tb;
     $display("clears: discards at full load: %0.3f cells written, %0.3f cells read, %0.3f discards taken a cycle",
              write_rate, read_rate, discard_rate);
     settle_and_check("clears: discards at full load");
+    queued_merge_check();
+  endtask
+
+  // Second discards that merge into queued ones. A 256-cell packet holds the discard walker while the
+  // discards of four two-cell packets fill the queue, and a second discard of each packet, with other
+  // ports, merges into its waiting entry: entries 0 to 2 while the queue is held, and the fourth packet's
+  // once the first pop has made room. Ports 3, 4 and 11 stay out of every discard, so they keep their
+  // cells until they read them, and a discard that cleared port 11 as well would free the first and
+  // third packets early.
+  task automatic queued_merge_check();
+    int          base;
+    int          attempt;
+    int          full_level;
+    bit [31:0]   status;
+    bit [31:0]   merged;
+    bit [15:0]   bitmaps [4];
+    descriptor_t long_packet;
+    descriptor_t held [4];
+    string       where;
+
+    where = "clears: queued merge";
+    sched.automatic_requests = 0;
+    sched.discard_percent    = 0;
+    bitmaps = '{16'h0806, 16'h001E, 16'h0806, 16'h0816};
+    base = bench.desc_log.size();
+    source.add_packet(PACKET_CELLS_MAX, 16'h0001);
+    foreach (bitmaps[i]) source.add_packet(2, bitmaps[i]);
+    wait_quiet(where);
+    if (bench.desc_log.size() != base + 5) begin
+      fail($sformatf("%s: %0d descriptors, expected 5", where, bench.desc_log.size() - base));
+      return;
+    end
+    long_packet = bench.desc_log[base];
+    foreach (held[i]) held[i] = bench.desc_log[base + 1 + i];
+    reg_write(ADDR_DISCARDS_MERGED, 32'h0, where);
+
+    // the walker takes the long packet, and the queue fills behind it
+    bench.plan_discard(long_packet, 16'h0001, bench.cycle + 2);
+    wait_cycles(10);
+    for (int i = 0; i < 3; i++) bench.plan_discard(held[i], 16'h0002, bench.cycle + 2);
+    for (int i = 0; i < 3; i++) bench.plan_discard(held[i], 16'h0004, bench.cycle + 2);
+    bench.plan_discard(held[3], 16'h0002, bench.cycle + 2);
+    bench.plan_discard(held[3], 16'h0004, bench.cycle + 2);
+    wait_cycles(40);
+    reg_read(ADDR_STATUS, status, where);
+    full_level = int'(status[14:12]);
+    if (full_level != 4) fail($sformatf("%s: STATUS discard queue level %0d, expected 4 (full)", where, full_level));
+    if (!sched.clr_presented || sched.clr_current.head != held[3].head || sched.clr_current.mask != 16'h0004) begin
+      fail($sformatf("%s: the last discard was taken while the queue was full", where));
+    end
+
+    // every second discard merged, and the queue drains
+    while (sched.busy()) @(negedge clk);
+    attempt = 0;
+    reg_read(ADDR_STATUS, status, where);
+    while (status[14:12] != 0 && attempt < 40) begin
+      wait_cycles(50);
+      reg_read(ADDR_STATUS, status, where);
+      attempt++;
+    end
+    reg_read(ADDR_DISCARDS_MERGED, merged, where);
+    $display("%s: DISCARDS_MERGED %0d, discard queue level %0d while held", where, merged, full_level);
+    if (merged != 32'd4) fail($sformatf("%s: DISCARDS_MERGED reads %0d, expected 4", where, merged));
+    model.counter[ADDR_DISCARDS_MERGED] = 32'd4;
+    model.known[ADDR_DISCARDS_MERGED]   = 1;
+
+    // ports 3, 4 and 11 still own their cells, and read them
+    settle_and_check($sformatf("%s: discards walked", where), 0);
+    bench.request_all(16'h0818, base);
+    settle_and_check($sformatf("%s: remaining ports read", where), 0);
   endtask
 
   // With bank 0 full, a long packet in bank 1 is read while one cell arrives. The writer can write
