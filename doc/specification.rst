@@ -621,16 +621,20 @@ every descriptor and every counter with the model. One testbench runs every case
        gives the activity for power
    * - idle
      - no traffic and no APB access after the buffer has drained, clocks running
-     - gives the activity for the idle figure
+     - gives the activity for the idle figure; after the idle window, the whole ``ID`` word against
+       the reference model's name and revision field
    * - latency
      - lone requests in each bank, with and without a writer claim
      - prints ``FIGURE read_latency_cycles``, at most 6, and checks every stage of the read pipeline
        and the macros' one-cycle latency cycle by cycle
    * - clears
      - read clears of one cell in every cycle, discards at full load, discards that meet reads and
-       queued discards
-     - bitmaps and frees against the model, rates of reads, writes and accepted discards
-   * - fullbank
+       queued discards, and (from release 2.2) second discards that merge into each waiting entry of
+       a discard queue held full behind a 256-cell discard walk
+     - bitmaps and frees against the model, rates of reads, writes and accepted discards; for the
+       merges the full queue's level, ``DISCARDS_MERGED``, the cells that the ports outside the
+       merged masks keep, and their reads
+   * - full
      - a full buffer, one full bank with a lone request, a stalled port beside a live one with
        alternating one-cell packets, a burst after reads have drained one bank
      - latency of the lone request, the writer's progress, the live port's rate, the longest run of
@@ -659,13 +663,20 @@ every descriptor and every counter with the model. One testbench runs every case
        to it and another, a port that resumes after more than 512 cells have been written since its
        oldest cell
      - order per port, each cell read once where walks meet, waits below the starvation limit
+   * - random
+     - three seeds, each with one of three mixes (long packets near a high admission threshold, long
+       packets at the default threshold, or short packets that most owners discard), gaps at the
+       ingress, a slow queue manager and a port stalled for a while
+     - every cell, descriptor and counter against the model, and counters read during traffic
+       between the model's bounds
 
 The two Murphi models run under ``make model``, outside CI (see Ownership and clears). Mutant runs start
 once the testbench first passes, and a mutant that survives gets a better test. Coverage is
 collected from RTL freeze on.
 
-The mutant run on the RTL of RTL freeze left five survivors. No legal stimulus at the ports tells
-four of them from the design, and the fifth needs ``scan_en``, which the RTL bench holds at 0.
+The mutant run on the RTL of RTL freeze left the first five survivors below, and release 2.1's RTL
+added the last two. No legal stimulus at the ports tells any of them from the design. Three of them
+differ only while ``scan_en`` is 1, which the RTL bench holds at 0 as ``func`` does.
 
 .. list-table::
    :header-rows: 1
@@ -685,6 +696,19 @@ four of them from the design, and the fifth needs ``scan_en``, which the RTL ben
    * - a slice's read pipeline bit, or the writer's first sequence number, ignores the reset
      - The core reset lasts at least 40 ns, and both registers are zero or rewritten before use
        once their inputs have been in reset for two cycles.
+   * - a request queue's input register gate with its test enable (``scan_en | rst``) inverted
+     - The gate is then always open in function. The input register is read only in the cycle after
+       it loads, by the flags that the pins load at the same edge, so a gate that loads it every
+       cycle costs only power (finding R21-5 of *Topix-MCW design review*).
+   * - the discard queue's merge into its last entry (entry 3) with bit 11 of the merged mask
+       forced to 1
+     - The queue's storage clock runs for a discard in the input register, a pop or the reset, and
+       while ``scan_en`` is 1. ``clr_ready`` takes a discard only while the queue and the input
+       register together will hold at most three, so the input register is empty whenever entry 3
+       is valid, and a full queue is clocked only by a pop. The pop empties entry 3 and moves its
+       mask to entry 2 through entry 2's own merge logic, so the forced bit is written only into an
+       empty entry, which a push overwrites before it is read. With ``scan_en`` at 1 the clock runs
+       without a pop, and the full queue's last mask gains port 11.
 
 For release 1.1 the sign-off mutant draw on the patched RTL held no mutant in the new logic (28 of
 30 caught, 17 of 20 in control logic, the same five survivors as above). A probe of 22 mutants of the
@@ -700,8 +724,27 @@ inverted is always open in function, and no port tells it from the design: the i
 read only in the cycle after it loads, by the flags that the pins load in the same edge, so a gate
 that loads it every cycle costs only power (finding R21-5 of *Topix-MCW design review*). A stuck bit
 in the discard queue's merge of a mask into a queued entry (the mask's bit 11 forced to 1), logic
-that the release did not change, also survived; it was not analysed further, and the bench, which is
-locked, gained no test for it, so it stands as a listed weakness.
+that the release did not change, also survived; it was not analysed further, and the bench, which was
+locked, gained no test for it, so it stood as a listed weakness.
+
+For release 2.2 the bench is open again (below). The sign-off mutant draw on the RTL with the
+revision field, ``signoff run signoff/topix_mcw.toml --only lock,design,bench,coverage,mutants -j 4
+--out build/signoff/bench`` on commit acaffff, drew 50 mutants, 30 over all modules and 20 in control
+logic, and caught 43 of them (27 of 30 and 16 of 20). None was proved equivalent, because the command
+does not try survivors on a design of this size. The seven survivors are those of the table above, and
+the mutants check passed. The same run gave 100% of lines (620 of 620) and 99.6% of branches (229 of
+230, the walker's hold branch) in coverage.
+
+We analysed the survivor in the discard merge for this release. It is the copy of the merge logic
+for entry 3, the last, and no stimulus with ``scan_en`` at 0 reaches it (table above). A proof with
+SymbiYosys (abc pdr, run in a scratch folder and not kept) of the discard queue against its mutated
+copy, with ``scan_en`` at 0 and pops only of a valid head, showed every output equal from reset. The
+same miter found a difference within 11 cycles with the bit forced in entry 2's copy instead, and
+within 13 cycles for entry 3's copy once ``scan_en`` was left free. The queued-merge case of the
+clears run fails with the bit forced in the copy of entry 0, 1 or 2 (``FREE_CELLS`` after the walks,
+then ``ERR_CLEAR_CLEAR``), as the run's older discard-merge case does, and passes with the drawn
+copy of entry 3. We ran each of those on a scratch copy of the RTL with the mutated file, with the
+bench built in Verilator, once with the whole clears run and once with only the new case.
 
 The bench checks ``FREE_CELLS_MIN`` at the ports alone, so some of its cases are seen only in part:
 whether a write in the cycle of an allocation loads the count before or after it gives the same reads
@@ -725,9 +768,15 @@ layout. A grade with no pending row runs under the release bars; a grade with pe
 whole run that must end SIGNOFF OPEN, on those rows only. ``make signoff-record GRADE=...`` records a
 grade's figures in a plain whole run.
 
-The testbench is locked from release 2.0 on (it is release 1.1's), so an RTL change after that is
-adopted only when coverage, the mutants and the gate-level bench pass with it as it stands; a change
-that would need a new test is not made.
+The testbench was locked for releases 2.0 and 2.1 (it was release 1.1's), so an RTL change in those
+releases was adopted only when coverage, the mutants and the gate-level bench passed with it as it
+stood. Release 2.2 opens it again. The bench keeps the command's limit of twelve runs, so new cases
+join an existing run. The clears run gained the queued-merge case, which lengthens it from about
+17,000 to 21,000 cycles, and the idle run checks the whole ``ID`` word after its idle window. The
+expected name and revision field stand once, in the reference model (``ID_NAME`` and
+``ID_REVISION``), so a new revision changes one line there. With the revision field's tie cells at
+0x02 in a scratch copy of the RTL, the idle run fails on both of its reads of ``ID``. In the sign-off
+run above, the twelve runs took 6.9 s of simulation together.
 
 Engineering changes
 -------------------
