@@ -10,7 +10,7 @@
  module mcw_regs (
    input  logic        clk,
    input  logic        rst,
-@@ -55,8 +58,8 @@ module mcw_regs (
+@@ -55,8 +58,8 @@
  );
  
    localparam logic [23:0] BLOCK_NAME        = 24'h4D_4357;
@@ -21,7 +21,7 @@
    localparam logic [8:0]  BALANCE_DEFAULT   = 9'd64;
  
    // Counter i sits at word 16 + i for the 14 global counters and at word 50 + i for the 48 port
-@@ -100,6 +103,7 @@ module mcw_regs (
+@@ -100,6 +103,7 @@
    logic       global_select;
    logic       port_select;
    logic       mapped;
@@ -29,7 +29,7 @@
    logic       write;
  
    assign word          = bus_addr[11:2];
-@@ -107,6 +111,7 @@ module mcw_regs (
+@@ -107,6 +111,7 @@
    assign global_select = (word >= 10'(GLOBAL_WORD)) && (word < 10'(GLOBAL_WORD + GLOBALS));
    assign port_select   = (word >= 10'(PORT_WORD)) && (word < 10'(PORT_WORD + 48));
    assign mapped        = config_select | global_select | port_select;
@@ -37,7 +37,7 @@
    assign write         = access & bus_write;
  
    // event registers
-@@ -288,7 +293,7 @@ module mcw_regs (
+@@ -288,7 +293,7 @@
  
    always_ff @(posedge read_clk) begin
      bus_rdata <= read_value;
@@ -48,18 +48,19 @@
  endmodule
 --- a/tb/mcw_ref_model.sv
 +++ b/tb/mcw_ref_model.sv
-@@ -37,8 +37,8 @@ package mcw_ref_pkg;
-   localparam bit [11:0] ADDR_PORT_REQUESTS       = 12'h140;
-   localparam bit [11:0] ADDR_REQ_OVERFLOW        = 12'h180;
+@@ -39,9 +39,9 @@
  
--  localparam bit [31:0] ID_VALUE          = 32'h4D435701;
+   // ID: block name and revision field
+   localparam bit [23:0] ID_NAME           = 24'h4D4357;
+-  localparam bit [7:0]  ID_REVISION       = 8'h01;
++  localparam bit [7:0]  ID_REVISION       = 8'h02;
+   localparam bit [31:0] ID_VALUE          = {ID_NAME, ID_REVISION};
 -  localparam int        ADMIT_DEFAULT     = 160;
-+  localparam bit [31:0] ID_VALUE          = 32'h4D435702;
 +  localparam int        ADMIT_DEFAULT     = 192;
    localparam int        BALANCE_DEFAULT   = 64;
  
    typedef enum int {END_OPEN, END_EOP, END_SOP, END_TOO_LONG} packet_end_e;
-@@ -98,6 +98,13 @@ package mcw_ref_pkg;
+@@ -101,6 +101,13 @@
        return {addr[11:2], 2'b00} == ADDR_FREE_CELLS_MIN;
      endfunction
  
@@ -75,7 +76,7 @@
        bit [11:0] word;
 --- a/tb/topix_mcw_tb.sv
 +++ b/tb/topix_mcw_tb.sv
-@@ -1086,11 +1086,11 @@ module topix_mcw_tb;
+@@ -1168,11 +1168,11 @@
      end
      check_config("errors: after unmapped accesses");
      apb_write(ADDR_ID, 32'h0, err);
@@ -90,7 +91,7 @@
      apb_read(ADDR_FREE_CELLS_MIN | 12'h003, value, err);
      if (err) fail("errors: read of 0x017 (FREE_CELLS_MIN) ended with pslverr");
      model.check_free_min(value, "errors: read of 0x017");
-@@ -1222,6 +1222,255 @@ module topix_mcw_tb;
+@@ -1304,6 +1304,255 @@
        addr = (addr == ADDR_WRITER_CLAIMS) ? ADDR_PORT_CELLS_READ : addr + 12'd4;
      end
      $display("errors: counter sweep cleared %0d counters that held a count; empty:%s", held, empty);
@@ -346,7 +347,7 @@
    endtask
  
    // One access across the crossing with a reset that starts a given time after the access
-@@ -1898,6 +2147,7 @@ module topix_mcw_tb;
+@@ -1980,6 +2229,7 @@
        "order":    test_order();
        "random":   test_random();
        "free_min": test_free_min();
