@@ -617,29 +617,44 @@ The spares stand in groups of three kinds:
 group    place                                                                   instances
 ======== ======================================================================= ================
 grid     on a regular grid about 30 um apart over the standard-cell area, which  ``spare_gNN_*``
-         skips the macros and their halos
+         skips the macros and their halos and the row of data macros
 channel  at mid-height in each channel between two data macros                   ``spare_cNN_*``
 APB      beside the APB slave, the counters and the register read multiplexer,   ``spare_apb_*``
-         centred on the register unit's read-data register
+         centred on the register unit's registers
 ======== ======================================================================= ================
 
-The channels are as deep as the macro row, so without groups of their own the slice registers and
-read-bus repeaters in them would lie far from every grid group. The APB group stands where most late
-changes are expected, in the register and APB logic. Its place is the centre of the cells of
-``u_regs.bus_rdata``.
+The grid divides the core into cells of about 30 um (8 columns and 6 rows of 29.4 by 28.0 um in the
+fixed outline) and puts a group at the centre of each. A centre that falls within 2 um of a macro
+moves up to 10 um to leave it; one in the row of data macros, or with no free place that near, is
+skipped, since the channels have groups of their own. The channels are as deep as the macro row, so
+without groups of their own the slice registers and read-bus repeaters in them would lie far from
+every grid group; a channel group holds one gate of each kind of the mix. The APB group stands where
+most late changes are expected, in the register and APB logic. Its place is the centre of the
+register unit's registers other than its event registers and counters, which spread over the west of
+the die: first after the global placement without pins, and again after the global placement with
+pins (``flow/spares_apb.tcl``), when the register unit stands where it will stay. A group's cells
+fill rows of up to 3.6 um from its centre.
 
-Every group holds the same cells:
+Every group holds:
 
-- the gate mix, each gate named ``spare_<group>_<kind>_<n>``
-- one scan flop (``SDFHx1``), named ``spare_<group>_dff``
-- one tie-low and one tie-high cell, named ``spare_<group>_tielo`` and ``spare_<group>_tiehi``
+- the gate mix (one gate of each kind in a channel group), each gate named
+  ``spare_<group>_<kind>_<n>``
+- one scan flop (``SDFHx1``) on ``clk``, named ``spare_<group>_dff``; the APB group has a second one on
+  ``pclk``, ``spare_apb_dff_pclk``, for a change in the APB slave
+- one tie-low and one tie-high cell, named ``spare_<group>_tielo`` and ``spare_<group>_tiehi``, on the
+  nets ``spare_<group>_lo`` and ``spare_<group>_hi``
 
 The mix follows the control logic, where a late change is most likely to land.
-``scripts/spare_mix.py`` reads the synthesized netlist, takes the cells in the fan-in cones of the
-registers of the register unit, the APB slave, the read arbiter, the request and discard queues and
-the free pools, and ranks their kinds by count. It writes the kinds used most to
-``flow/spare_mix.tcl``, each at the smallest size that the flow does not bar (no ``*xp*`` or ``x1p``
-size). The generated file is committed with its generator.
+``scripts/spare_mix.py`` reads the synthesized netlist and takes the combinational cells in the
+fan-in cones of the control registers, traced back to registers, ports and ties: a control register
+belongs to a field of at most 16 registers (flags, state, small counters and pointers), so that the
+wide fields of the data paths, the queues' storage and the event counters stay out. It ranks the kinds
+by count and fills a group of twelve gates: one of each of the nine kinds used most, and a second of
+the first three. Each kind takes its smallest size that the flow does not bar (no ``*xp*`` or ``x1p``
+size), in the RVT flavor. From the 1.0 GHz grade's netlist of release 2.2 (9,636 cells in the cones of
+509 registers) the mix is two each of ``AO32``, ``INV`` and ``AO221`` and one each of ``OA332``,
+``AO33``, ``OA222``, ``OA22``, ``AND2`` and ``OR2``; both grades use it. The generated file is
+committed with its generator, and the complex kinds serve as simpler ones with an input tied.
 
 Every input of a spare gate is tied to the group's tie-low or tie-high cell, alternately by pin
 order, and the outputs are left unconnected. No input floats, and every spare gate rests in a fixed
@@ -648,6 +663,8 @@ state.
 The spare flop is a scan flop like every other. Its D is tied to the group's tie-low and its SE is on
 ``scan_en``. Its clock pin is on ``clk``, a sink of the free-running tree that the tree builder
 balances with the other sinks, and the location stitcher puts it into the scan chain of its region.
+The APB group's ``pclk`` flop is a sink of the ``pclk`` tree and is stitched into chain 11 with the
+APB slave's flops.
 A flop that a later change takes is therefore already clocked and scanned, and the scan shift
 simulation shifts through every spare flop. Its clock pin costs idle power, and the idle-power check
 measures the layout with the spares in it.
@@ -694,10 +711,10 @@ dont_touch on the tie cells again before the floorplan stage's tie repair (``flo
 which would otherwise replace each tie with a new one beside its load. Each bit thus stays a cell of
 its own beside the multiplexer.
 
-A later revision changes only the bits that differ. The loads of each such bit move to a tie of the
-other polarity in the APB group, so that only vias and wires change, and the old tie cell stays in
-place without a load. One tie a bit is enough, because the APB group always has the other polarity
-at hand. A pair of ties a bit would not help, since the tie repair leaves an unloaded tie without a
+A later revision changes only the bits that differ. The loads of each such bit move to the tie of
+the other polarity in the spare group nearest the load, so that only vias and wires change, and the
+old tie cell stays in place on its net, which keeps no load and no wire. One tie a bit is enough,
+because every group has both polarities at hand. A pair of ties a bit would not help, since the tie repair leaves an unloaded tie without a
 net, placed anywhere (*Topix-MCW design review*, S3).
 
 Verification
@@ -964,16 +981,42 @@ ECO's layout.
 The layout change is not made by the steps above, which add and place cells and take the fill out.
 ``flow/eco2.tcl`` opens the grade's routed release-2.2 database, finds every object by query, clears
 dont_touch on each spare that it rewires, and reconnects pins of spare gates, tie cells and existing
-logic. The loads of revision bit 0 move to the APB group's tie-low and those of bit 1 to its
-tie-high, and the two old tie cells stay in place without a load. No instance is added, removed,
-moved or resized, and the fill stays as it is.
+logic. The registers come by name, their nets by pin, the core reset's nets by tracing its tree from
+the reset synchronizer's bypass cell (of those near the register, the one with the fewest loads,
+since each tapped net is routed again whole), and a register's true value from an inverter that its
+output already drives within 20 um, else from a spare inverter. Each spare gate is the free one of its
+kind that adds the least wire: the Manhattan distance from its group to the load that it serves and
+to the nearest pin of each net that it joins, within 60 um of the load. The loads of revision bit 0
+move to the tie-low, and those of bit 1 to the tie-high, of the group nearest each load; the two old
+tie cells stay in place on their nets, which keep no load and no wire. The gate-level change:
+
+========================= ===========================================================================
+change                    gates (spare kinds)
+========================= ===========================================================================
+``ADMIT_THRESHOLD[6]``    D = D' OR rst (``OR2``), where D' is the old data pin's net, rst ? 0 : next
+``ADMIT_THRESHOLD[5]``    D = D' AND NOT rst (``AND2`` on a net of the reset tree of the other
+                          polarity), where D' is rst ? 1 : next
+write to a read-only word the error register's D = ~mapped OR (w[9:7] all 0 AND w[6:4] all 0 AND
+                          NOT w[3] AND ((NOT w[2] AND w[1] AND w[0]) OR (NOT w[1] AND NOT w[0])) AND
+                          bus_write), in one ``AO32`` each for the low decode and the final OR, one
+                          ``OA222`` and one ``AO33`` as three-input ANDs, one ``OA332`` for the write
+                          term and up to three ``INV`` for the true values of w[0], w[1] and bus_write
+========================= ===========================================================================
+
+No instance is added, removed, moved or resized, and the fill stays as it is. The ECO's database is
+read back from the spliced DEF, which carries no dont_touch: ``flow/eco2_load.tcl`` sets it again on the
+free spares, their tie nets and the revision ties, and the spares check of the ECO's database
+(``make eco2-spares``) holds the taken spares free of it and the rest as release 2.2 left them.
 
 When the router routes a few nets on a routed database, it also moves neighbouring wires and clock
 trunks, whatever their wire type, and in metal only a hold or clock loss cannot be repaired with
 cells (*Topix-MCW design review*, S2). ECO 2 therefore routes only the changed nets, by the held-net
 method. In a scratch session read from the DEF, every other net is made special with its shapes, so
 that the router keeps it as it is, the changed nets are routed, and their new wiring is spliced into
-the patched DEF.
+the patched DEF (``flow/eco2_route.tcl``, ``scripts/def_splice.py``, which stops when a net's
+connections differ between the two files or a net of two pins or more has no wiring). The ECO's
+make recipe holds the goal on ``nets_rerouted`` to the number of nets that the ECO lists, and
+``make eco2-paths`` reads the slack through every changed net before and after, in both modes.
 
 Each grade has a sign-off configuration of its own for the ECO, ``signoff/topix_mcw_eco2.toml`` and
 ``signoff/topix_mcw_1g2_eco2.toml``. Each includes the same locked limits and a ``[frozen]`` table
