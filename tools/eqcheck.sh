@@ -43,6 +43,31 @@ fi
 
 cp -r "$stages" "$work/in/stages"
 
+# Synthesis names a register after its RTL name and the kind of its cell (such as $_SDFFE_PP1P_,
+# a set on reset). A layout changed after synthesis, such as an ECO made on an older netlist, keeps
+# its old names where the RTL changed only a reset value, and gatesyn's stages then name the same
+# register with another suffix, which eqcheck cannot pair (INCONCLUSIVE). The netlist copy takes the
+# synthesized netlist's name of each register whose name differs from it only in that suffix.
+synthesized="$stages/../topix_mcw.v"
+if [[ -f "$synthesized" ]]; then
+  perl -e '
+    my ($synth, $copy) = @ARGV;
+    my %name;
+    open(my $s, "<", $synth) or die; while (<$s>) {
+      $name{$1} = $1 . $2 if /^\s*\w+\s+\\(\S+?)(\$_[A-Z0-9_]+_)\s/;
+    } close $s;
+    open(my $c, "<", $copy) or die; my @lines = <$c>; close $c;
+    my $renamed = 0;
+    for (@lines) {
+      if (/^(\s*\w+\s+\\)(\S+?)(\$_[A-Z0-9_]+_)(\s)/ && exists $name{$2} && $name{$2} ne $2 . $3) {
+        s/^(\s*\w+\s+\\)(\S+?)(\$_[A-Z0-9_]+_)(\s)/$1$name{$2}$4/; $renamed++;
+      }
+    }
+    open($c, ">", $copy) or die; print $c @lines; close $c;
+    print "netlist copy: $renamed registers take the synthesized name of their cell kind\n";
+  ' "$synthesized" "$work/in/netlist.v"
+fi
+
 # Scan is compared in functional mode, with scan_en held at 0. The two clocks are asynchronous,
 # so the guard against new pulses on clocks and crossings is off; the crossings are checked by
 # sign-off.
