@@ -320,14 +320,18 @@ SPEF like every other cell. The abstract, the pins and the supply hook-up do not
 group    place                                                                  instances
 ======== ====================================================================== ================
 grid     a grid about 30 um apart over the standard-cell area, outside the      ``spare_gNN_*``
-         macros and their halos
-channel  mid-height in each channel between two data macros                     ``spare_cNN_*``
+         macros, their halos and the row of data macros (30 groups)
+channel  mid-height in each channel between two data macros (4 groups)         ``spare_cNN_*``
 APB      beside the APB slave, the counters and the register read multiplexer   ``spare_apb_*``
+         (1 group)
 ======== ====================================================================== ================
 
 Each group holds a mix of small gates of the kinds that the block's control logic uses most
-(``spare_<group>_<kind>_<n>``), one ``SDFHx1`` scan flop (``spare_<group>_dff``), and a tie-low and a
-tie-high cell (``spare_<group>_tielo``, ``spare_<group>_tiehi``). Every gate input is tied to the
+(``spare_<group>_<kind>_<n>``: two each of ``AO32``, ``INV`` and ``AO221`` and one each of ``OA332``,
+``AO33``, ``OA222``, ``OA22``, ``AND2`` and ``OR2``; one of each kind in a channel group), one
+``SDFHx1`` scan flop on ``clk`` (``spare_<group>_dff``; the APB group has a second one on ``pclk``,
+``spare_apb_dff_pclk``), and a tie-low and a tie-high cell (``spare_<group>_tielo``,
+``spare_<group>_tiehi``). In release 2.2 that is 35 groups and 514 cells, 64.5 um2. Every gate input is tied to the
 group's tie cells and every gate output is open. In the block's database the gates and tie cells are
 FIXED and dont_touch and the flops are FIXED, but the netlist carries no such mark. A chip-level tool
 that reads the block's netlist must therefore not remove its logic without a load, or a later change
@@ -335,9 +339,10 @@ in metal only has nothing to rewire.
 
 The spare flops are ordinary scan flops. Each has D tied low and SE on ``scan_en``, sits in the scan
 chain of its region, and has its clock pin on the free-running tree of ``clk``, balanced with the
-other sinks. They therefore add to the length of chains 0 to 10 and to the sinks of ``clk``, and the
-chain lengths and sink counts above, from run route-3, are those of the layout before the spares.
-Chain 11 and ``pclk`` do not change. A spare flop shifts like any other flop, and its captured value
+other sinks; the APB group's ``pclk`` flop is the last flop of chain 11 and a sink of ``pclk``. They
+therefore add to the length of every chain (35 flops in chains 0 to 10, one in chain 11) and to the
+sinks of both clocks, and the chain lengths and sink counts above, from run route-3, are those of the
+layout before the spares. A spare flop shifts like any other flop, and its captured value
 is 0 in function.
 
 A later change takes the spares nearest to the logic that it changes. Its ECO script clears
@@ -350,8 +355,8 @@ takes keeps its place in its chain and on the clock tree.
 (*Topix-MCW interface*, Registers). Each bit is one tie cell
 (``u_regs.u_revision.g_bit[i].g_one.u_tie`` for a 1, ``u_regs.u_revision.g_bit[i].g_zero.u_tie``
 for a 0) that drives the register read multiplexer. A later revision moves the loads of each bit
-that changes to a tie of the other polarity in the APB group, in metal only, so software can read
-``ID`` to tell which metal revision a die carries.
+that changes to the tie of the other polarity in the spare group nearest its load, in metal only, so
+software can read ``ID`` to tell which metal revision a die carries (0x02 after ECO 2, release 2.3).
 
 Power
 -----
