@@ -392,7 +392,8 @@ Registers
 
 All registers are 32 bits at word addresses. Reads of unused bits return 0. An access to an address not
 listed ends with ``pslverr`` and changes nothing. A write to a read-only register is ignored without an
-error. Counters are 32 bits, wrap, and are read from a copy taken in the core clock in the cycle in which
+error (release 2.2; from release 2.3 it ends with ``pslverr`` and still changes nothing, see Release 2.3
+(ECO 2)). Counters are 32 bits, wrap, and are read from a copy taken in the core clock in the cycle in which
 the access reaches the core, so a read is never torn. A write of any value to a counter clears it.
 
 ======= ======================= ====== ========== ===========================================================
@@ -429,7 +430,9 @@ address name                    access reset      function
 ======= ======================= ====== ========== ===========================================================
 
 RO is read-only, RW read and write, RC read and cleared by a write, RL read and loaded by a write.
-Release 1.0 ends an access to 0x014 with ``pslverr``; release 1.1 adds ``FREE_CELLS_MIN`` there.
+Release 1.0 ends an access to 0x014 with ``pslverr``; release 1.1 adds ``FREE_CELLS_MIN`` there. The
+reset values and the ID are those of release 2.2; release 2.3 changes ``ID[7:0]`` to 0x02 and the reset
+value of ``ADMIT_THRESHOLD`` to 192 (Release 2.3 (ECO 2)).
 
 Lowest free counts
 ~~~~~~~~~~~~~~~~~~
