@@ -294,8 +294,11 @@ layout: cts grt route final gds picture spares-report
 # the spare groups of the placed and of the final design: groups, cells, area, and the distance from
 # each register to its nearest group by region, with the check of every spare and of the revision
 # ties (flow/report_spares.tcl); fails on a problem
-.PHONY: spares-report
+.PHONY: spares-report spares-place
 spares-report: $(FLOW)/reports/spares.txt $(FLOW)/reports/spares_final.txt
+
+# the placed design's part alone, for the landing check
+spares-place: $(FLOW)/reports/spares.txt
 
 $(FLOW)/reports/spares.txt: $(RESULTS)/3_place.odb flow/report_spares.tcl flow/spare_mix.tcl
 	mkdir -p $(@D)
@@ -620,6 +623,11 @@ $(ECO2_SRC)/.patched: $(STAMPS)/eco2_src.hash
 
 eco2-bench: $(ECO2_SRC)/.patched
 	signoff run signoff/$(SIGNOFF_NAME_$(GRADE))_eco2.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/eco2_bench
+
+# the patched copy's bench alone, for the landing check
+.PHONY: eco2-bench-runs
+eco2-bench-runs: $(ECO2_SRC)/.patched
+	signoff run signoff/$(SIGNOFF_NAME_$(GRADE))_eco2.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/eco2_bench_runs
 
 # --- ECO 2 (release 2.3) in metal only on the routed release-2.2 database -------------------------
 include flow/eco2_layout.mk

@@ -20,14 +20,16 @@ step() {
   fi
 }
 
-# the function group, shared by both speed grades
+# the function group, shared by both speed grades, and the bench of ECO 2's patched copy
 step bench make --no-print-directory bench
+step eco2-bench make --no-print-directory eco2-bench-runs GRADE=1g0
 
 # the 1.0 GHz grade through placement
 step place make --no-print-directory place GRADE=1g0
 step timing-place make --no-print-directory timing-place GRADE=1g0
 step check-place make --no-print-directory check-place GRADE=1g0
 step check-floorplan make --no-print-directory check-floorplan GRADE=1g0
+step spares make --no-print-directory spares-place GRADE=1g0
 step equivalence make --no-print-directory equivalence GRADE=1g0
 step scan-shift make --no-print-directory scan-shift GRADE=1g0
 step xcheck make --no-print-directory xcheck GRADE=1g0
@@ -38,6 +40,7 @@ step place-1g2 make --no-print-directory place GRADE=1g2
 step timing-place-1g2 make --no-print-directory timing-place GRADE=1g2
 step check-place-1g2 make --no-print-directory check-place GRADE=1g2
 step check-floorplan-1g2 make --no-print-directory check-floorplan GRADE=1g2
+step spares-1g2 make --no-print-directory spares-place GRADE=1g2
 step early-1g2 make --no-print-directory early GRADE=1g2
 
 if ((failed > 0)); then
