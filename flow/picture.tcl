@@ -79,6 +79,17 @@ gui::show {
     foreach pattern $::env(ECO_CELLS) {
       select -type Inst -name $pattern -highlight 0
     }
+    # the groups whose spares the ECO takes, labelled where they stand
+    set labelled {}
+    foreach pattern $::env(ECO_CELLS) {
+      set inst [[ord::get_db_block] findInst $pattern]
+      if {$inst eq "NULL" || ![regexp {^spare_([a-z0-9]+)_} [$inst getName] -> group]} continue
+      if {$group in $labelled} continue
+      lappend labelled $group
+      set box [$inst getBBox]
+      add_label -position [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]] \
+        -anchor "bottom left" -color yellow -size 10 "spares $group"
+    }
     if {[info exists ::env(ECO_NETS)]} {
       set channel [open $::env(ECO_NETS)]
       foreach name [split [string trim [read $channel]] \n] {
