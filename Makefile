@@ -468,14 +468,15 @@ early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
 
 # The sign-off of both speed grades and of ECO 2 on each. Both release layouts are rebuilt to their
-# GDS side by side (each at the fixed thread count), and ECO 2 is made on each; then each layout in
-# turn (release 2.2's at 1.0 and 1.2 GHz, then ECO 2's at 1.0 and 1.2 GHz): the command runs on it with
-# its configuration, then the project's own checks on the same layout, beside the next layout's
-# command. A layout with no row in signoff/pending runs under the release bars; one with rows gets a
-# whole run that must end SIGNOFF OPEN, which the command gives only when all that fails is on those
-# rows. The command refuses --record together with --release, so the release run compares its figures
-# with the recorded ones, and signoff-record writes them in a plain whole run. Both parts always run;
-# a layout fails when either fails, and each ends with a summary line.
+# GDS side by side (each at the fixed thread count), and ECO 2 is made on each. Then the command runs
+# on each layout in turn with its configuration (release 2.2's at 1.0 and 1.2 GHz, then ECO 2's at
+# 1.0 and 1.2 GHz), one at a time for its memory, while the project's own checks run beside it, each
+# grade's release layout and then its ECO layout, the two grades side by side. A layout with no row in
+# signoff/pending runs under the release bars; one with rows gets a whole run that must end SIGNOFF
+# OPEN, which the command gives only when all that fails is on those rows. The command refuses
+# --record together with --release, so the release run compares its figures with the recorded ones,
+# and signoff-record writes them in a plain whole run. Both parts always run; a layout fails when
+# either fails, and each ends with a summary line.
 SIGNED = 1g0:base 1g2:base 1g0:eco2 1g2:eco2
 .PHONY: signoff signoff-grade signoff-record own-checks
 signoff:
@@ -485,15 +486,17 @@ signoff:
 	  $(MAKE) --no-print-directory layout eco2-layout GRADE=$$grade > build/layout_$$grade.log 2>&1 & pids="$$pids $$!"; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	if ((status)); then echo "make signoff: a layout failed, see build/layout_*.log"; exit 1; fi
-	@status=0; own=; for item in $(SIGNED); do \
-	  grade=$${item%%:*}; layout=$${item##*:}; tag=$$([[ $$layout == base ]] || echo _$$layout); \
+	@status=0; own=; for grade in $(GRADES); do \
 	  build=$$($(MAKE) --no-print-directory -s print-build GRADE=$$grade); \
-	  $(MAKE) --no-print-directory signoff-command GRADE=$$grade LAYOUT=$$layout || status=1; \
-	  if [[ -n "$$own" ]]; then wait $$own || status=1; fi; \
-	  echo "own checks of grade $$grade, $$layout layout, log in $$build/own_checks$$tag.log"; \
-	  $(MAKE) --no-print-directory signoff-own GRADE=$$grade LAYOUT=$$layout > $$build/own_checks$$tag.log 2>&1 & own=$$!; \
+	  echo "own checks of grade $$grade, release and ECO 2 layouts, logs in $$build/own_checks.log and $$build/own_checks_eco2.log"; \
+	  { $(MAKE) --no-print-directory signoff-own GRADE=$$grade LAYOUT=base > $$build/own_checks.log 2>&1; a=$$?; \
+	    $(MAKE) --no-print-directory signoff-own GRADE=$$grade LAYOUT=eco2 > $$build/own_checks_eco2.log 2>&1; \
+	    (( a == 0 && $$? == 0 )); } & own="$$own $$!"; \
 	done; \
-	wait $$own || status=1; \
+	for item in $(SIGNED); do \
+	  $(MAKE) --no-print-directory signoff-command GRADE=$${item%%:*} LAYOUT=$${item##*:} || status=1; \
+	done; \
+	for pid in $$own; do wait $$pid || status=1; done; \
 	echo "make signoff, summary of each layout:"; \
 	for item in $(SIGNED); do \
 	  grade=$${item%%:*}; layout=$${item##*:}; tag=$$([[ $$layout == base ]] || echo _$$layout); \
@@ -509,8 +512,8 @@ print-build:
 # rows of signoff/pending for this layout's configuration (NAME: or NAME-VARIANT:)
 PENDING_ROWS = $(shell awk '$$1 ~ /^$(SIGNOFF_NAME)(-[^:]*)?:/' signoff/pending 2> /dev/null | wc -l)
 
-# one layout: the command, then the own checks (make signoff runs a layout's own checks beside the
-# next layout's command, since they need little memory)
+# one layout: the command, then the own checks (make signoff runs the own checks beside the
+# commands, since they need little memory)
 signoff-grade: $(if $(filter base,$(LAYOUT)),layout,eco2-layout)
 	@status=0; $(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
