@@ -6,19 +6,19 @@ topix_mcw,bench_read_latency_cycles,6
 topix_mcw,bench_steady_end_ns,3809
 topix_mcw,bench_steady_start_ns,1309
 topix_mcw,bench_write_cells_per_cycle,1
-topix_mcw,cell_area_um2,10652.2
+topix_mcw,cell_area_um2,10818.2
 topix_mcw,core_area_um2,39476.3
 topix_mcw,die_area_um2,41235.9
 topix_mcw,excepted_endpoints,8375
 topix_mcw,exceptions,15
-topix_mcw,hold_slack_ns,0.013017
+topix_mcw,hold_slack_ns,0.013039
 topix_mcw,max_delays_ns,1
 topix_mcw,period_ns,1
-topix_mcw,power_mw,90.3271
-topix_mcw,setup_slack_ns,0.055317
-topix_mcw,synth_cells,49804
+topix_mcw,power_mw,90.5881
+topix_mcw,setup_slack_ns,0.056604
+topix_mcw,synth_cells,49597
 topix_mcw,timed_endpoints,70026
-topix_mcw,wire_length_um,546172
+topix_mcw,wire_length_um,560271
 topix_mcw_1g2,bench_idle_end_ns,3388
 topix_mcw_1g2,bench_idle_start_ns,388
 topix_mcw_1g2,bench_read_cells_per_cycle,1
@@ -26,19 +26,39 @@ topix_mcw_1g2,bench_read_latency_cycles,6
 topix_mcw_1g2,bench_steady_end_ns,3809
 topix_mcw_1g2,bench_steady_start_ns,1309
 topix_mcw_1g2,bench_write_cells_per_cycle,1
-topix_mcw_1g2,cell_area_um2,11154
+topix_mcw_1g2,cell_area_um2,11289.2
 topix_mcw_1g2,core_area_um2,39476.3
 topix_mcw_1g2,die_area_um2,41235.9
 topix_mcw_1g2,excepted_endpoints,8375
 topix_mcw_1g2,exceptions,15
-topix_mcw_1g2,hold_slack_ns,0.011888
+topix_mcw_1g2,hold_slack_ns,0.012104
 topix_mcw_1g2,max_delays_ns,1
 topix_mcw_1g2,period_ns,0.833
-topix_mcw_1g2,power_mw,105.221
-topix_mcw_1g2,setup_slack_ns,0.018859
-topix_mcw_1g2,synth_cells,51044
+topix_mcw_1g2,power_mw,105.653
+topix_mcw_1g2,setup_slack_ns,0.025199
+topix_mcw_1g2,synth_cells,51081
 topix_mcw_1g2,timed_endpoints,70026
-topix_mcw_1g2,wire_length_um,561215
+topix_mcw_1g2,wire_length_um,576062
+topix_mcw_1g2_eco2,bench_idle_end_ns,3388
+topix_mcw_1g2_eco2,bench_idle_start_ns,388
+topix_mcw_1g2_eco2,bench_read_cells_per_cycle,1
+topix_mcw_1g2_eco2,bench_read_latency_cycles,6
+topix_mcw_1g2_eco2,bench_steady_end_ns,3809
+topix_mcw_1g2_eco2,bench_steady_start_ns,1309
+topix_mcw_1g2_eco2,bench_write_cells_per_cycle,1
+topix_mcw_1g2_eco2,cell_area_um2,11289.2
+topix_mcw_1g2_eco2,core_area_um2,39476.3
+topix_mcw_1g2_eco2,die_area_um2,41235.9
+topix_mcw_1g2_eco2,excepted_endpoints,8375
+topix_mcw_1g2_eco2,exceptions,15
+topix_mcw_1g2_eco2,hold_slack_ns,0.012152
+topix_mcw_1g2_eco2,max_delays_ns,1
+topix_mcw_1g2_eco2,period_ns,0.833
+topix_mcw_1g2_eco2,power_mw,105.658
+topix_mcw_1g2_eco2,setup_slack_ns,0.023399
+topix_mcw_1g2_eco2,synth_cells,51128
+topix_mcw_1g2_eco2,timed_endpoints,70409
+topix_mcw_1g2_eco2,wire_length_um,576624
 topix_mcw_eco1,bench_idle_end_ns,3388
 topix_mcw_eco1,bench_idle_start_ns,388
 topix_mcw_eco1,bench_read_cells_per_cycle,1
@@ -59,3 +79,23 @@ topix_mcw_eco1,setup_slack_ns,0.086202
 topix_mcw_eco1,synth_cells,49965
 topix_mcw_eco1,timed_endpoints,70026
 topix_mcw_eco1,wire_length_um,536069
+topix_mcw_eco2,bench_idle_end_ns,3388
+topix_mcw_eco2,bench_idle_start_ns,388
+topix_mcw_eco2,bench_read_cells_per_cycle,1
+topix_mcw_eco2,bench_read_latency_cycles,6
+topix_mcw_eco2,bench_steady_end_ns,3809
+topix_mcw_eco2,bench_steady_start_ns,1309
+topix_mcw_eco2,bench_write_cells_per_cycle,1
+topix_mcw_eco2,cell_area_um2,10818.2
+topix_mcw_eco2,core_area_um2,39476.3
+topix_mcw_eco2,die_area_um2,41235.9
+topix_mcw_eco2,excepted_endpoints,8375
+topix_mcw_eco2,exceptions,15
+topix_mcw_eco2,hold_slack_ns,0.013039
+topix_mcw_eco2,max_delays_ns,1
+topix_mcw_eco2,period_ns,1
+topix_mcw_eco2,power_mw,90.5895
+topix_mcw_eco2,setup_slack_ns,0.056603
+topix_mcw_eco2,synth_cells,49794
+topix_mcw_eco2,timed_endpoints,70409
+topix_mcw_eco2,wire_length_um,560612
