@@ -365,9 +365,6 @@ for {set m 1} {$m < [llength $data_macros]} {incr m} {
 
 record apb apb [make_group apb {*}[apb_anchor] 0]
 
-# the supply pins of the new cells, by the global connections of the floorplan's grid
-global_connect
-
 puts [format "spares: %d groups (%d grid, %d channel, 1 APB), %d cells, %.2f um2; %d grid sites on macros skipped" \
         [llength $groups] $index $channel $cells $area $skipped]
 foreach group $groups {
