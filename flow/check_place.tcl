@@ -64,7 +64,11 @@ foreach inst $macros {
 }
 puts "macros checked: [llength $macros]"
 
-# supplies: every power and ground pin on a net, and each supply net in one piece
+# supplies: every power and ground pin on a net, and each supply net in one piece. The flow joins the
+# pins of the cells that it makes after the floorplan (the spare groups) to the supplies by the
+# floorplan's global connection rules only in its final stage, so the rules are applied here first:
+# a pin that no rule reaches stays open and fails.
+global_connect
 set open_supply 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
