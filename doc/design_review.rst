@@ -349,7 +349,7 @@ sign-off command's notes on ECOs, and worked the cases below through them. Each 
 (*Topix-MCW specification*, Spare cells and the revision field, and Engineering changes, Changes in
 metal only (ECO 2)). The run column names the run that is to decide each finding: the placed trial
 t22-1 with the spares in both grades, the clean run release-2.2, and the ECO's runs eco2-1g0 and
-eco2-1g2. A finding stays open until its run passes. The built change gets a review of its own, as
+eco2-1g2. A finding stays open until its run passes; the status column gives the run that closed it. The built change gets a review of its own, as
 release 2.1's did, by a reviewer who had no part in it, and its findings join this table under names
 of their own.
 
@@ -374,7 +374,7 @@ of their own.
        script clears dont_touch on each spare that it rewires.
      - placed trial t22-1 with the scan shift simulation and the floorplan and scan check; the clock
        tree stage of run release-2.2
-     - open
+     - closed: trial t22-1 stitched the spare flops (chain 11 ends on the APB group's pclk flop) and built the tree with them; the scan shift simulation and the floorplan and scan check pass on both grades
    * - S2
      - ECO 1's incremental route (run eco-1, ``runs/release_1_1.rst``) routed 2,167 nets, and
        sign-off counted 2,865 nets with changed wiring. The clock of slice 0's bank-0 cell macro
@@ -387,7 +387,7 @@ of their own.
        every other net is made special with its shapes, and the new wiring is spliced into the
        patched DEF. The goal on ``nets_rerouted`` is at most the nets that the ECO changes.
      - runs eco2-1g0 and eco2-1g2 (sign-off ``frozen``, ``goals`` and ``slack``); run release-2.3
-     - open
+     - closed: runs eco2-1g0 and eco2-1g2 (whole sign-off) pass ``frozen`` (6 of 6), ``goals`` (cells added, removed, moved and resized 0; nets rerouted 34 of 34) and ``slack``
    * - S3
      - The revision field's tie pairs do not survive the floorplan stage. Its tie repair replaces each
        loaded tie with a new one at its load and leaves the unloaded partner with no net, placed
@@ -396,7 +396,7 @@ of their own.
      - One tie cell a bit, dont_touch through synthesis and again before the tie repair; the other
        polarity is taken from the APB group beside the register read multiplexer.
      - the netlist of placed trial t22-1; the rewiring of ``ID[1:0]`` in runs eco2-1g0 and eco2-1g2
-     - open
+     - closed: the eight ties keep one load each through the floorplan stage (trial t22-1 netlists), and ECO 2 rewires ``ID[1:0]`` to group g07's ties
    * - S4
      - The grid skipped the channels, which are as deep as the macro row (84 um), so the channels'
        registers (slice 0's read register near y 18 um among them) lay 50 to 70 um from the nearest
@@ -405,7 +405,7 @@ of their own.
      - A small group at mid-height in each channel between two data macros.
      - the distance from every register to its nearest group, read at placement on placed trial
        t22-1
-     - open
+     - closed: channel registers lie at most 42.2 um (1.0 GHz) and 42.1 um (1.2 GHz) from a group, against 50 to 70 um without the channel groups (``runs/release_2_2.rst``)
    * - S5
      - Tying every spare input would tie the spare flop's SE, which the scan shift simulation and the
        floorplan and scan check reject. With ``*xp*`` cells barred, a group is about 15 cells and
@@ -414,7 +414,7 @@ of their own.
      - SE on ``scan_en`` and D tied low. The larger groups are counted against the 52% +/- 1%
        utilization of the floorplan check.
      - the floorplan check of both grades in placed trial t22-1 and run release-2.2
-     - open
+     - closed: SE on ``scan_en`` passes the floorplan and scan check; a group is 15 cells (12 in a channel, 16 in the APB group), 514 cells and 64.5 um2 in all; 52.1% and 52.4% at the floorplan
    * - R22-1
      - The spares report reads only the placed database (``make spares-report`` on ``3_place.odb``),
        so no check sees the spares after the clock tree, the repairs, the threshold stage on the
@@ -434,7 +434,7 @@ of their own.
        keep the revision ties and their nets dont_touch.
      - the spares report on both grades' release-2.2 and ECO databases, seen to fail once on the
        trial ECO database above
-     - open
+     - closed: commits e80756e and 67ad360; the report passes on both grades' placed, final and ECO databases and failed on the two bad ones above
    * - R22-2
      - ``flow/eco2.tcl`` chooses a spare, and bounds it by ``MAX_DISTANCE`` (60 um), by its group's
        distance from the register that it serves, not from the nets that it joins. In ECO 2 at
@@ -453,7 +453,7 @@ of their own.
        after.
      - the ECO's path record in both modes and grades; sign-off ``slack`` of runs eco2-1g0 and
        eco2-1g2
-     - open
+     - closed: commits 67ad360 and 609d9e7 (the choice by Manhattan wire added); ``make eco2-paths`` reads both modes in both grades: the 1.2 GHz grade's func setup stays +14.0 ps, the first choice had +7.9 ps
    * - R22-3
      - Every spare flop is clocked by ``clk`` and stitched into chains 0 to 10, the APB group's
        included, so the APB slave (its ``pclk`` flops form chain 11) has no spare register. A change
@@ -467,7 +467,7 @@ of their own.
        stitched into chain 11 (the stitcher takes the APB group's flops by their clock).
      - the scan shift simulation through chain 11 and the floorplan and scan check of both grades;
        the idle-power check
-     - open
+     - closed: commit e80756e; chain 11 holds 61 flops, the last ``spare_apb_dff_pclk``; scan shift and the floorplan check pass
    * - R22-4
      - The APB group is placed at the centre of ``u_regs.bus_rdata`` as it stands after the first
        global placement, before the pins are placed. In the trial 1.0 GHz layout it stands in
@@ -484,7 +484,7 @@ of their own.
        the specification's revision rule), and place the APB group from the register unit's
        registers after the global placement with pins.
      - the ECO's record with each moved load's tie and distance; the spares report of both grades
-     - open
+     - closed: commits e80756e and 67ad360; the revision loads take group g07's ties, 2.9 to 9.8 um from them
 
 The reviewer also found that ECO 2's three changes fit the planned gate mix (the bus error on a
 write to a read-only register in about four gates, if the decode of the word's range is one net, the

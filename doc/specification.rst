@@ -973,10 +973,17 @@ the revision to 0x02, changes the reset value of ``ADMIT_THRESHOLD`` in bits 5 a
 write to a read-only register with ``pslverr``. The function is specified in *Topix-MCW interface*,
 Release 2.3, and every other cycle at the ports is that of release 2.2.
 
-As for ECO 1, the change to the RTL, the model, the testbench and the bench list is a patch,
-``eco/eco2.patch``, that make applies to a copy of the sources under ``build/eco2/src``. The copy's
-bench tests each of the three changes, and the copy is synthesized for the equivalence check of the
-ECO's layout.
+As for ECO 1, the change to the RTL, the model and the testbench is a patch, ``eco/eco2.patch``,
+that make applies to a copy of the sources under ``build/eco2/src`` (``build/1g2/eco2/src`` for the
+1.2 GHz grade). The bench list keeps its twelve runs, the sign-off command's limit: the copy's
+``errors`` run expects ``pslverr`` on its writes to the read-only registers and ends with a new
+``registers`` test, which reads the revision and the threshold after each reset alone and both, and
+writes every register in the cycles of a core reset swept across the write and right after it, each
+case of *Topix-MCW interface*, Release 2.3 (ECO 2). The copy's bench passes (``make eco2-bench``:
+bench, coverage and the mutants, 27 of 30 and 16 of 20 caught, the seven survivors of release 2.2),
+and the patched bench fails on release 2.2's RTL (the ID, the threshold after a core reset and the
+read-only write's ``pslverr``). The copy is synthesized for the equivalence checks of the ECO's
+layout.
 
 The layout change is not made by the steps above, which add and place cells and take the fill out.
 ``flow/eco2.tcl`` opens the grade's routed release-2.2 database, finds every object by query, clears
