@@ -563,6 +563,7 @@ own-xcheck:
 
 own-idle_power:
 	LIBS="$(TYPICAL_LIBS)" PNR="$(PNR)" THREADS=$(THREADS) TAG=$(OWN_TAG) PERIOD_NS=$(CORE_PERIOD_NS) \
+	  DESIGN_JSON=$(if $(filter base,$(LAYOUT)),design.json,$(ECO2_SRC)/design.json) \
 	  scripts/idle_power.sh $(FINAL)/6_final.v $(FINAL)/6_final.spef
 
 own-clock_skew:
