@@ -414,7 +414,7 @@ of their own.
      - SE on ``scan_en`` and D tied low. The larger groups are counted against the 52% +/- 1%
        utilization of the floorplan check.
      - the floorplan check of both grades in placed trial t22-1 and run release-2.2
-     - closed: SE on ``scan_en`` passes the floorplan and scan check; a group is 15 cells (12 in a channel, 16 in the APB group), 514 cells and 64.5 um2 in all; 52.1% and 52.4% at the floorplan
+     - closed: SE on ``scan_en`` passes the floorplan and scan check; a group is 15 cells (12 in a channel, 16 in the APB group), 514 cells and 64.5 um2 in all; 52.1% and 52.5% at the floorplan
    * - R22-1
      - The spares report reads only the placed database (``make spares-report`` on ``3_place.odb``),
        so no check sees the spares after the clock tree, the repairs, the threshold stage on the

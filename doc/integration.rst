@@ -316,15 +316,15 @@ only, on the same base layers (*Topix-MCW specification*, Spare cells and the re
 spares are made by the layout flow, not by the RTL, and they are in the handed-over netlist, GDS and
 SPEF like every other cell. The abstract, the pins and the supply hook-up do not change with them.
 
-======== ====================================================================== ================
-group    place                                                                  instances
-======== ====================================================================== ================
-grid     a grid about 30 um apart over the standard-cell area, outside the      ``spare_gNN_*``
+======== ======================================================================= ================
+group    place                                                                   instances
+======== ======================================================================= ================
+grid     a grid about 30 um apart over the standard-cell area, outside the       ``spare_gNN_*``
          macros, their halos and the row of data macros (30 groups)
-channel  mid-height in each channel between two data macros (4 groups)         ``spare_cNN_*``
-APB      beside the APB slave, the counters and the register read multiplexer   ``spare_apb_*``
+channel  mid-height in each channel between two data macros (4 groups)           ``spare_cNN_*``
+APB      beside the APB slave, the counters and the register read multiplexer    ``spare_apb_*``
          (1 group)
-======== ====================================================================== ================
+======== ======================================================================= ================
 
 Each group holds a mix of small gates of the kinds that the block's control logic uses most
 (``spare_<group>_<kind>_<n>``: two each of ``AO32``, ``INV`` and ``AO221`` and one each of ``OA332``,

@@ -1077,3 +1077,20 @@ commit d305f49: its ``make signoff`` from a clean clone with an empty build (run
 ``runs/release_2_0.rst``) rebuilt both grades' layouts and passed the whole sign-off of each under
 the release bars and every own check; the 1.2 GHz grade's setup slack at SS is +19.7 ps, and its
 views' port-budget check stands open on the inputs into clock-gate enables.
+
+Release 2.1 registers every input at the block edge (Port-fed groups). Release 2.1 is commit
+fed9a98: its ``make signoff`` (run release-2.1, ``runs/release_2_1.rst``) passed the whole sign-off
+of both grades under the release bars and every own check, with the 1.2 GHz grade's views open on six
+request inputs, at most 2.6 ps.
+
+Release 2.2 is commit 45cc2e6: it adds the spare groups and the revision field (Spare cells and
+the revision field) and closes the 1.2 GHz grade's views with a stage on the routed database. Its
+``make signoff`` (run release-2.2, ``runs/release_2_2.rst``) rebuilt both grades' layouts with the same
+bytes as the recorded ones and passed the whole sign-off of each under the release bars and every own
+check; setup at SS is +56.6 ps and +25.2 ps,
+hold at FF +13.0 ps and +12.1 ps (1.0 and
+1.2 GHz), and the views pass the port budgets at every port. The same run made ECO 2 (release 2.3,
+Engineering changes) on both layouts, and the sign-off command passed on both under the release bars;
+the own idle-power check of the ECO layouts ran release 2.2's bench and failed on the changed ID and
+threshold, and with the patched copy's bench (commit b8e004d) it passed. Release 2.3 waits
+for a clean run of that commit.

@@ -40,6 +40,17 @@ r2.1/0    fed9a98  final       +43.9     0        +13.3     0          0      10
 r2.1/2    fed9a98  clock tree  -50.2     -6645.2  +10.0     --         --     10,608
 r2.1/2    fed9a98  global rt.  -33.7     -4726.0  +7.5      0          --     10,856
 r2.1/2    fed9a98  final       +10.3     0        +12.9     0          0      11,154
+t22-1/0   6de8027  final       +54.0     0        +13.7     --         0      10,864
+t22-1/2   6de8027  global rt.  -50.3     -9862.8  +10.1     0          --     10,846
+t22-1/2   6de8027  final       +11.5     0        +12.9     --         0      --
+r2.2/0    45cc2e6  clock tree  +40.2     0        +10.0     --         --     10,535
+r2.2/0    45cc2e6  global rt.  +36.3     0        +10.8     0          --     10,690
+r2.2/0    45cc2e6  final       +46.2     0        +13.1     0          0      10,818
+r2.2/2    45cc2e6  clock tree  -37.3     -5803.9  +10.0     --         --     10,685
+r2.2/2    45cc2e6  global rt.  -23.5     -3929.7  +10.0     0          --     11,003
+r2.2/2    45cc2e6  final       +14.1     0        +12.8     0          0      11,289
+eco2/0    45cc2e6  ECO, final  +46.2     0        +13.1     --         0      10,818
+eco2/2    45cc2e6  ECO, final  +14.0     0        +12.8     --         0      11,289
 ========= ======== =========== ========= ======== ========= ========== ====== ==========
 
 The DRC column counts sign-off's routing markers; the router's log showed the same 246 on route-1.
@@ -67,6 +78,14 @@ setup figures at the clock tree and global route of the 1.2 GHz grade are read w
 margins that its repairs aim at, so they sit lower than release 2.0's; sign-off read r2.1 at
 +55.3 ps of setup and +13.0 ps of hold (1.0 GHz) and at +18.9 and +11.9 ps (1.2 GHz).
 
+From t22-1 on the rows are releases 2.2 and 2.3's (``release_2_2.rst``): t22-1 is the first layout
+with the spare groups, whose 1.2 GHz global route came in past the flow's bar of -50 ps and was
+routed by hand to learn the rest; r2.2 is the release run's rebuild of commit 45cc2e6 (the spares
+with the APB group's pclk flop and its second place, the port-path stage), whose layouts are byte for
+byte those that runs record22-1g0, record22-1g2, eco2-1g0 and eco2-1g2 read; eco2 is ECO 2 on each
+r2.2 layout, made in metal only (no cell added, removed, moved or resized). Sign-off read r2.2 at
++56.6 ps of setup and +13.0 ps of hold (1.0 GHz) and at +25.2 and +12.1 ps (1.2 GHz).
+
 Records
 -------
 
@@ -86,3 +105,6 @@ Records
 - ``release_2_1.rst``: release 2.1, every input registered at the block edge: the leaf gates and the
   shown head, the barred cells, the trials at the 1.2 GHz grade's views, and the release run of both
   grades, its closure paths (``release_2_1_paths.md``)
+- ``release_2_2.rst``: releases 2.2 and 2.3: the spare groups and the revision field, the trials, the
+  review of the built change, the port-path stage that closed the 1.2 GHz grade's views, ECO 2 in
+  metal only on each grade, and the release run of the four layouts
