@@ -1092,5 +1092,11 @@ hold at FF +13.0 ps and +12.1 ps (1.0 and
 1.2 GHz), and the views pass the port budgets at every port. The same run made ECO 2 (release 2.3,
 Engineering changes) on both layouts, and the sign-off command passed on both under the release bars;
 the own idle-power check of the ECO layouts ran release 2.2's bench and failed on the changed ID and
-threshold, and with the patched copy's bench (commit b8e004d) it passed. Release 2.3 waits
-for a clean run of that commit.
+threshold, and with the patched copy's bench (commit b8e004d) it passed.
+
+Release 2.3 is commit 18ab441, the first after that fix: its ``make signoff`` (run release-2.3,
+``runs/release_2_2.rst``) rebuilt both grades' release-2.2 layouts and ECO 2 on each with the same
+bytes as run release-2.2's, and passed the whole sign-off of each of the four layouts under the
+release bars and all eight own checks on each; ECO 2 reads +56.6 ps and +23.4 ps of setup at SS in
+``func`` and +13.0 ps and +12.2 ps of hold at FF (1.0 and 1.2 GHz), with no cell added, removed,
+moved or resized.

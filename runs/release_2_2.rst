@@ -240,3 +240,33 @@ own checks in the run               7 of 8 (idle power ran release    7 of 8 (th
 idle power with the patched bench,  11.18% random, 6.35% held         11.11% random, 6.50% held
 rerun at b8e004d
 =================================== ================================= =================================
+
+Run release-2.3: releases 2.2 and 2.3 from commit 18ab441
+---------------------------------------------------------
+
+Commit 18ab441 (the first after b8e004d, whose own idle-power check takes the patched copy's bench on
+ECO 2's layouts) was cloned into a new folder with an empty ``build/``, and ``make signoff`` ran there
+at 8 threads a flow: 140 minutes, exit status 0 (largest process 14 GB). Both grades' layouts and
+ECO 2 on each took 10 minutes side by side; the four final DEFs and databases have the same bytes as
+run release-2.2's (``cmp``). The four sign-offs ran one after the other, 26 to 40 minutes each,
+while the own checks ran beside them.
+
+================================ ================= ================= ================= =================
+check                            1.0 GHz, 2.2      1.2 GHz, 2.2      1.0 GHz, ECO 2    1.2 GHz, ECO 2
+================================ ================= ================= ================= =================
+sign-off under the release bars  PASS, 30 checks   PASS, 30 checks   PASS, 31 checks   PASS, 31 checks
+                                                                     (with frozen)     (with frozen)
+own checks                       8 of 8            8 of 8            8 of 8            8 of 8
+idle power, random / held        11.18% / 6.35%    11.11% / 6.50%    11.18% / 6.35%    11.11% / 6.50%
+own clock skew at SS             44.0 ps           40.5 ps           44.0 ps           40.5 ps
+================================ ================= ================= ================= =================
+
+Every figure of the four sign-off reports equals run release-2.2's, but the RTL simulation's run
+time; so the tables above of run release-2.2 (release 2.2 against release 2.1, and ECO 2) hold for
+this run, and the own idle-power check on ECO 2's layouts reads what the rerun at b8e004d read.
+``make views`` on the same build wrote, read and checked the views of the four layouts (a session for each corner's
+timing view): each read alone within 1 ps of the flow's final report, and the port budgets pass at
+all 1,704 ports of each.
+The landing check on a clean clone of 18ab441 passed 17 steps in 958 s, beside this run's layouts and
+first sign-off. Release 2.3 is declared on this run, and release 2.2 is signed off again by it.
+Excerpts: ``runs/signoff/release_2_3_*.txt`` (the four reports and the four own checks' summaries).

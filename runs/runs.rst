@@ -51,6 +51,10 @@ r2.2/2    45cc2e6  global rt.  -23.5     -3929.7  +10.0     0          --     11
 r2.2/2    45cc2e6  final       +14.1     0        +12.8     0          0      11,289
 eco2/0    45cc2e6  ECO, final  +46.2     0        +13.1     --         0      10,818
 eco2/2    45cc2e6  ECO, final  +14.0     0        +12.8     --         0      11,289
+r2.3/0    18ab441  final       +46.2     0        +13.1     0          0      10,818
+r2.3/2    18ab441  final       +14.1     0        +12.8     0          0      11,289
+r2.3e/0   18ab441  ECO, final  +46.2     0        +13.1     --         0      10,818
+r2.3e/2   18ab441  ECO, final  +14.0     0        +12.8     --         0      11,289
 ========= ======== =========== ========= ======== ========= ========== ====== ==========
 
 The DRC column counts sign-off's routing markers; the router's log showed the same 246 on route-1.
@@ -85,6 +89,8 @@ with the APB group's pclk flop and its second place, the port-path stage), whose
 byte those that runs record22-1g0, record22-1g2, eco2-1g0 and eco2-1g2 read; eco2 is ECO 2 on each
 r2.2 layout, made in metal only (no cell added, removed, moved or resized). Sign-off read r2.2 at
 +56.6 ps of setup and +13.0 ps of hold (1.0 GHz) and at +25.2 and +12.1 ps (1.2 GHz).
+r2.3 and r2.3e are the release-2.3 run's rebuild of commit 18ab441, release 2.2's layouts and ECO 2
+on each, with the same bytes as r2.2's and eco2's; sign-off read them as it read r2.2 and eco2.
 
 Records
 -------
@@ -107,4 +113,5 @@ Records
   grades, its closure paths (``release_2_1_paths.md``)
 - ``release_2_2.rst``: releases 2.2 and 2.3: the spare groups and the revision field, the trials, the
   review of the built change, the port-path stage that closed the 1.2 GHz grade's views, ECO 2 in
-  metal only on each grade, and the release run of the four layouts
+  metal only on each grade, and the release runs of the four layouts (release-2.2, and release-2.3,
+  which declared release 2.3)

@@ -37,13 +37,15 @@ threshold register, c00 in the channel of slice 0 and the APB group) labelled. T
 | 2.0 | d305f49 | 1.1's function in the sources, in a 1.0 GHz and a 1.2 GHz grade | run release-2.0 (`runs/release_2_0.rst`) |
 | 2.1 | fed9a98 | 2.0 with every input registered at the block edge: leaf clock gates for the port-fed registers and the request queue's shown head | run release-2.1 (`runs/release_2_1.rst`) |
 | 2.2 | 45cc2e6 | 2.1 with spare cells in both grades and the revision field of `ID` built from tie cells (0x01); the 1.2 GHz grade's views closed | run release-2.2 (`runs/release_2_2.rst`) |
-| 2.3 | open (made at 45cc2e6, own check fixed at b8e004d) | ECO 2 made in metal only on each grade's routed release-2.2 database: `ID` 0x4D435702, `ADMIT_THRESHOLD` resets to 192, a write to a read-only register ends with `pslverr` | not yet: in run release-2.2 the command signed off both ECO layouts, and the own idle-power check failed on them (below) |
+| 2.3 | 18ab441 | ECO 2 made in metal only on each grade's routed release-2.2 database: `ID` 0x4D435702, `ADMIT_THRESHOLD` resets to 192, a write to a read-only register ends with `pslverr` | run release-2.3 (`runs/release_2_2.rst`) |
 
-Releases 1.0, 1.1, 2.0 and 2.1 stay buildable from their commits: `git worktree add ../topix-1.0
-6cf5b66` (or `abcf27e` for 1.1, `d305f49` for 2.0, `fed9a98` for 2.1), link its `build/` to an empty
+Releases 1.0, 1.1, 2.0, 2.1 and 2.2 stay buildable from their commits: `git worktree add ../topix-1.0
+6cf5b66` (or `abcf27e` for 1.1, `d305f49` for 2.0, `fed9a98` for 2.1, `45cc2e6` for 2.2), link its `build/` to an empty
 folder, and run `make signoff` there. At 6cf5b66 it builds and signs off the 1.0 GHz layout; at
 abcf27e it rebuilds that layout, makes ECO 1 on it and signs off the ECO's layout. Release 2.0 folds
-ECO 1 into the sources. The ECO flow of release 1.1 (`flow/eco.tcl`, `scripts/eco_cone.py`,
+ECO 1 into the sources. At 45cc2e6 `make signoff` signs off release 2.2's two layouts and ends
+with exit status 2 on ECO 2's idle-power check (below); release 2.3 (18ab441) rebuilds the same
+layouts. The ECO flow of release 1.1 (`flow/eco.tcl`, `scripts/eco_cone.py`,
 `scripts/eco_frozen.py`), which adds cells, stays beside ECO 2's, which adds none (*Topix-MCW
 specification*, Engineering changes).
 
@@ -58,21 +60,33 @@ two ECO layouts seven passed and idle power failed: the check ran release 2.2's 
 netlist, and the bench found the ID and the threshold's reset value that ECO 2 changes (`ID reads
 0x4d435702, expected 0x4d435701`). The make target therefore ended with exit status 2, on the ECO's
 part alone. Commit b8e004d gives the check the patched copy's bench (`DESIGN_JSON`), and on
-the same two ECO layouts it then passed (11.18% and 11.11% of full load with random idle inputs, 6.35% and 6.50% held). Release 2.3 stays open until a clean `make
-signoff` of a commit with that fix ends so; release 2.2 is declared on this run, whose release part
+the same two ECO layouts it then passed (11.18% and 11.11% of full load with random idle inputs, 6.35% and 6.50% held). Release 2.3 was left open for a clean `make
+signoff` of a commit with that fix (run release-2.3, below); release 2.2 is declared on this run, whose release part
 passed in full. `make views` on the same build wrote, read and checked the views of all four layouts:
 the port budgets pass at all 1,704 ports of each. Record: `runs/release_2_2.rst`, excerpts in
 `runs/signoff/release_2_2_*.txt`.
 
-Commits after 45cc2e6 change only records, documents and the idle-power check's choice of
-bench for ECO 2's layout (b8e004d); a change to the design, its constraints or its flow
-makes a new release with a run of its own.
+Release 2.3 is commit 18ab441, the first commit after b8e004d. Run release-2.3 cloned it into a new
+folder with an empty `build/` and ran `make signoff` there at 8 threads a flow (140 minutes, exit
+status 0). Both grades' release-2.2 layouts and ECO 2 on each were rebuilt with the same bytes as
+those of run release-2.2 (`cmp` of the four final DEFs and databases), and the command ended SIGNOFF
+PASS under the release bars on all four layouts (30 checks on the release-2.2 layouts, 31 with
+`frozen` on ECO 2's; every figure of the four reports equal to run release-2.2's but the RTL
+simulation's run time). All eight own checks passed on each of the four layouts, idle power on
+ECO 2's with the patched copy's bench (11.18% and 11.11% of full load with random idle inputs,
+6.35% and 6.50% held). `make views` on the same build wrote, read and checked the views of all four
+layouts, each timing view in a session of its own: each read alone within 1 ps of the flow's final
+report, and the port budgets pass at all 1,704 ports of each. Record: `runs/release_2_2.rst`, Run release-2.3; excerpts in
+`runs/signoff/release_2_3_*.txt`.
+
+Commits after 18ab441 change only records and documents; a change to the design, its constraints
+or its flow makes a new release with a run of its own.
 
 ## Targets and results
 
-The figures come from run release-2.2, the clean rebuild of commit 45cc2e6 whose four layouts are
-byte for byte those whose figures runs record22-1g0, record22-1g2, eco2-1g0 and eco2-1g2 recorded, and
-from the own checks on those layouts (`runs/release_2_2.rst`). Release 2.3 (ECO 2) keeps every figure
+The figures come from run release-2.3, the clean rebuild of commit 18ab441 whose four layouts are
+byte for byte those of run release-2.2 and those whose figures runs record22-1g0, record22-1g2,
+eco2-1g0 and eco2-1g2 recorded, and from the own checks on those layouts (`runs/release_2_2.rst`). Release 2.3 (ECO 2) keeps every figure
 of the table within the precision given, except where a second figure is given after "ECO 2". Paths
 that touch the SRAM macros rest on their typical-only timing views, so those figures are estimates.
 
@@ -87,7 +101,7 @@ that touch the SRAM macros rest on their typical-only timing views, so those fig
 | port budgets (in ns, outside the block) | as specified | met at every port; the views' own bound met at all 1,704 ports, ECO 2 too | met at every port; the views' own bound met at all 1,704 ports, ECO 2 too | sign-off `slack`, `clocks`; `make views` |
 | core clock skew | 80 ps | 44.0 ps at SS (own), 42.6 ps (sign-off) | 40.5 ps at SS (own), 42.0 ps (sign-off) | sign-off `clocks`, `make clock-skew` |
 | static IR drop, macros at 2 and 1 mW | 2.5% per rail | 1.44% (VDD), 1.35% (VSS) | 1.67% (VDD), 1.57% (VSS) | sign-off `ir` |
-| idle standard-cell power | 15% of full load | 11.18% random, 6.35% held; ECO 2: 11.18% and 6.35% (with the patched bench, rerun at b8e004d) | 11.11% random, 6.50% held (bench at 0.833 ns); ECO 2: 11.11% and 6.50% (the same) | `make idle-power` |
+| idle standard-cell power | 15% of full load | 11.18% random, 6.35% held; ECO 2: 11.18% and 6.35% (the patched copy's bench) | 11.11% random, 6.50% held (bench at 0.833 ns); ECO 2: 11.11% and 6.50% (the same) | `make idle-power` |
 | SLVT share | 32% at most | 0.0% | 1.7% (moved by the threshold and port-path stages) | `make vt-share` |
 | leakage, standard cells (TT, workload run) | (reported) | 20.3 uW | 46.2 uW | `make idle-power` |
 | power, sustained workload (TT), macros included | (reported) | 90.6 mW (26.3 mW standard cells, own check) | 105.7 mW (32.9 mW standard cells, own check) | sign-off `power` |
@@ -100,19 +114,14 @@ that touch the SRAM macros rest on their typical-only timing views, so those fig
 
 ## Status
 
-Closed: release 2.2 is signed off in both grades. `make signoff` rebuilt both grades' release-2.2
-layouts; for each the sign-off command passed under the release bars (30 checks; frozen, antenna,
-rebuilt and levels do not apply) and all eight own checks passed: equivalence with the RTL, scan
+Closed: releases 2.2 and 2.3 are signed off in both grades (run release-2.3). `make signoff` rebuilt
+both grades' release-2.2 layouts and made ECO 2 on each; for each of the four layouts the sign-off
+command passed under the release bars (30 checks on release 2.2's, where frozen, antenna, rebuilt and
+levels do not apply, and 31 with frozen on ECO 2's) and all eight own checks passed: equivalence with the RTL, scan
 shift through all 12 chains, the four-state check after reset, idle power with idle inputs random
 and held, clock skew at SS, TT and FF, the SLVT share, and the floorplan and scan check on the
 floorplan and on the final layout. The four planted faults of each configuration made their check
 fail.
-
-Open: release 2.3. The same run made ECO 2 on both layouts and the sign-off command passed on both
-under the release bars (31 checks with `frozen`), with seven own checks; the eighth, idle power, ran
-release 2.2's bench on the ECO's netlist and failed on the ID and threshold that ECO 2 changes. With
-the patched copy's bench (commit b8e004d) it passed on the same layouts (11.18% and 11.11% of full load with random idle inputs, 6.35% and 6.50% held),
-but no clean `make signoff` of that commit has run yet.
 
 - Spares (release 2.2): 35 groups on a grid of about 30 um, in the four channels between the data
   macros and beside the register unit, 514 cells, each group a gate mix taken from the control logic,
@@ -132,9 +141,10 @@ but no clean `make signoff` of that commit has run yet.
 - The design review's findings S1 to S5 and the review of the built change (R22-1 to R22-4) are
   closed with their runs (*Topix-MCW design review*, Spare cells and a metal-only ECO).
 
-`signoff/pending` holds no row.
+Open: no target of either release is open; `signoff/pending` holds no row. The known weaknesses
+follow.
 
-Open and known weaknesses:
+Known weaknesses:
 
 - the channel groups stand at mid-height, so a channel register lies up to 42 um from a group, and
   the APB group, placed at the centre of the register unit's registers, lies up to 80 um (1.0 GHz)
@@ -179,8 +189,8 @@ placement, a check of the placed design against its constraints, macros and supp
 and scan check, the spares check of the placed design, equivalence of the placed netlist with the
 RTL, the scan shift simulation through every chain, the four-state check after reset and `signoff run
 --early` on the placed DEF, and for the 1.2 GHz grade its own synthesis, placement, the placed check,
-the floorplan and scan check, the spares check and its early check. It took 967 s (17 steps)
-on a clean clone of commit 45cc2e6 at 8 threads, beside the layouts of run release-2.2.
+the floorplan and scan check, the spares check and its early check. It took 958 s (17 steps)
+on a clean clone of commit 18ab441 at 8 threads, beside run release-2.3's layouts and first sign-off.
 
 The speed grade is chosen by `GRADE=1g0` (1.0 GHz, the default, built in `build/`) or `GRADE=1g2`
 (1.2 GHz, built in `build/1g2/`) on make's command line (`flow/grades.mk`); the constraints take the
@@ -192,8 +202,8 @@ whole sign-off of each of the four layouts in turn under the release bars (or, f
 with rows in `signoff/pending`, a whole run that must end SIGNOFF OPEN), while the project's own
 checks run on each layout beside them (`scripts/own_checks.sh`, verdicts in each layout's
 `own_checks/summary.txt` or `own_checks_eco2/summary.txt`). Each layout ends with a summary line, and
-the target fails when either part of any layout fails. It took 154 minutes on 8 threads a
-flow and over 30 GB. The command refuses `--record` together with `--release`, so each release run
+the target fails when either part of any layout fails. It took 140 minutes on 8 threads a
+flow in run release-2.3 (the largest process 14 GB; 35 GB of memory in use at one reading). The command refuses `--record` together with `--release`, so each release run
 compares its figures with the recorded ones in `runs/signoff.csv`, and `make signoff-record
 GRADE=... [LAYOUT=eco2]` writes a layout's in a plain whole run. Other targets, each for the grade
 given: `make synth`, `make floorplan`, `make place`, `make timing-place`, `make layout` (clock tree,
