@@ -20,15 +20,17 @@ NETLIST   = $(SYNTH_DIR)/topix_mcw.v
 
 RTL ?= $(wildcard rtl/*.sv)
 
-# The layout that the own checks and the sign-off read: the grade's release layout (base), or with
-# LAYOUT=eco2 the ECO's layout on it, against the patched RTL and its synthesis; the floorplan check
-# reads the release floorplan, which the ECO keeps.
+# The layout that the own checks and the sign-off read: the grade's release layout (base). A later
+# metal-only change would add its own layout name here, with its RTL, synthesis and configuration.
 LAYOUT     ?= base
+ifneq ($(LAYOUT),base)
+  $(error LAYOUT=$(LAYOUT): the only layout of this release is base)
+endif
 FINAL       = $(FLOW)/results/asap7/topix_mcw/$(LAYOUT)
-LAYOUT_TAG  = $(if $(filter base,$(LAYOUT)),,_$(LAYOUT))
-OWN_RTL     = $(if $(filter base,$(LAYOUT)),$(RTL),$(ECO2_RTL))
-OWN_STAGES  = $(if $(filter base,$(LAYOUT)),$(SYNTH_DIR),$(ECO2_SYNTH))/stages
-OWN_TAG     = $(if $(filter base,$(LAYOUT)),6_final,$(LAYOUT)_final)
+LAYOUT_TAG  =
+OWN_RTL     = $(RTL)
+OWN_STAGES  = $(SYNTH_DIR)/stages
+OWN_TAG     = 6_final
 
 # The platform sets its own list of barred cells, so the flow's list goes on make's command line:
 # flops without a scan twin stay barred after the scan swap, as in synthesis.
@@ -335,10 +337,10 @@ $(PICTURES)/congestion_grt.png: $(CTS_DEF) flow/picture.tcl flow/global_route.tc
 # hand-off views of the routed block: GDS, abstract, netlist, parasitics, constraints and a timing
 # view at each corner, then the checks that every view reads alone and that the timing views leave
 # the specification's port budgets
-# make views does every signed layout (both speed grades, release 2.2's and ECO 2's), one after the
-# other; make views-grade GRADE=... [LAYOUT=eco2] does one.
+# make views does every signed layout (both speed grades), one after the other; make views-grade
+# GRADE=... does one.
 VIEWS_FINAL = $(FINAL)
-VIEWS_STAGE = $(if $(filter base,$(LAYOUT)),final,$(LAYOUT)_final)
+VIEWS_STAGE = final
 VIEWS      = $(BUILD)/views$(LAYOUT_TAG)
 VIEWS_WORK = $(VIEWS)_work
 .PHONY: views-grade
@@ -467,31 +469,27 @@ bench:
 early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
 
-# The sign-off of both speed grades and of ECO 2 on each. Both release layouts are rebuilt to their
-# GDS side by side (each at the fixed thread count), and ECO 2 is made on each. Then the command runs
-# on each layout in turn with its configuration (release 2.2's at 1.0 and 1.2 GHz, then ECO 2's at
-# 1.0 and 1.2 GHz), one at a time for its memory, while the project's own checks run beside it, each
-# grade's release layout and then its ECO layout, the two grades side by side. A layout with no row in
-# signoff/pending runs under the release bars; one with rows gets a whole run that must end SIGNOFF
-# OPEN, which the command gives only when all that fails is on those rows. The command refuses
-# --record together with --release, so the release run compares its figures with the recorded ones,
-# and signoff-record writes them in a plain whole run. Both parts always run; a layout fails when
-# either fails, and each ends with a summary line.
-SIGNED = 1g0:base 1g2:base 1g0:eco2 1g2:eco2
+# The sign-off of both speed grades. Both release layouts are rebuilt to their GDS side by side (each
+# at the fixed thread count). Then the command runs on each layout in turn with its grade's
+# configuration, one at a time for its memory, while the project's own checks run beside it, the two
+# grades side by side. A layout with no row in signoff/pending runs under the release bars; one with
+# rows gets a whole run that must end SIGNOFF OPEN, which the command gives only when all that fails is
+# on those rows. The command refuses --record together with --release, so the release run compares its
+# figures with the recorded ones, and signoff-record writes them in a plain whole run. Both parts always
+# run; a layout fails when either fails, and each ends with a summary line.
+SIGNED = 1g0:base 1g2:base
 .PHONY: signoff signoff-grade signoff-record own-checks
 signoff:
 	@$(MAKE) --no-print-directory setup
 	@mkdir -p build; pids=; for grade in $(GRADES); do \
-	  echo "layout and ECO 2 of grade $$grade, log in build/layout_$$grade.log"; \
-	  $(MAKE) --no-print-directory layout eco2-layout GRADE=$$grade > build/layout_$$grade.log 2>&1 & pids="$$pids $$!"; done; \
+	  echo "layout of grade $$grade, log in build/layout_$$grade.log"; \
+	  $(MAKE) --no-print-directory layout GRADE=$$grade > build/layout_$$grade.log 2>&1 & pids="$$pids $$!"; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	if ((status)); then echo "make signoff: a layout failed, see build/layout_*.log"; exit 1; fi
 	@status=0; own=; for grade in $(GRADES); do \
 	  build=$$($(MAKE) --no-print-directory -s print-build GRADE=$$grade); \
-	  echo "own checks of grade $$grade, release and ECO 2 layouts, logs in $$build/own_checks.log and $$build/own_checks_eco2.log"; \
-	  { $(MAKE) --no-print-directory signoff-own GRADE=$$grade LAYOUT=base > $$build/own_checks.log 2>&1; a=$$?; \
-	    $(MAKE) --no-print-directory signoff-own GRADE=$$grade LAYOUT=eco2 > $$build/own_checks_eco2.log 2>&1; \
-	    (( a == 0 && $$? == 0 )); } & own="$$own $$!"; \
+	  echo "own checks of grade $$grade, log in $$build/own_checks.log"; \
+	  $(MAKE) --no-print-directory signoff-own GRADE=$$grade > $$build/own_checks.log 2>&1 & own="$$own $$!"; \
 	done; \
 	for item in $(SIGNED); do \
 	  $(MAKE) --no-print-directory signoff-command GRADE=$${item%%:*} LAYOUT=$${item##*:} || status=1; \
@@ -514,7 +512,7 @@ PENDING_ROWS = $(shell awk '$$1 ~ /^$(SIGNOFF_NAME)(-[^:]*)?:/' signoff/pending 
 
 # one layout: the command, then the own checks (make signoff runs the own checks beside the
 # commands, since they need little memory)
-signoff-grade: $(if $(filter base,$(LAYOUT)),layout,eco2-layout)
+signoff-grade: layout
 	@status=0; $(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	cat $(BUILD)/signoff_command$(LAYOUT_TAG).txt $(BUILD)/signoff_own$(LAYOUT_TAG).txt; exit $$status
@@ -540,7 +538,7 @@ signoff-own:
 	  | tee $(BUILD)/signoff_own$(LAYOUT_TAG).txt; \
 	((own == 0))
 
-signoff-record: $(if $(filter base,$(LAYOUT)),layout,eco2-layout)
+signoff-record: layout
 	signoff run $(SIGNOFF_CONFIG) --record --out $(BUILD)/signoff/whole$(LAYOUT_TAG)
 
 own-checks:
@@ -563,7 +561,7 @@ own-xcheck:
 
 own-idle_power:
 	LIBS="$(TYPICAL_LIBS)" PNR="$(PNR)" THREADS=$(THREADS) TAG=$(OWN_TAG) PERIOD_NS=$(CORE_PERIOD_NS) \
-	  DESIGN_JSON=$(if $(filter base,$(LAYOUT)),design.json,$(ECO2_SRC)/design.json) \
+	  DESIGN_JSON=design.json \
 	  scripts/idle_power.sh $(FINAL)/6_final.v $(FINAL)/6_final.spef
 
 own-clock_skew:
@@ -607,32 +605,3 @@ idle-power: $(FINAL)/6_final.odb
 # core clock skew and clock pin slew of the final layout, one corner a session
 clock-skew: $(FINAL)/6_final.odb
 	$(MAKE) --no-print-directory own-clock_skew
-
-# --- ECO 2 (release 2.3) --------------------------------------------------------------------------
-# the sources of release 2.2 with eco/eco2.patch applied, and the function group of the sign-off on them
-include eco/eco2.mk
-.PHONY: eco2-src eco2-bench
-
-eco2-src: $(ECO2_SRC)/.patched
-
-$(STAMPS)/eco2_src.hash: FORCE
-	$(call stamp,$(ECO2_SOURCES) $(ECO2_PATCH),)
-
-$(ECO2_SRC)/.patched: $(STAMPS)/eco2_src.hash
-	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
-	cp --parents $(ECO2_SOURCES) $(ECO2_SRC)/
-	patch -p1 -s -d $(ECO2_SRC) < $(ECO2_PATCH)
-	sed -i -E 's#"(rtl|tb)/#"$(ECO2_SRC)/\1/#' $(ECO2_SRC)/design.json
-	touch $@
-
-eco2-bench: $(ECO2_SRC)/.patched
-	signoff run signoff/$(SIGNOFF_NAME_$(GRADE))_eco2.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/eco2_bench
-
-# the patched copy's bench alone, for the landing check
-.PHONY: eco2-bench-runs
-eco2-bench-runs: $(ECO2_SRC)/.patched
-	signoff run signoff/$(SIGNOFF_NAME_$(GRADE))_eco2.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/eco2_bench_runs
-
-# --- ECO 2 (release 2.3) in metal only on the routed release-2.2 database -------------------------
-include flow/eco2_layout.mk
-

@@ -28,7 +28,7 @@ export GRADE
 export CORE_PERIOD_PS = $(CORE_PERIOD_PS_$(GRADE))
 export CORE_PERIOD_NS = $(shell awk 'BEGIN { printf "%g", $(CORE_PERIOD_PS) / 1000 }')
 export MCW_BUILD      = $(GRADE_BUILD_$(GRADE))
-# the layout's configuration: the release layout's, or with LAYOUT=eco2 ECO 2's (NAME_eco2)
+# the layout's configuration
 SIGNOFF_NAME          = $(SIGNOFF_NAME_$(GRADE))$(LAYOUT_TAG)
 export FLOW_VTS       = $(FLOW_VTS_$(GRADE))
 SWAP_FLAVORS          = $(SWAP_FLAVORS_$(GRADE))

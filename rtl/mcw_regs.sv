@@ -9,6 +9,9 @@
 // FREE_CELLS_MIN (from release 1.1) holds the lowest free count of each bank since the core reset or
 // the last write to it. A read returns the lower of the held value and the count of the access cycle,
 // and the register takes that lower value at every edge, or the count of the cycle on a write.
+//
+// From release 2.3 a write to a read-only word (ID, FREE_CELLS, STATUS) ends with an error, as an
+// unmapped one does, and still changes nothing.
 module mcw_regs (
   input  logic        clk,
   input  logic        rst,
@@ -55,8 +58,8 @@ module mcw_regs (
 );
 
   localparam logic [23:0] BLOCK_NAME        = 24'h4D_4357;
-  localparam logic [7:0]  REVISION          = 8'h01;
-  localparam logic [9:0]  THRESHOLD_DEFAULT = 10'd160;
+  localparam logic [7:0]  REVISION          = 8'h02;
+  localparam logic [9:0]  THRESHOLD_DEFAULT = 10'd192;
   localparam logic [8:0]  BALANCE_DEFAULT   = 9'd64;
 
   // Counter i sits at word 16 + i for the 14 global counters and at word 50 + i for the 48 port
@@ -100,6 +103,7 @@ module mcw_regs (
   logic       global_select;
   logic       port_select;
   logic       mapped;
+  logic       read_only;
   logic       write;
 
   assign word          = bus_addr[11:2];
@@ -107,6 +111,7 @@ module mcw_regs (
   assign global_select = (word >= 10'(GLOBAL_WORD)) && (word < 10'(GLOBAL_WORD + GLOBALS));
   assign port_select   = (word >= 10'(PORT_WORD)) && (word < 10'(PORT_WORD + 48));
   assign mapped        = config_select | global_select | port_select;
+  assign read_only     = (word == 10'd0) || (word == 10'd3) || (word == 10'd4);
   assign write         = access & bus_write;
 
   // event registers
@@ -288,7 +293,7 @@ module mcw_regs (
 
   always_ff @(posedge read_clk) begin
     bus_rdata <= read_value;
-    bus_err   <= ~mapped;
+    bus_err   <= ~mapped | (bus_write & read_only);
   end
 
 endmodule

@@ -20,9 +20,8 @@ step() {
   fi
 }
 
-# the function group, shared by both speed grades, and the bench of ECO 2's patched copy
+# the function group, shared by both speed grades
 step bench make --no-print-directory bench
-step eco2-bench make --no-print-directory eco2-bench-runs GRADE=1g0
 
 # the 1.0 GHz grade through placement
 step place make --no-print-directory place GRADE=1g0

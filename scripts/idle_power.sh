@@ -56,7 +56,7 @@ delayed=$(grep -c '#(0.01)' "$out"/cells/asap7sc7p5t_SEQ_RVT_*_R.v || true)
 ((delayed > 0)) || fail "no register output took the clock-to-output delay in the model copies"
 
 # bench on the netlist
-# DESIGN_JSON names the design whose bench runs on the netlist: the patched copy's for ECO 2's layout
+# DESIGN_JSON names the design whose bench runs on the netlist (design.json when unset)
 bench_files=$(python3 -c 'import json, os; print(" ".join(json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["bench"]["files"]))')
 {
   ls "$out"/cells/*.v "$PWD"/rtl/macros/*.sv

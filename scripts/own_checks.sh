@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # The project's own checks on the layout of this build, each through its make target:
-# [GRADE=1g2] [LAYOUT=eco2] scripts/own_checks.sh [NAME...]; GRADE names the speed grade (1g0 when
+# [GRADE=1g2] scripts/own_checks.sh [NAME...]; GRADE names the speed grade (1g0 when
 # unset) and LAYOUT the layout (base, the release layout, when unset), and make takes both from the
 # environment. Each check prints one verdict line; this script quotes it, keeps the
 # log in the grade's build folder under own_checks/NAME.log, and ends with one line that names every

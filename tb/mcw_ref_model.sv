@@ -39,9 +39,9 @@ package mcw_ref_pkg;
 
   // ID: block name and revision field
   localparam bit [23:0] ID_NAME           = 24'h4D4357;
-  localparam bit [7:0]  ID_REVISION       = 8'h01;
+  localparam bit [7:0]  ID_REVISION       = 8'h02;
   localparam bit [31:0] ID_VALUE          = {ID_NAME, ID_REVISION};
-  localparam int        ADMIT_DEFAULT     = 160;
+  localparam int        ADMIT_DEFAULT     = 192;
   localparam int        BALANCE_DEFAULT   = 64;
 
   typedef enum int {END_OPEN, END_EOP, END_SOP, END_TOO_LONG} packet_end_e;
@@ -99,6 +99,13 @@ package mcw_ref_pkg;
     // FREE_CELLS_MIN, which a write loads with the current free counts
     static function bit loadable(bit [11:0] addr);
       return {addr[11:2], 2'b00} == ADDR_FREE_CELLS_MIN;
+    endfunction
+
+    // ID, FREE_CELLS and STATUS, whose writes end with pslverr from release 2.3
+    static function bit read_only(bit [11:0] addr);
+      bit [11:0] word;
+      word = {addr[11:2], 2'b00};
+      return word == ADDR_ID || word == ADDR_FREE_CELLS || word == ADDR_STATUS;
     endfunction
 
     // Counters, which a write clears
