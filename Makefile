@@ -510,6 +510,18 @@ print-build:
 # rows of signoff/pending for this layout's configuration (NAME: or NAME-VARIANT:)
 PENDING_ROWS = $(shell awk '$$1 ~ /^$(SIGNOFF_NAME)(-[^:]*)?:/' signoff/pending 2> /dev/null | wc -l)
 
+# standard-cell power of the grade's sign-off run by unit, class and flavor (scripts/power_breakdown.py)
+POWER_LEFS = $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM)/lef/$(macro).lef)
+POWER_RUN    ?= $(SIGNOFF_OUT)
+POWER_SOURCE ?= the sign-off run of grade $(GRADE) at commit $(shell git describe --always --dirty)
+.PHONY: power-breakdown
+power-breakdown:
+	mkdir -p $(BUILD)/power
+	python3 scripts/power_breakdown.py $(POWER_RUN) --lib-dir $(PLATFORM)/lib/NLDM $(addprefix --lef ,$(POWER_LEFS)) \
+	  --title "Standard-cell power by unit, class and flavor, grade $(GRADE)" --source "$(POWER_SOURCE)" \
+	  --out $(BUILD)/power/breakdown.txt
+
 # one layout: the command, then the own checks (make signoff runs the own checks beside the
 # commands, since they need little memory)
 signoff-grade: layout
