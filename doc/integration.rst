@@ -351,12 +351,16 @@ those nets, with every other net held as it is. No cell is added, removed, moved
 base layers, the abstract and the pins stay those of the release before. A spare flop that a change
 takes keeps its place in its chain and on the clock tree.
 
-``ID[7:0]`` holds the revision, 0x01 in release 2.2, below the block's name 0x4D4357 in ``ID[31:8]``
-(*Topix-MCW interface*, Registers). Each bit is one tie cell
+``ID[7:0]`` holds the revision, 0x02 from release 2.3 (0x01 in release 2.2), below the block's name
+0x4D4357 in ``ID[31:8]`` (*Topix-MCW interface*, Registers). Each bit is one tie cell
 (``u_regs.u_revision.g_bit[i].g_one.u_tie`` for a 1, ``u_regs.u_revision.g_bit[i].g_zero.u_tie``
-for a 0) that drives the register read multiplexer. A later revision moves the loads of each bit
-that changes to the tie of the other polarity in the spare group nearest its load, in metal only, so
-software can read ``ID`` to tell which metal revision a die carries (0x02 after ECO 2, release 2.3).
+for a 0) that drives the register read multiplexer. A revision made in metal only moves the loads of
+each bit that changes to the tie of the other polarity in the spare group nearest its load, as
+release 2.3 did for bits 0 and 1.
+
+Releases 2.3 and 2.4 read the same ``ID``, 0x4D435702. The revision field names the function that
+software sees, and release 2.4 keeps release 2.3's function, so it keeps the revision 0x02. Software
+can tell release 2.2 from the later two by ``ID``, but not release 2.3 from release 2.4.
 
 Power
 -----

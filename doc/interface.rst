@@ -391,17 +391,17 @@ Registers
 ---------
 
 All registers are 32 bits at word addresses. Reads of unused bits return 0. An access to an address not
-listed ends with ``pslverr`` and changes nothing. A write to a read-only register is ignored without an
-error (release 2.2; from release 2.3 it ends with ``pslverr`` and still changes nothing, see Release 2.3
-(ECO 2)). Counters are 32 bits, wrap, and are read from a copy taken in the core clock in the cycle in which
-the access reaches the core, so a read is never torn. A write of any value to a counter clears it.
+listed ends with ``pslverr`` and changes nothing, and so does a write to a read-only register (Writes
+and the core reset). Counters are 32 bits, wrap, and are read from a copy taken in the core clock in
+the cycle in which the access reaches the core, so a read is never torn. A write of any value to a
+counter clears it.
 
 ======= ======================= ====== ========== ===========================================================
 address name                    access reset      function
 ======= ======================= ====== ========== ===========================================================
-0x000   ``ID``                  RO     0x4D435701 [31:8] the block's name, 0x4D4357 (``MCW`` in ASCII),
-                                                  [7:0] the revision, 0x01 in release 2.2
-0x004   ``ADMIT_THRESHOLD``     RW     160        [9:0] free cells needed to admit a packet
+0x000   ``ID``                  RO     0x4D435702 [31:8] the block's name, 0x4D4357 (``MCW`` in ASCII),
+                                                  [7:0] the revision, 0x02
+0x004   ``ADMIT_THRESHOLD``     RW     192        [9:0] free cells needed to admit a packet
 0x008   ``BALANCE_LIMIT``       RW     64         [8:0] free-count difference above which the writer claims
 0x00C   ``FREE_CELLS``          RO     256, 256   [8:0] free cells of bank 0, [24:16] of bank 1
 0x010   ``STATUS``              RO     0          [5:0] descriptor credits held, [10:8] descriptor FIFO level,
@@ -430,9 +430,9 @@ address name                    access reset      function
 ======= ======================= ====== ========== ===========================================================
 
 RO is read-only, RW read and write, RC read and cleared by a write, RL read and loaded by a write.
-Release 1.0 ends an access to 0x014 with ``pslverr``; release 1.1 adds ``FREE_CELLS_MIN`` there. The
-reset values and the ID are those of release 2.2; release 2.3 changes ``ID[7:0]`` to 0x02 and the reset
-value of ``ADMIT_THRESHOLD`` to 192 (Release 2.3 (ECO 2)).
+Release 1.0 ends an access to 0x014 with ``pslverr``; release 1.1 adds ``FREE_CELLS_MIN`` there.
+Release 2.2 and earlier differ in ``ID``, in the reset value of ``ADMIT_THRESHOLD`` and in writes to the
+read-only registers (Release 2.3 (ECO 2)).
 
 Lowest free counts
 ~~~~~~~~~~~~~~~~~~
@@ -479,24 +479,21 @@ write during the core reset                          ends with ``pslverr`` and c
                                                      during the core reset)
 ==================================================== ==============================================================
 
-Release 2.3 (ECO 2)
--------------------
+Writes and the core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.3 is release 2.2 changed in metal only, with three changes at the registers. The revision
-field reads 0x02, so ``ID`` reads 0x4D435702. ``ADMIT_THRESHOLD`` resets to 192 instead of 160, and
-as before only the core reset sets it. A write to a read-only register (``ID``, ``FREE_CELLS`` or
-``STATUS``) ends with ``pslverr`` and changes nothing, like a write to an unmapped address. Release 2.2
-ends such a write without an error, and it changes nothing there either. Reads of these registers end
-without an error, and every other access and every other cycle at the ports is as in release 2.2.
+The table below gives the outcome of a write to each kind of register, alone
+and where it meets a core reset. The read-only registers are ``ID``, ``FREE_CELLS`` and ``STATUS``, and
+reads of them end without an error. Only the core reset sets ``ADMIT_THRESHOLD`` to its reset value.
 
-Writes that meet a core reset follow the crossing of the APB slave, which release 2.3 keeps. The APB
-side learns of the core reset through a two-flop synchronizer on ``pclk``. It acts on the reset from
-the third ``pclk`` edge after ``rst_n`` falls up to and including the second ``pclk`` edge after the
-core leaves reset, and the core leaves reset at the second ``clk`` edge after ``rst_n`` rises. An
-access whose setup phase ends at one of these edges is refused: it ends with ``pslverr`` in the first
-cycle of its access phase, without wait states, and never reaches the core. With a ``clk`` period of T,
-an access whose setup phase ends no later than 10 ns + T after ``rst_n`` rises is always refused, and
-one whose setup phase ends later than 20 ns + 2T after it is always served.
+Writes that meet a core reset follow the crossing of the APB slave. The APB side learns of the core
+reset through a two-flop synchronizer on ``pclk``. It acts on the reset from the third ``pclk`` edge
+after ``rst_n`` falls up to and including the second ``pclk`` edge after the core leaves reset, and
+the core leaves reset at the second ``clk`` edge after ``rst_n`` rises. An access whose setup phase
+ends at one of these edges is refused: it ends with ``pslverr`` in the first cycle of its access phase,
+without wait states, and never reaches the core. With a ``clk`` period of T, an access whose setup
+phase ends no later than 10 ns + T after ``rst_n`` rises is always refused, and one whose setup phase
+ends later than 20 ns + 2T after it is always served.
 
 An access that started before the APB side acted on the reset is in flight. It ends with the core's
 answer if that answer crossed first, which can happen only if its ``pready`` edge falls less than
@@ -509,61 +506,45 @@ In the table, a write during the core reset is one in flight when the reset begi
 while the APB side acts on it, and a write just after the core reset is the first write after
 ``rst_n`` rises.
 
-====================================================== ================================ ================================
-case                                                   release 2.2                      release 2.3
-====================================================== ================================ ================================
-read of ``ID``                                         0x4D435701                       0x4D435702
-``ADMIT_THRESHOLD`` after a core reset alone           160                              192
-``ADMIT_THRESHOLD`` after an APB reset alone           the value before the reset       the value before the reset
-``ADMIT_THRESHOLD`` after both resets                  160                              192
-write to ``ID``                                        no error, nothing changes        ``pslverr``, nothing changes
-write to ``FREE_CELLS``                                no error, nothing changes        ``pslverr``, nothing changes
-write to ``STATUS``                                    no error, nothing changes        ``pslverr``, nothing changes
-write to ``ADMIT_THRESHOLD``                           no error, bits 9:0 written       as release 2.2
-write to ``BALANCE_LIMIT``                             no error, bits 8:0 written       as release 2.2
-write to ``FREE_CELLS_MIN``                            no error, loaded with the counts as release 2.2
-                                                       of its cycle
-write to a counter (``CELLS_WRITTEN``)                 no error, cleared                as release 2.2
-write to an unmapped word (0x018)                      ``pslverr``, nothing changes     as release 2.2
-write to ``ID`` during the core reset                  refused or ``pslverr``, or no    ``pslverr`` in every case; the
-                                                       error if the core answered       register is unchanged
-                                                       before the reset; the register
-                                                       is unchanged
-write to ``FREE_CELLS`` during the core reset          as for ``ID``                    as for ``ID``
-write to ``STATUS`` during the core reset              as for ``ID``                    as for ``ID``
-write to ``ADMIT_THRESHOLD`` during the core reset     refused or ``pslverr``, or no    as release 2.2, with the reset
-                                                       error if the core answered       value 192
-                                                       before the reset; the register
-                                                       holds its reset value (160)
-                                                       after the reset
-write to ``BALANCE_LIMIT`` during the core reset       as for ``ADMIT_THRESHOLD``       as release 2.2
-                                                       (reset value 64)
-write to ``FREE_CELLS_MIN`` during the core reset      as for ``ADMIT_THRESHOLD``       as release 2.2
-                                                       (reset value 256 and 256)
-write to a counter during the core reset               as for ``ADMIT_THRESHOLD``       as release 2.2
-                                                       (reset value 0)
-write to an unmapped word during the core reset        refused or ``pslverr``; nothing  as release 2.2
-                                                       changes
-write to ``ID`` just after the core reset              refused, or once served no       refused, or once served
-                                                       error; the register is unchanged ``pslverr`` after the crossing;
-                                                                                        the register is unchanged
-write to ``FREE_CELLS`` just after the core reset      as for ``ID``                    as for ``ID``
-write to ``STATUS`` just after the core reset          as for ``ID``                    as for ``ID``
-write to ``ADMIT_THRESHOLD`` just after the core reset refused (the register keeps      refused (the register keeps
-                                                       160), or once served written     192), or once served written
-                                                       without error                    without error
-write to ``BALANCE_LIMIT`` just after the core reset   refused (the register keeps 64), as release 2.2
-                                                       or once served written without
-                                                       error
-write to ``FREE_CELLS_MIN`` just after the core reset  refused, or once served loaded   as release 2.2
-                                                       with the counts of its cycle
-                                                       without error
-write to a counter just after the core reset           refused, or once served cleared  as release 2.2
-                                                       without error
-write to an unmapped word just after the core reset    refused, or once served          as release 2.2
-                                                       ``pslverr`` after the crossing;
-                                                       nothing changes
-====================================================== ================================ ================================
+====================================================== ===================================================
+case                                                   outcome
+====================================================== ===================================================
+read of ``ID``                                         0x4D435702
+``ADMIT_THRESHOLD`` after a core reset alone           192
+``ADMIT_THRESHOLD`` after an APB reset alone           the value before the reset
+``ADMIT_THRESHOLD`` after both resets                  192
+write to ``ID``                                        ``pslverr``, nothing changes
+write to ``FREE_CELLS``                                ``pslverr``, nothing changes
+write to ``STATUS``                                    ``pslverr``, nothing changes
+write to ``ADMIT_THRESHOLD``                           no error, bits 9:0 written
+write to ``BALANCE_LIMIT``                             no error, bits 8:0 written
+write to ``FREE_CELLS_MIN``                            no error, loaded with the counts of its cycle
+write to a counter (``CELLS_WRITTEN``)                 no error, cleared
+write to an unmapped word (0x018)                      ``pslverr``, nothing changes
+write to ``ID`` during the core reset                  ``pslverr`` in every case; the register is unchanged
+write to ``FREE_CELLS`` during the core reset          as for ``ID``
+write to ``STATUS`` during the core reset              as for ``ID``
+write to ``ADMIT_THRESHOLD`` during the core reset     refused or ``pslverr``, or no error if the core
+                                                       answered before the reset; the register holds its
+                                                       reset value (192) after the reset
+write to ``BALANCE_LIMIT`` during the core reset       as for ``ADMIT_THRESHOLD`` (reset value 64)
+write to ``FREE_CELLS_MIN`` during the core reset      as for ``ADMIT_THRESHOLD`` (reset value 256 and 256)
+write to a counter during the core reset               as for ``ADMIT_THRESHOLD`` (reset value 0)
+write to an unmapped word during the core reset        refused or ``pslverr``; nothing changes
+write to ``ID`` just after the core reset              refused, or once served ``pslverr`` after the
+                                                       crossing; the register is unchanged
+write to ``FREE_CELLS`` just after the core reset      as for ``ID``
+write to ``STATUS`` just after the core reset          as for ``ID``
+write to ``ADMIT_THRESHOLD`` just after the core reset refused (the register keeps 192), or once served
+                                                       written without error
+write to ``BALANCE_LIMIT`` just after the core reset   refused (the register keeps 64), or once served
+                                                       written without error
+write to ``FREE_CELLS_MIN`` just after the core reset  refused, or once served loaded with the counts of
+                                                       its cycle without error
+write to a counter just after the core reset           refused, or once served cleared without error
+write to an unmapped word just after the core reset    refused, or once served ``pslverr`` after the
+                                                       crossing; nothing changes
+====================================================== ===================================================
 
 The testbench checks every row in its ``registers`` test, which the ``errors`` run includes. It makes
 each write with no reset near it, with cells held in the buffer so that ``FREE_CELLS``, ``STATUS`` and
@@ -573,3 +554,11 @@ it, so that one step puts the first cycle of the reset on the cycle in which the
 write. Finally it starts each write 0 to 30 ns after ``rst_n`` rises in steps of 2.5 ns, which gives
 both refused and served writes, told apart by their wait states. After each write it reads the
 register back.
+
+Release 2.3 (ECO 2)
+-------------------
+
+Release 2.2 and earlier read ``ID`` as 0x4D435701, reset ``ADMIT_THRESHOLD`` to 160, and ignored a
+write to ``ID``, ``FREE_CELLS`` or ``STATUS`` without an error. Release 2.3 made these three changes in
+metal only (ECO 2), and from release 2.4 the sources hold them. Every other cycle at the ports is as
+in release 2.2. Release 2.4 keeps release 2.3's function, so its ``ID`` also reads 0x4D435702.

@@ -698,9 +698,11 @@ the changed nets are routed, by the held-net method (see Engineering changes, Ch
 Revision field
 ~~~~~~~~~~~~~~
 
-``ID[7:0]`` holds the revision, 0x01 in release 2.2, below the block's name in ``ID[31:8]``
-(*Topix-MCW interface*, Registers). The field comes from ``mcw_revision``, a wrapper of eight bit
-cells in the register unit, whose parameter ``VALUE`` gives the revision. Each bit is one tie cell
+``ID[7:0]`` holds the revision, 0x02 from release 2.3 (0x01 in release 2.2), below the block's name
+in ``ID[31:8]`` (*Topix-MCW interface*, Registers). The revision names the function that software
+sees, so release 2.4, which keeps release 2.3's function, keeps 0x02. The field comes from
+``mcw_revision``, a wrapper of eight bit cells in the register unit, whose parameter ``VALUE`` gives
+the revision. Each bit is one tie cell
 instantiated in the RTL, a ``TIEHIx1_ASAP7_75t_R`` for a 1 and a ``TIELOx1_ASAP7_75t_R`` for a 0,
 named ``u_regs.u_revision.g_bit[i].g_one.u_tie`` or ``u_regs.u_revision.g_bit[i].g_zero.u_tie``,
 and each drives one input of the register read multiplexer.
@@ -711,8 +713,8 @@ dont_touch on the tie cells again before the floorplan stage's tie repair (``flo
 which would otherwise replace each tie with a new one beside its load. Each bit thus stays a cell of
 its own beside the multiplexer.
 
-A later revision changes only the bits that differ. The loads of each such bit move to the tie of
-the other polarity in the spare group nearest the load, so that only vias and wires change, and the
+A later revision made in metal only changes only the bits that differ. The loads of each such bit
+move to the tie of the other polarity in the spare group nearest the load, so that only vias and wires change, and the
 old tie cell stays in place on its net, which keeps no load and no wire. One tie a bit is enough,
 because every group has both polarities at hand. A pair of ties a bit would not help, since the tie repair leaves an unloaded tie without a
 net, placed anywhere (*Topix-MCW design review*, S3).
@@ -897,7 +899,9 @@ join an existing run. The clears run gained the queued-merge case, which lengthe
 expected name and revision field stand once, in the reference model (``ID_NAME`` and
 ``ID_REVISION``), so a new revision changes one line there. With the revision field's tie cells at
 0x02 in a scratch copy of the RTL, the idle run fails on both of its reads of ``ID``. In the sign-off
-run above, the twelve runs took 6.9 s of simulation together.
+run above, the twelve runs took 6.9 s of simulation together. From release 2.4 the testbench is
+release 2.3's, the one that ECO 2 brought (Engineering changes, Changes in metal only (ECO 2)), and it
+is locked again.
 
 Engineering changes
 -------------------
@@ -967,23 +971,30 @@ the clock tree and the scan chain.
 Changes in metal only (ECO 2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-ECO 2 makes release 2.3 on each grade's routed release-2.2 database and changes only metal and vias,
-by rewiring the spare cells and the revision field (see Spare cells and the revision field). It sets
-the revision to 0x02, changes the reset value of ``ADMIT_THRESHOLD`` in bits 5 and 6, and ends a
-write to a read-only register with ``pslverr``. The function is specified in *Topix-MCW interface*,
-Release 2.3, and every other cycle at the ports is that of release 2.2.
+ECO 2 made release 2.3 on each grade's routed release-2.2 database and changed only metal and vias,
+by rewiring the spare cells and the revision field (see Spare cells and the revision field). It set
+the revision to 0x02, changed the reset value of ``ADMIT_THRESHOLD`` from 160 to 192 in bits 5 and 6,
+and ended a write to a read-only register with ``pslverr`` (*Topix-MCW interface*,
+Release 2.3 (ECO 2)). Every other cycle at the ports stayed that of release 2.2.
 
-As for ECO 1, the change to the RTL, the model and the testbench is a patch, ``eco/eco2.patch``,
-that make applies to a copy of the sources under ``build/eco2/src`` (``build/1g2/eco2/src`` for the
-1.2 GHz grade). The bench list keeps its twelve runs, the sign-off command's limit: the copy's
-``errors`` run expects ``pslverr`` on its writes to the read-only registers and ends with a new
-``registers`` test, which reads the revision and the threshold after each reset alone and both, and
-writes every register in the cycles of a core reset swept across the write and right after it, each
-case of *Topix-MCW interface*, Release 2.3 (ECO 2). The copy's bench passes (``make eco2-bench``:
-bench, coverage and the mutants, 27 of 30 and 16 of 20 caught, the seven survivors of release 2.2),
-and the patched bench fails on release 2.2's RTL (the ID, the threshold after a core reset and the
-read-only write's ``pslverr``). The copy is synthesized for the equivalence checks of the ECO's
-layout.
+From release 2.4 the sources hold the change, as release 2.0 took in ECO 1: the RTL, the reference
+model and the testbench are those that ECO 2's patch made, and make builds both grades from them with
+no patch applied. The patch, the make targets that applied it and built the ECO's layouts, and the
+ECO's sign-off configurations are gone. The ECO scripts stay as the method for the next change after
+masks, and no make target reaches them: the three scripts above, and for a change in metal only
+``flow/eco2.tcl``, ``flow/eco2_route.tcl``, ``flow/eco2_load.tcl``, ``flow/eco2_paths.tcl`` and
+``scripts/def_splice.py``, described below as ECO 2 used them. Release 2.3's ECO layouts are rebuilt
+from commit 18ab441 (check it out, then ``make signoff``).
+
+In release 2.3, as for ECO 1, the change to the RTL, the model and the testbench was a patch that
+make applied to a copy of the sources. The bench list kept its twelve runs, the sign-off command's
+limit: the copy's ``errors`` run expects ``pslverr`` on its writes to the read-only registers and ends
+with a ``registers`` test, which reads the revision and the threshold after each reset alone and both,
+and writes every register in the cycles of a core reset swept across the write and right after it,
+each case of *Topix-MCW interface*, Writes and the core reset. In run release-2.3 that bench passed
+with coverage and the mutants in the sign-off of each grade's ECO layout (27 of 30 and 16 of 20
+caught). It fails on release 2.2's RTL (the ID, the threshold after a core reset and the read-only
+write's ``pslverr``). The copy was synthesized for the equivalence checks of the ECO's layout.
 
 The layout change is not made by the steps above, which add and place cells and take the fill out.
 ``flow/eco2.tcl`` opens the grade's routed release-2.2 database, finds every object by query, clears
@@ -1012,8 +1023,9 @@ write to a read-only word the error register's D = ~mapped OR (w[9:7] all 0 AND 
 
 No instance is added, removed, moved or resized, and the fill stays as it is. The ECO's database is
 read back from the spliced DEF, which carries no dont_touch: ``flow/eco2_load.tcl`` sets it again on the
-free spares, their tie nets and the revision ties, and the spares check of the ECO's database
-(``make eco2-spares``) holds the taken spares free of it and the rest as release 2.2 left them.
+free spares, their tie nets and the revision ties. In release 2.3 the spares check
+(``flow/report_spares.tcl``) on the ECO's database held the taken spares free of it and the rest as
+release 2.2 left them.
 
 When the router routes a few nets on a routed database, it also moves neighbouring wires and clock
 trunks, whatever their wire type, and in metal only a hold or clock loss cannot be repaired with
@@ -1021,16 +1033,16 @@ cells (*Topix-MCW design review*, S2). ECO 2 therefore routes only the changed n
 method. In a scratch session read from the DEF, every other net is made special with its shapes, so
 that the router keeps it as it is, the changed nets are routed, and their new wiring is spliced into
 the patched DEF (``flow/eco2_route.tcl``, ``scripts/def_splice.py``, which stops when a net's
-connections differ between the two files or a net of two pins or more has no wiring). The ECO's
-make recipe holds the goal on ``nets_rerouted`` to the number of nets that the ECO lists, and
-``make eco2-paths`` reads the slack through every changed net before and after, in both modes.
+connections differ between the two files or a net of two pins or more has no wiring). In release
+2.3 the build held the goal on ``nets_rerouted`` to the number of nets that the ECO lists, and
+``flow/eco2_paths.tcl`` read the slack through every changed net before and after, in both modes.
 
-Each grade has a sign-off configuration of its own for the ECO, ``signoff/topix_mcw_eco2.toml`` and
-``signoff/topix_mcw_1g2_eco2.toml``. Each includes the same locked limits and a ``[frozen]`` table
-that keeps the base layers, ports, pins, pin order, outline and clock tree, each with its reason. Its
-goals are zero on ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized``, and at
-most the number of nets that the ECO changes on ``nets_rerouted``, so that a moved neighbour fails
-the run. The sign-off command's frozen check judges the metal-only rule.
+In release 2.3 each grade had a sign-off configuration of its own for the ECO. Each included the same
+locked limits and a ``[frozen]`` table that keeps the base layers, ports, pins, pin order, outline
+and clock tree, each with its reason. Its goals were zero on ``cells_added``, ``cells_removed``,
+``cells_moved`` and ``cells_resized``, and at most the number of nets that the ECO changes on
+``nets_rerouted``, so that a moved neighbour fails the run. The sign-off command's frozen check
+judged the metal-only rule. A later change in metal only gets a configuration of the same kind.
 
 A change that cannot be made in metal, because no spare of the needed kind is near enough or because
 only a resize would meet timing, is recorded with its case, and the gate mix or the grid of a later
@@ -1100,3 +1112,7 @@ bytes as run release-2.2's, and passed the whole sign-off of each of the four la
 release bars and all eight own checks on each; ECO 2 reads +56.6 ps and +23.4 ps of setup at SS in
 ``func`` and +13.0 ps and +12.2 ps of hold at FF (1.0 and 1.2 GHz), with no cell added, removed,
 moved or resized.
+
+Release 2.4 is in progress. Commit 6028942 folds ECO 2 into the sources (Engineering changes,
+Changes in metal only (ECO 2)), and from there ``make signoff`` builds and signs off the two grades'
+own layouts.

@@ -1,7 +1,4 @@
-# Functional ECO on the routed database: the patch of scripts/eco_cone.py goes into the routed
-# release database; every cell that the patch does not touch keeps its place, and only the nets whose
-# pins change are routed again.
-#
+# Functional ECO: the patch of scripts/eco_cone.py made on the routed release database
 # The environment gives ODB (the routed database), PATCH (the cone file), OUT (the results folder),
 # SLOW_LIBS and FAST_LIBS, SDC (the flow's constraints), DONT_USE (the flow's barred cells after the
 # clock tree), PLATFORM_DIR, FILL_CELLS, ROUTE_ARGS (words

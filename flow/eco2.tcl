@@ -1,26 +1,9 @@
 # ECO 2 in metal only, first part: the connections (Topix-MCW specification, Changes in metal only)
+# Environment: ODB; OUT, the folder for eco2_patched.odb and .def, the changed nets (eco2_nets.txt)
+# and the spares taken (eco2_spares.txt); REPORT, the record of the change; MAX_DISTANCE (um) bounds
+# how far a spare may lie from the logic that it serves.
 #
-# On the routed release-2.2 database, and in metal only: no instance is added, removed, moved or
-# resized. Every object is found by query: the registers by name, their output and data nets by pin,
-# the core reset's nets by tracing its tree from the reset synchronizer's bypass cell (the one with the
-# fewest loads near the register), the spare gates by the wire that they add (from their group to
-# the load and to the nearest pin of each net that they join), the ties by the group nearest their
-# load. Each spare that the change takes has its dont_touch cleared
-# before it is connected. The change (Topix-MCW interface, Release 2.3):
-#   - ID[1:0]: the load of revision bit 0 moves to the tie-low, and that of bit 1 to the tie-high, of
-#     the spare group nearest the load, so the field reads 0x02; the field's own tie cells stay in
-#     place on their nets, which have no load and no wire now;
-#   - ADMIT_THRESHOLD's reset value 160 -> 192: bit 5 takes D & ~rst and bit 6 takes D | rst, on the
-#     data pin of each register, whose D is rst ? reset value : next value;
-#   - a write to a read-only word (0 ID, 3 FREE_CELLS, 4 STATUS) sets the error register with the
-#     decode ~w[9] & .. & ~w[3] & ((~w[2] & w[1] & w[0]) | (~w[1] & ~w[0])) & bus_write, added into
-#     its data pin (~mapped) by an AND-OR.
-# The wires of every net whose pins change are taken off; flow/eco2_route.tcl routes those nets
-# alone. Writes OUT/eco2_patched.odb and .def, the changed nets (OUT/eco2_nets.txt), the spares
-# taken (OUT/eco2_spares.txt) and a record of the change (REPORT).
-#
-# The environment gives ODB, OUT and REPORT; MAX_DISTANCE (um) bounds how far a spare may lie from
-# the logic that it serves.
+# The routed release-2.2 database. In metal only, no instance is added, removed, moved or resized.
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -166,6 +149,7 @@ proc take {kind x y nets} {
     error [format "eco2: no free spare %s within %.0f um of %.1f,%.1f" $kind $max_distance $x $y]
   }
   dict set taken [plain [$best getName]] [format "%.1f um from the load, %.1f um of added wire" $best_d $best_cost]
+  # dont_touch comes off each spare that the change takes, before it is connected
   $best setDoNotTouch 0
   return $best
 }
@@ -279,9 +263,12 @@ proc reset_net {polarity x y} {
   return $best
 }
 
+# the change (Topix-MCW interface, Release 2.3 (ECO 2))
 note "ECO 2 on [file tail $::env(ODB)]: spares taken (output net, spare cell, input pins)"
 
-# --- ID[1:0]: the revision field's loads to the APB group's ties ---------------------------------
+# --- ID[1:0] -------------------------------------------------------------------------------------
+# The load of revision bit 0 moves to the tie-low, and that of bit 1 to the tie-high, of the spare
+# group nearest the load, so the field reads 0x02.
 foreach {bit value} {0 0 1 1} {
   set tie ""
   foreach pattern [list "u_regs.u_revision.g_bit\[$bit\].g_one.u_tie" "u_regs.u_revision.g_bit\[$bit\].g_zero.u_tie"] {
@@ -321,7 +308,9 @@ foreach {bit value} {0 0 1 1} {
   note [format "  revision bit %d: %s left with no load on %s" $bit [plain [$tie getName]] [$old getName]]
 }
 
-# --- ADMIT_THRESHOLD's reset value ---------------------------------------------------------------
+# --- ADMIT_THRESHOLD's reset value, 160 to 192 ---------------------------------------------------
+# On the data pin of each register, whose D is rst ? reset value : next value, bit 5 takes D & ~rst
+# and bit 6 takes D | rst.
 foreach {bit op} {5 clear 6 set} {
   set flop [register "u_regs.admit_threshold\[$bit\]"]
   lassign [centre $flop] x y
@@ -340,6 +329,9 @@ foreach {bit op} {5 clear 6 set} {
 }
 
 # --- the error of a write to a read-only word ----------------------------------------------------
+# A write to word 0 (ID), 3 (FREE_CELLS) or 4 (STATUS) sets the error register with the decode
+# ~w[9] & .. & ~w[3] & ((~w[2] & w[1] & w[0]) | (~w[1] & ~w[0])) & bus_write, added into its data pin
+# (~mapped) by an AND-OR.
 set err [register u_regs.bus_err]
 lassign [centre $err] x y
 set q {}
@@ -376,7 +368,7 @@ dict for {name d} $taken {
 }
 close $spares
 
-# the wires of every changed net come off; the nets are routed again alone
+# the wires of every changed net come off; flow/eco2_route.tcl routes those nets alone
 set nets [open $::env(OUT)/eco2_nets.txt w]
 set count 0
 foreach name [lsort [dict keys $changed]] {

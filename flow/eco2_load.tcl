@@ -1,6 +1,5 @@
-# ECO 2 in metal only, last part: the spliced DEF becomes the fill stage's database of the flow's
-# eco2 variant, whose final report, netlist, parasitics and GDS the flow then writes.
-# The environment gives LEFS (technology LEF first), DEF, ODB, MIN_LAYER and MAX_LAYER.
+# ECO 2 in metal only, last part: the spliced DEF read back into a database (ODB) at the fill stage
+# Environment: LEFS (technology LEF first), DEF, ODB, MIN_LAYER and MAX_LAYER.
 foreach lef $::env(LEFS) {
   read_lef $lef
 }

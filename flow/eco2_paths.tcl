@@ -1,8 +1,6 @@
-# Slack of the paths that ECO 2 touches, on one database: the worst setup path at the slow corner and
-# the worst hold path at the fast corner through each net that the ECO changes (those of the start
-# database that it keeps, and its new ones), with the design's worst slacks. Run on the release-2.2
-# database and on the ECO's, with the ECO's list of changed nets, it gives the before and after.
-# The environment gives ODB, SPEF, SDC, NETS, SLOW_LIBS, FAST_LIBS, PLATFORM_DIR and REPORT.
+# Slack of the paths that ECO 2 touches, on one database
+# Environment: ODB, SPEF, SDC, NETS (the ECO's list of changed nets; run on the release-2.2 database
+# and on the ECO's, it gives the before and after), SLOW_LIBS, FAST_LIBS, PLATFORM_DIR and REPORT.
 define_corners slow fast
 foreach corner {slow fast} {
   foreach lib $::env([string toupper $corner]_LIBS) {
@@ -26,6 +24,9 @@ puts $report [format "%-48s %12s %12s" net "setup (SS)" "hold (FF)"]
 set channel [open $::env(NETS)]
 set names [split [string trim [read $channel]] "\n"]
 close $channel
+# The worst setup path at the slow corner and the worst hold path at the fast corner through each
+# net that the ECO changes (those of the start database that it keeps, and its new ones, which are
+# not here on the start database), with the design's worst slacks above.
 foreach name $names {
   set net [get_nets -quiet $name]
   if {![llength $net]} {

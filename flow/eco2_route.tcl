@@ -1,13 +1,8 @@
 # ECO 2 in metal only, second part: only the changed nets are routed (held-net method)
+# Environment: LEFS (technology LEF first), DEF (the patched DEF), NETS (the changed nets, one a
+# line), OUT_DEF, DRC_REPORT, MIN_LAYER and MAX_LAYER.
 #
-# A scratch session from the patched DEF: every other signal and clock net becomes special, its
-# wires copied shape for shape into special wires, so that the router neither routes nor moves
-# them; the changed nets, which have no wire, are routed globally and in detail. The routed DEF of
-# the scratch session gives only those nets' wiring to scripts/def_splice.py, which puts it into the
-# patched DEF; all other wiring stays as it was.
-#
-# The environment gives LEFS (technology LEF first), DEF (the patched DEF), NETS (the changed nets,
-# one a line), OUT_DEF, DRC_REPORT, MIN_LAYER and MAX_LAYER.
+# a scratch session from the patched DEF
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
@@ -24,6 +19,8 @@ foreach name [split [string trim [read $channel]] "\n"] {
 }
 close $channel
 
+# Every other signal and clock net becomes special, its wires copied shape for shape into special
+# wires, so that the router neither routes nor moves them.
 set held 0
 set shapes 0
 set itr [odb::dbWireShapeItr]
@@ -54,6 +51,7 @@ foreach net [$block getNets] {
 }
 puts "eco2 route: $held nets held as special wiring ($shapes shapes), [dict size $changed] nets to route"
 
+# the changed nets, which have no wire, routed globally and in detail
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
 global_route -verbose
 detailed_route -output_drc $::env(DRC_REPORT) -no_timing -verbose 1
@@ -70,5 +68,7 @@ dict for {name _} $changed {
 if {[llength $unrouted]} {
   error "eco2 route: [llength $unrouted] changed nets have no wire: $unrouted"
 }
+# scripts/def_splice.py takes only the changed nets' wiring from this DEF into the patched DEF; all
+# other wiring stays as it was
 write_def $::env(OUT_DEF)
 puts "eco2 route: written $::env(OUT_DEF)"

@@ -1,23 +1,4 @@
-# Input port paths against the hand-off views' bounds, on the routed database after the threshold
-# stage (flow/vt_swap.tcl) and before the filler cells.
-#
-# The views' check counts each input budget for setup from the latest register of the tree and for
-# hold from the earliest, where the constraints count both from a register near the mean arrival.
-# The hold cells that the earliest register needs on a request field cost setup at SS, and the check
-# takes that setup from the latest register. Here each input whose setup, counted the views' way,
-# is below SETUP_MARGIN gets the cells of its worst path moved a flavor faster, one cell at a time.
-# A hold buffer of a faster flavor loses about four times as much delay at SS as at FF, so the
-# port keeps most of its hold. A flavor has the same footprint, pins and wiring, so no cell moves
-# and no wire changes. The check's own model reads 41 to 48 ps less setup at the core inputs than
-# this bound (release 2.1, 1.2 GHz grade), and SETUP_MARGIN covers that.
-#
-# Outputs get the same treatment after the inputs. The check counts an output budget for setup from
-# the earliest register of the tree at SS and for hold from the latest at FF, with the derates, and
-# takes the latest launch with no credit for the common clock path. Here that bound is the port's
-# latest arrival against the earliest register's clock, and the cells that can move are those of the
-# path to the port with the latest arrival, from its launch register on. The check's own model reads
-# 1.7 to 2.4 ps more setup at the core outputs than this bound (release 2.2, 1.2 GHz grade).
-#
+# Port paths against the hand-off views' bounds, between the threshold stage and the filler cells
 # Environment: ODB (in), OUT (the database written), REPORT, SLOW_LIBS, FAST_LIBS, PLATFORM_DIR,
 # TIMING_SDC (the functional constraints), PORTS (patterns of the inputs whose budgets the views'
 # check holds), FLAVORS (slowest first: "R L" or "R L SL"), SETUP_MARGIN and HOLD_MARGIN (ps, the
@@ -48,8 +29,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 set flavors $::env(FLAVORS)
+# The check's own model reads 41 to 48 ps less setup at the core inputs than this script's bound
+# (release 2.1, 1.2 GHz grade), and SETUP_MARGIN covers that.
 set setup_margin $::env(SETUP_MARGIN)
 set hold_margin $::env(HOLD_MARGIN)
+# The check's own model reads 1.7 to 2.4 ps more setup at the core outputs than this script's bound
+# (release 2.2, 1.2 GHz grade).
 set output_margin $::env(OUTPUT_MARGIN)
 set db [ord::get_db]
 set report [open $::env(REPORT) w]
@@ -59,7 +44,8 @@ proc say {text} {
   puts $text
 }
 
-# the next faster flavor of a master, or "" when there is none
+# The next faster flavor of a master, or "" when there is none. A flavor has the same footprint,
+# pins and wiring, so no cell moves and no wire changes.
 proc faster {master} {
   global flavors db
   if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem flavor]} { return "" }
@@ -95,7 +81,9 @@ while {[gets $source line] >= 0} {
 }
 close $source
 
-# latest late arrival (SS) and earliest early arrival (FF) at the register clock pins of each clock
+# Latest late arrival (SS) and earliest early arrival (FF) at the register clock pins of each clock.
+# The views' check counts each input budget for setup from the latest register of the tree and for
+# hold from the earliest, where the constraints count both from a register near the mean arrival.
 set latest {}
 set earliest {}
 foreach clock [lsort -unique [lmap {port item} $inputs {dict get $item clock}]] {
@@ -163,6 +151,9 @@ set start_setup [worst_slack -max -scene slow]
 set start_hold [worst_slack -min -scene fast]
 say [format "start: setup %.1f ps at SS, hold %.1f ps at FF" $start_setup $start_hold]
 
+# The hold cells that the earliest register needs on a request field cost setup at SS, and the check
+# takes that setup from the latest register, so each input short of SETUP_MARGIN counted that way gets
+# the cells of its worst path moved a flavor faster.
 # The scan inputs are timed here through the SI pins with the tester's budget, which the shift mode
 # holds, so only the interfaces of the views' check are taken.
 set short {}
@@ -180,7 +171,8 @@ set short [lsort -real -index 1 $short]
 say [format "inputs below %.1f ps of setup from the latest register: %d" $setup_margin [llength $short]]
 
 # Each move is the candidate that closes the port's setup with the least hold lost, or failing
-# that, the one with the most setup per ps of hold.
+# that, the one with the most setup per ps of hold. A hold buffer of a faster flavor loses about four
+# times as much delay at SS as at FF, so the port keeps most of its hold.
 set moved {}
 foreach entry $short {
   set port [lindex $entry 0]
@@ -225,7 +217,9 @@ foreach entry $short {
 }
 
 # Earliest register clock at SS and latest at FF of each output's clock, derated, from the
-# latency report of each scene
+# latency report of each scene. The check counts an output budget for setup from the earliest
+# register of the tree at SS and for hold from the latest at FF, with the derates, and takes the
+# latest launch with no credit for the common clock path.
 proc latency {clock scene} {
   with_output_to_variable text { report_clock_latency -clocks [get_clocks $clock] -scenes $scene }
   if {![regexp {rise -> rise.*?-+\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $text -> first last]} {
@@ -242,7 +236,8 @@ foreach clock [lsort -unique [lmap {port item} $outputs {dict get $item clock}]]
          [dict get $out_earliest $clock] [dict get $out_latest $clock]]
 }
 
-# setup and hold of an output with its budget counted the views' way
+# setup and hold of an output with its budget counted the views' way: the port's latest arrival
+# against the earliest register's clock
 proc output_setup {port} {
   global outputs out_earliest uncertainty
   set item [dict get $outputs $port]

@@ -1,22 +1,5 @@
-# Spare cell groups, created after the first global placement and before scan stitching
+# Spare cell groups, made after the first global placement and before scan stitching
 # (Topix-MCW specification, Spare cells and the revision field)
-#
-# Sites by query: a regular grid over the standard-cell area, about 30 um apart, that skips the
-# macros and their keep-outs (a grid site near a macro moves up to 10 um to leave it, except into the
-# row of data macros); one group at mid-height in each channel between two data macros; one group
-# beside the APB slave, counters and register read multiplexer, at the centre of the register
-# unit's registers (placed again after the global placement with pins, flow/spares_apb.tcl). A group
-# holds the gate mix of flow/spare_mix.tcl, one scan flop and a tie-low and a tie-high cell; a
-# channel group holds one gate of each kind, and the APB group a second scan flop, on pclk, for the
-# APB slave. Each gate input is tied, alternately by pin, to the group's tie-low and tie-high cell;
-# outputs stay unconnected.
-#
-# Gates and ties are FIXED (FIRM in the database, FIXED in DEF) and dont_touch (instances and tie
-# nets), so that no repair, buffer removal or tie repair touches them. The flops are FIXED only: a
-# dont_touch flop stops the scan stitching and the tree builder. A flop's D is tied low, SE is on
-# scan_en and its clock pin on the core clock clk (the APB group's second on pclk), a sink of the
-# free-running tree; the location stitcher puts it into its region's chain (the pclk flop into the
-# APB slave's chain).
 # The flow sources its hooks inside a procedure: the variables that the procedures below share are
 # global.
 global block dbu pitch keepout nudge group_width tie_lo_master tie_hi_master flop_master spare_mix \
@@ -26,6 +9,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] spare_mix.tcl]
 
+# a regular grid over the standard-cell area, about 30 um apart
 set pitch 30.0
 # keep-out around a macro, and how far a grid site may move to leave it (um)
 set keepout 2.0
@@ -171,6 +155,7 @@ proc place_group {name x y masters} {
       $inst setPlacementStatus PLACED
       $inst setOrient [$row getOrient]
       $inst setLocation $at [lindex [$row getOrigin] 1]
+      # FIRM in the database is FIXED in DEF
       $inst setPlacementStatus FIRM
       set box [$inst getBBox]
       lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -214,6 +199,7 @@ proc make_group {name x y small} {
     }
   }
   lappend masters [list spare_${name}_dff [master $flop_master]]
+  # the APB group's second flop is on pclk, for a change in the APB slave
   if {$name eq "apb"} {
     lappend masters [list spare_${name}_dff_pclk [master $flop_master]]
   }
@@ -225,8 +211,14 @@ proc make_group {name x y small} {
   set high [odb::dbNet_create $block spare_${name}_hi]
   [[$block findInst spare_${name}_tielo] findITerm L] connect $low
   [[$block findInst spare_${name}_tiehi] findITerm H] connect $high
+  # Gates and ties carry dont_touch (instances and tie nets), so that no repair, buffer removal or
+  # tie repair touches them.
   foreach inst $insts {
     set inst_name [$inst getName]
+    # A flop is FIXED only: a dont_touch flop stops the scan stitching and the tree builder. Its D is
+    # tied low, SE is on scan_en and its clock pin on clk (the APB group's second on pclk), a sink of
+    # the free-running tree; the location stitcher, which runs after this script, puts it into its
+    # region's chain (the pclk flop into the APB slave's chain).
     if {$inst_name in [list spare_${name}_dff spare_${name}_dff_pclk]} {
       [$inst findITerm D] connect $low
       [$inst findITerm SE] connect $scan_en_net
@@ -237,6 +229,7 @@ proc make_group {name x y small} {
       $inst setDoNotTouch 1
       continue
     }
+    # inputs alternately on the tie-low and the tie-high, by pin; the output stays unconnected
     set pin 0
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
@@ -349,7 +342,7 @@ for {set j 0} {$j < $lines} {incr j} {
   }
 }
 
-# channel groups: between two data macros whose facing edges leave a channel of rows
+# channel groups: at mid-height between two data macros whose facing edges leave a channel of rows
 set data_macros [lsort -real -index 0 $data_macros]
 set channel 0
 for {set m 1} {$m < [llength $data_macros]} {incr m} {

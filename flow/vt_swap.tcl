@@ -1,13 +1,4 @@
 # Threshold-voltage closure on the routed database, the last stage before the final report.
-#
-# Setup is judged as sign-off judges it: wires extracted from the routes, and the constraints read
-# after them, so that the port budgets count from the register nearest the mean clock arrival with
-# those wires. Each cell of a path below its margin moves one flavor faster (RVT to LVT, LVT to
-# SLVT where the grade allows it), a round at a time, until every path keeps its margin or no cell
-# is left to move. A flavor has the same footprint, pins and wiring, so no cell moves and no wire
-# changes. A cell whose hold slack is within HOLD_ROOM of the hold margin is left as it is, and a round
-# that takes hold at FF below the margin, or below where it started, is taken back.
-#
 # Environment: ODB (in), OUT (the database written), REPORT, SLOW_LIBS, FAST_LIBS, PLATFORM_DIR,
 # TIMING_SDC (the functional constraints; scan paths are timed there too, through the SI pins),
 # FLAVORS (the flavors allowed, slowest first: "R L" or "R L SL"),
@@ -23,6 +14,9 @@ foreach corner {slow fast} {
 read_db $::env(ODB)
 source [file join [file dirname [info script]] layer_rc.tcl]
 
+# Setup is judged as sign-off judges it: wires extracted from the routes, and the constraints read
+# after them, so that the port budgets count from the register nearest the mean clock arrival with
+# those wires.
 set spef [file rootname $::env(REPORT)].spef
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $spef
@@ -36,6 +30,7 @@ read_sdc $::env(TIMING_SDC)
 set_case_analysis 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
+# RVT to LVT, and LVT to SLVT where the grade allows it
 set flavors $::env(FLAVORS)
 set setup_margin $::env(SETUP_MARGIN)
 set port_margin $::env(PORT_MARGIN)
@@ -48,7 +43,8 @@ proc say {text} {
   puts $text
 }
 
-# the next faster flavor of a master, or "" when there is none
+# The next faster flavor of a master, or "" when there is none. A flavor has the same footprint,
+# pins and wiring, so no cell moves and no wire changes.
 proc faster {master} {
   global flavors db
   if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem flavor]} { return "" }
@@ -95,8 +91,9 @@ for {set round 1} {$round <= $::env(ROUNDS)} {incr round} {
       set master [[$odb_inst getMaster] getName]
       set to [faster $master]
       if {$to eq ""} continue
-      # hold at FF through the cell's pins, with room for the faster flavor: its outputs for the
-      # paths that it drives, its inputs for a register's own hold time
+      # Hold at FF through the cell's pins, with room for the faster flavor: its outputs for the
+      # paths that it drives, its inputs for a register's own hold time. A cell whose hold slack is
+      # within HOLD_ROOM of the hold margin is left as it is.
       set hold_ok 1
       foreach out [get_pins -of_objects $inst] {
         set min_slack [get_property $out slack_min]
