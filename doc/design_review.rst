@@ -509,3 +509,154 @@ release-2.2 database of the 1.0 GHz grade only the 32 listed nets and the two re
 changed, no cell moved or changed master, every changed net is connected in the extracted
 parasitics, and the router's check of the ECO's layout found no violation. The review ran no bench,
 equivalence check or sign-off on the ECO.
+
+Power recovery (release 2.4)
+----------------------------
+
+One reviewer read the requirements, the plan for release 2.4 (power recovery), the block's
+specification and records at release 2.3 and the sign-off command's notes on power, and worked the
+cases W1 to W5 through them. Each is fixed in the plan (*Topix-MCW specification*, Power recovery
+(release 2.4)). The 10% targets (23.28 and 29.10 mW) and the idle ratio after the change (about 12.4%
+and 12.3% if the whole cut comes off full load) were recomputed and hold.
+
+The RTL measures P1 to P3 were then reviewed, before the layout was built, by a reviewer who had no
+part in them, from the requirements, the plan, the changed sources against release 2.3's, the locked
+bench and release 2.3's records. The reviewer read the three changed units, ran a lint of the RTL, a
+random comparison of each changed unit with release 2.3's on the same inputs (1.2 million cycles of
+the register unit, 2 million of a free pool and 1 million of the writer, every port and changed
+register compared at every edge, no mismatch), the locked bench's twelve runs with a probe in the
+register unit, an open synthesis of the three units for area, and the comparison again with single
+enables edited. The reviewer ran no layout, placed timing, clock tree, idle-power check or sign-off
+check, so the timing, skew and power figures of R24-1 to R24-9 are estimates. Findings R24-1 to
+R24-9 are that review's, against its first version of the measures; the fixes are in the measures as
+built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 17 7
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - run
+     - status
+   * - W1
+     - In the sustained window both rates are 1.000, so holding the read path saves nothing. On the
+       write side the 512 data pins of the bank not written draw about 0.31 mW at 1.0 GHz (0.38 mW at
+       1.2 GHz), with at most 0.24 mW more in their delay chains, so a register per bank recovers 1.2
+       to 2% for 512 scan flops (about 190 um2), which takes the 1.2 GHz grade to about 53.0% at the
+       floorplan, while the flops' and clock buffers' flavor was not measured.
+     - serious
+     - The read half is dropped; the write half is not taken (it saves less than it costs in area);
+       every measure that adds cells is counted against the 1.2 GHz grade's 200 um2; the flavor of
+       clocked cells is a measured class (RVT already).
+     - the breakdown of run release-2.3; the floorplan check of both grades
+     - open
+   * - W2
+     - An offset of tree buffers that replaces the data macros' hold chains scales with insertion
+       delay: 33 to 41 ps at FF becomes 60 to 74 ps at SS, on top of 44.0 ps of skew, past 80 ps.
+     - serious
+     - The SS skew headroom is budgeted once between offsets and tree changes; the measures take no
+       offset, and the headroom goes to the new gate level of P1 to P3.
+     - the own skew check at SS, TT and FF and sign-off ``clocks``, both grades
+     - open
+   * - W3
+     - A flavor swap or downsize for power held only to the flat floors reverts the port-path buffers
+       that the views need, passes the floors and misses the views by up to about 30 ps; trimming a
+       port's delay cells to the +11.9 ps hold floor leaves the views' input hold at about -4 to -6 ps.
+     - serious
+     - Port paths keep the views' margins (50 ps input setup, 2 ps output setup, 18 ps of flat input
+       hold); any power resize runs before the threshold and port-path stages; the views check of both
+       grades runs with every measure.
+     - ``make views`` in both grades
+     - open
+   * - W4
+     - Release 2.3 catches 27 of 30 mutants (bar 26) and 16 of 20 in control logic (bar 14). A new
+       gate enable that a mutant opens more often changes no port, and the locked bench cannot gain a
+       test, so two such survivors fail ``mutants`` in both grades.
+     - serious
+     - An RTL measure is adopted only after lock, design, bench, coverage and mutants pass on it in
+       both grades; each new gate is the register's load condition in place of a hold multiplexer.
+     - ``signoff run --only lock,design,bench,coverage,mutants``, both grades
+     - open
+   * - W5
+     - The power table gives one total an instance: a flop's clock-pin share, how often a register was
+       clocked or loaded and the unit of an inserted cell cannot be read from it.
+     - moderate
+     - The breakdown reads the workload's activity over the same window, prices clock pins with each
+       flavor's clock-pin energy and assigns inserted cells through the registers that they drive.
+     - ``make power-breakdown``; the tables of run release-2.3 sum to the sign-off figures
+     - closed: commit 3c55142, both grades within 0.001%
+   * - R24-1
+     - All 162 new gates took the free-running clock, so their clock pins toggled in every idle cycle:
+       by the reviewer's estimate idle power rose by 0.80 to 0.94 mW, to 15.4 to 16.7% of the new
+       full load at 1.0 GHz and 15.2 to 16.4% at 1.2 GHz.
+     - serious
+     - Each new gate hangs below the unit's gate of release 2.3 (``u_count_gate``, the pool's gate,
+       the descriptor gate), whose enable holds the new ones and stays shut in idle.
+     - the idle-power check of both grades
+     - open
+   * - R24-2
+     - The mutants run passed with 15 of 20 in control logic against 14; the new survivor was a free
+       pool group's accept stuck at 0 (cells lost from the vector while the count still counts them).
+       The counters' high halves never step in the locked bench (at most 4,430 counts), so a mutant
+       drawn in a high half's own gate or increment survives.
+     - moderate
+     - Each counter is one 32-bit register behind one gate (``DRIVE`` 2, one buffer level below it),
+       so the high half has no logic of its own. The free-vector gates are kept for their saving, and
+       the group's accept stuck at 0 stays a listed survivor that the locked bench cannot catch.
+     - ``signoff run --only lock,design,bench,coverage,mutants``, both grades
+     - open
+   * - R24-3
+     - An enable needs 44 to 68 ps of setup at a gate against 16 to 26 ps at a flop. At 1.2 GHz the
+       free vector's refill and accept terms (+78.0 and +87.8 ps at the flops in release 2.3) and the
+       reset into the new gates (+81.6 ps) would land near or below +15 ps at the gates.
+     - moderate
+     - Each group judges a free into it from its own sixteen bits (16-to-1 in place of 256-to-1). The
+       reset keeps its one synchronizer flop; the layout decides whether it needs a copy.
+     - setup at SS in ``func`` at global route and sign-off, both grades
+     - open
+   * - R24-4
+     - The counters and FIFO entries, written as one array from several gated clocks, gave lint
+       warnings, and an open synthesis left them as memories with incompatible write clocks.
+     - moderate
+     - Each counter and each entry is a register of its own in its generate block, assigned to the
+       array.
+     - synthesis of both grades; ``design`` and ``rtl``
+     - open
+   * - R24-5
+     - The FIFO entry's enable held ``~rst``, whose widening changes no port (1,000,000 cycles with 91
+       resets), and it was the one new gate that reset closes.
+     - minor
+     - The enable is the write into the entry alone; the entries hold no reset state.
+     - ``mutants``, both grades
+     - open
+   * - R24-6
+     - 2,515 flops move to about 160 small clusters, and the gate level below the units' gates takes a
+       share of the SS skew headroom (36 and 39.5 ps) that nothing had allotted.
+     - minor
+     - The measures take the headroom; no offset is taken (W2).
+     - the own skew check at SS, TT and FF and sign-off ``clocks``
+     - open
+   * - R24-7
+     - None: the gates add about 49 um2 and the logic about 6 um2 net, inside the 1.2 GHz grade's
+       200 um2.
+     - minor
+     - none needed
+     - the floorplan check of both grades
+     - open
+   * - R24-8
+     - None: every register takes release 2.3's value at every edge where its old clock loaded it, in
+       reset, in a refill and accept in one group, in the refused counter's step of two and in a clear
+       that meets an event; in scan shift every new gate is open.
+     - none
+     - none needed
+     - ``bench`` and ``crossings``
+     - open
+   * - R24-9
+     - The measures had no entry in the specification and no rows here.
+     - minor
+     - The specification's section on power recovery and this table.
+     - this commit
+     - closed

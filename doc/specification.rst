@@ -1048,6 +1048,110 @@ A change that cannot be made in metal, because no spare of the needed kind is ne
 only a resize would meet timing, is recorded with its case, and the gate mix or the grid of a later
 base is changed from it. Such a change is not made with new cells under the metal-only name.
 
+Power recovery (release 2.4)
+----------------------------
+
+Release 2.4 takes at least 10% of the standard-cell power at the sustained workload back in each grade
+(the sum of the power check's clock, sequential and combinational figures at TT): to at most 23.28 mW
+at 1.0 GHz and 29.10 mW at 1.2 GHz, from 25.87 and 32.34 mW in release 2.3 (run release-2.3), with
+release 2.3's function and every other target kept. The target is a goal on that sum in each grade's
+sign-off configuration.
+
+Breakdown
+~~~~~~~~~
+
+``make power-breakdown`` (``scripts/power_breakdown.py``) splits a sign-off run's power by unit, cell
+class and threshold flavor. The power check's instance table gives one total an instance, so the
+script reads the workload's activity over the same window: a flop's clock pin is priced from its CLK
+toggles and the Liberty clock-pin energy of its cell and flavor (1.09 fJ a cycle for ``SDFHx1`` in
+RVT, 1.13 fJ in LVT, at TT and a 20 ps slew), and the rest of the flop is its data power. A cell that
+the flow inserted or that synthesis named by number belongs to the unit of the registers, gates and
+macros that it drives. The classes sum to the sign-off figures within 0.001% on both release-2.3
+layouts; the tables are ``runs/power/release_2_3_1g0.txt`` and ``runs/power/release_2_3_1g2.txt``.
+
+=========================== ========== ==========
+class (mW, run release-2.3) 1.0 GHz    1.2 GHz
+=========================== ========== ==========
+clock tree buffers          4.457      5.553
+clock gates                 0.581      0.692
+flop clock pins             7.805      9.524
+flop data                   4.261      5.288
+hold cells                  1.403      1.933
+repair buffers              3.736      4.775
+logic                       3.583      4.526
+spare cells                 0.043      0.051
+total                       25.870     32.342
+=========================== ========== ==========
+
+The flops are RVT already (15,726 RVT and 542 LVT at 1.0 GHz; 14,509, 1,739 and 20 SLVT at 1.2 GHz,
+where the threshold and port-path stages made them faster for timing), and so are all clock tree
+buffers, so the flavor of clocked cells has little left to give. The registers that are clocked in
+cycles where they load nothing are the lever (1.0 GHz, flops a cycle):
+
+============================================ ====== ======= ======= ================
+register                                     flops  clocked changed clock pins (mW)
+============================================ ====== ======= ======= ================
+event counters (``u_regs.count``)             1,984 1,984.0    25.0 2.164
+free vectors (``u_pool.free_cells``)            512   476.5     2.0 0.520
+descriptor FIFO (``u_writer.fifo_record``)      208   208.0     4.7 0.227
+write, read and output data, staging          2,048 2,048.0 1,023.0 2.242
+============================================ ====== ======= ======= ================
+
+The data registers load new data every cycle at full load, so a gate saves nothing there. The counters
+shared one gate that opens on any event, and at full load some event comes every cycle; about 12.5 of
+the 62 counters count in a cycle. The free vector of a pool opens with the pool's gate, 0.93 of
+cycles, for one or two bits that change. The FIFO's entries load on the write of one of them.
+
+Measures
+~~~~~~~~
+
+Each measure below has its expected saving at 1.0 GHz (about 1.2 times as much at 1.2 GHz), its cost
+and the run that checks it. The two RTL measures keep every cycle at the ports of release 2.3, each
+new gate is the register's load condition in place of a hold multiplexer (a gate stuck open loads new
+data), and each new gate hangs below the unit's gate of release 2.3, which stays as it was, so that in
+idle the parents stay shut and the free-running tree keeps its pins.
+
+P1, gates for the counters and configuration registers (``mcw_regs``): one gate for each counter below
+the counters' gate, enabled on its event, a write to it and reset, and one for each configuration
+register, enabled on a write to it and reset. Expected saving: about 1.7 mW of counter clock pins and
+about 0.6 mW of the tree below the counters' gate, less about 0.1 mW for the new gates' clock pins,
+about 2.2 mW. Cost: 62 ``ICGx2`` and 2 ``ICGx4`` (17.8 um2); a gate level below ``u_count_gate`` on
+those branches (skew at SS within the 36 ps and 39.5 ps of headroom, no offset is taken); the enables
+come from registers (``event_q``) or the register crossing's held word, qualified by ``access``; idle
+power unchanged. Run: trial p24 of both grades (power, setup and hold, the own skew check at SS, TT and
+FF, views), then the release run.
+
+P2, gates for the free vectors (``mcw_free_pool``): one gate for each group of sixteen bits below the
+pool's gate, enabled when the group is moved out, a freed cell of the group is accepted, or in reset.
+Each group judges a free into it from its own sixteen bits (the same function as the pool's accept, a
+16-to-1 read in place of the 256-to-1), since an enable needs about 45 to 68 ps of setup against 16 to
+26 ps at a flop. Expected saving: about 0.5 mW of clock pins and part of the pool's 0.29 mW of tree.
+Cost: 32 ``ICGx4`` (9.8 um2), less the vector's hold multiplexers. Run: as P1.
+
+P3, gates for the descriptor FIFO's entries (``mcw_writer``): one gate for each of the four entries
+below the descriptor gate, enabled on a write into it; the entries hold no reset state, since an
+entry is read only after its next write. Expected saving: about 0.2 mW. Cost: 4 ``ICGx2``, less 208
+hold multiplexers (about 27 um2). Run: as P1.
+
+The three measures were reviewed before the layout was built (findings R24-1 to R24-9 in *Topix-MCW
+design review*, Power recovery (release 2.4)), and ``signoff run --only
+lock,design,bench,coverage,mutants`` passes on them in both grades before they are adopted. Their
+sum, about 2.9 mW at 1.0 GHz and 3.5 mW at 1.2 GHz, is 11% of release 2.3's figures; the margin is
+thin, and a power-driven flavor swap on the routed database (LVT cells with setup room back to RVT,
+before the threshold and port-path stages, port paths excluded) is the next measure if a grade falls
+short.
+
+Not taken:
+
+- A write-data register per bank or isolation at the bank that is not written: at most about 0.31 mW
+  (0.38 mW at 1.2 GHz) from the macro pins, for 512 scan flops and about 190 um2, which takes the
+  1.2 GHz grade to about 53.0% at the floorplan. The read path has no idle cycle in the sustained
+  window, so holding it saves nothing.
+- The flavor of flops and clock buffers: RVT already, above.
+- Hold padding and the clock tree: the hold cells draw 1.40 and 1.93 mW, but an offset that replaces
+  delay cells costs about 1.8 ps of SS skew for each ps of FF hold, and the SS headroom is kept for the
+  measures above.
+
 Status
 ------
 

@@ -113,28 +113,57 @@ module mcw_free_pool (
     .gclk    (pool_clk)
   );
 
-  // vector and group register
+  // Free vector: each group of sixteen bits has a clock of its own below pool_clk that runs only in
+  // reset and when the group is moved out or a freed cell of the group is accepted (release 2.4), so
+  // that the gate's enable is the group's load condition. A group that is moved out in the cycle of
+  // an accepted free of its own takes that cell alone. Each group judges a free into it from its own
+  // sixteen bits, the same function as accept with the vector's 256-to-1 read cut to 16-to-1.
+  logic [15:0]  group_accept;
+  logic [15:0]  free_onehot;
+
+  assign free_onehot = 16'd1 << free_index[3:0];
+
+  for (genvar g = 0; g < 16; g++) begin : g_group
+    logic [15:0] cells;
+    logic        group_clk;
+
+    assign group_accept[g] = free_valid & (free_index[7:4] == 4'(g))
+                           & ~(cells[free_index[3:0]] | in_group | in_prefetch | in_recent);
+
+    mcw_clock_gate #(
+      .DRIVE (4)
+    ) u_group_gate (
+      .clk     (pool_clk),
+      .enable  ((refill & first_group_onehot[g]) | group_accept[g] | rst),
+      .scan_en (scan_en),
+      .gclk    (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      if (rst) begin
+        cells <= '1;
+      end else if (refill & first_group_onehot[g]) begin
+        cells <= group_accept[g] ? free_onehot : 16'd0;
+      end else begin
+        cells <= cells | free_onehot;
+      end
+    end
+
+    assign free_cells[16*g +: 16] = cells;
+  end
+
+  // group register
   always_ff @(posedge pool_clk) begin
     if (rst) begin
-      free_cells  <= '1;
       group_free  <= '1;
       group_cells <= '0;
       group_index <= '0;
     end else begin
       if (refill) begin
-        for (int g = 0; g < 16; g++) begin
-          if (first_group_onehot[g]) begin
-            free_cells[16*g +: 16] <= '0;
-          end
-        end
         group_cells <= first_group_cells;
         group_index <= first_group;
       end else begin
         group_cells <= cells_left;
-      end
-
-      if (accept) begin
-        free_cells[free_index] <= 1'b1;
       end
 
       group_free <= (group_free & ~(refill ? first_group_onehot : 16'd0))

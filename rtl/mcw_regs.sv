@@ -144,7 +144,7 @@ module mcw_regs (
     end
   end
 
-  // counter and configuration clock
+  // counter and configuration clock, shut when no event, access or reset is due
   logic count_clk;
 
   mcw_clock_gate u_count_gate (
@@ -154,46 +154,71 @@ module mcw_regs (
     .gclk    (count_clk)
   );
 
-  // configuration
-  always_ff @(posedge count_clk) begin
-    if (rst) begin
-      admit_threshold <= THRESHOLD_DEFAULT;
-      balance_limit   <= BALANCE_DEFAULT;
-    end else if (write) begin
-      if (word == 10'd1) begin
-        admit_threshold <= bus_wdata[9:0];
-      end
-      if (word == 10'd2) begin
-        balance_limit <= bus_wdata[8:0];
-      end
-    end
+  // Configuration: each register in a clock of its own below count_clk, running only in reset and on
+  // a write to it, so that the gate's enable is the register's load condition (release 2.4).
+  logic threshold_clk;
+  logic balance_clk;
+
+  mcw_clock_gate #(
+    .DRIVE (4)
+  ) u_threshold_gate (
+    .clk     (count_clk),
+    .enable  ((write && (word == 10'd1)) | rst),
+    .scan_en (scan_en),
+    .gclk    (threshold_clk)
+  );
+
+  mcw_clock_gate #(
+    .DRIVE (4)
+  ) u_balance_gate (
+    .clk     (count_clk),
+    .enable  ((write && (word == 10'd2)) | rst),
+    .scan_en (scan_en),
+    .gclk    (balance_clk)
+  );
+
+  always_ff @(posedge threshold_clk) begin
+    admit_threshold <= rst ? THRESHOLD_DEFAULT : bus_wdata[9:0];
   end
 
-  // counters
+  always_ff @(posedge balance_clk) begin
+    balance_limit <= rst ? BALANCE_DEFAULT : bus_wdata[8:0];
+  end
+
+  // Counters: each in a clock of its own below count_clk (release 2.4), running on its event, on a
+  // write to it and in reset. The enable is the counter's load condition, so a counter whose clock
+  // runs always steps on.
   logic [31:0] count [COUNTERS];
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     localparam int ADDRESS = (i < GLOBALS) ? GLOBAL_WORD + i : PORT_WORD - GLOBALS + i;
 
-    logic [1:0] increment;
-    logic       clear;
+    logic [31:0] value;
+    logic [1:0]  step;
+    logic        clear;
+    logic        counter_clk;
 
-    // both free pools can refuse in one cycle
+    // both free pools can refuse in one cycle, and the counter then steps by two
     if (i == REFUSED) begin : g_refused
-      assign increment = {refused_both_q, event_q[i] & ~refused_both_q};
+      assign step = {refused_both_q, ~refused_both_q};
     end else begin : g_single
-      assign increment = {1'b0, event_q[i]};
+      assign step = 2'd1;
     end
 
     assign clear = write && (word == 10'(ADDRESS));
 
-    always_ff @(posedge count_clk) begin
-      if (rst || clear) begin
-        count[i] <= 32'd0;
-      end else begin
-        count[i] <= count[i] + 32'(increment);
-      end
+    mcw_clock_gate u_counter_gate (
+      .clk     (count_clk),
+      .enable  (event_q[i] | clear | rst),
+      .scan_en (scan_en),
+      .gclk    (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
+      value <= (rst || clear) ? 32'd0 : (value + 32'(step));
     end
+
+    assign count[i] = value;
   end
 
   // lowest free counts, in a clock of their own that runs only while a field falls, on a write to

@@ -360,8 +360,7 @@ module mcw_writer (
       delay_record <= close_record;
 
       if (delay_valid) begin
-        fifo_record[fifo_write] <= delay_record;
-        fifo_write              <= fifo_write + 2'd1;
+        fifo_write <= fifo_write + 2'd1;
       end
 
       if (send) begin
@@ -371,6 +370,27 @@ module mcw_writer (
 
       fifo_count <= fifo_count + {2'd0, delay_valid} - {2'd0, send};
     end
+  end
+
+  // FIFO entries: each has a clock of its own below descriptor_clk that runs only when a record is
+  // written into it (release 2.4), so that the gate's enable is the entry's load condition. The
+  // entries hold no reset state: an entry is read only after its next write.
+  for (genvar e = 0; e < 4; e++) begin : g_fifo_entry
+    logic [51:0] record;
+    logic        entry_clk;
+
+    mcw_clock_gate u_entry_gate (
+      .clk     (descriptor_clk),
+      .enable  (delay_valid & (fifo_write == 2'(e))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      record <= delay_record;
+    end
+
+    assign fifo_record[e] = record;
   end
 
   assign {desc_head, desc_length, desc_seq, desc_bitmap, desc_error} = send_record;

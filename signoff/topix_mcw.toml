@@ -3,6 +3,13 @@ include = "signoff/topix_mcw.limits.toml"
 design = "design.json"
 patience = 3
 
+# release 2.4's target: standard-cell power at the sustained workload (the power check at TT) at least
+# 10% below release 2.3's in this grade
+[[goal]]
+figure = "std_cell_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 23.28
+
 [files]
 synth = "build/synth/topix_mcw.v"
 def = "build/flow/results/asap7/topix_mcw/base/6_final.def"

@@ -10,6 +10,13 @@ patience = 3
 figure = "period_clk_ns"
 max = 0.833
 
+# release 2.4's target: standard-cell power at the sustained workload (the power check at TT) at least
+# 10% below release 2.3's in this grade
+[[goal]]
+figure = "std_cell_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 29.1
+
 [files]
 synth = "build/1g2/synth/topix_mcw.v"
 def = "build/1g2/flow/results/asap7/topix_mcw/base/6_final.def"
