@@ -1,10 +1,8 @@
 # Before global routing: capacity kept back on each layer, and both modes for the repair on the routes
 
 # The read bus crosses the macro row on M5 and M6 over the macros, where no cell needs room for its
-# pins, so the upper layers keep back less than the platform's quarter. The lower layers keep back
-# 23%: with a quarter, release 2.4's first 1.2 GHz global route (trial p24) ended with two gcell edges
-# in the read arbiter one track over the adjusted capacity, with free tracks on both.
-set_global_routing_layer_adjustment M2-M5 0.23
+# pins, so the upper layers keep back less than the platform's quarter.
+set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.05
 
 # Wires are estimated before the constraints are read, so that the port budgets count from a register
