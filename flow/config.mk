@@ -60,7 +60,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/place_skip_io.tcl
 export POST_GLOBAL_PLACE_TCL         = $(PROJECT_ROOT)/flow/spares_apb.tcl
 
 # placement
-export PLACE_DENSITY       = 0.62
+# The 1.2 GHz grade places at 0.60: at 0.62 release 2.4's first placement of it (trial p24) left a
+# hot spot in the read arbiter beside the link macros that every global route, a fresh one too, ended
+# one or two tracks over; at 0.60 (trial t2-dens) the global route ends with no overflow and 5 ps
+# less setup miss.
+export PLACE_DENSITY       = $(if $(filter 1g2,$(GRADE)),0.60,0.62)
 export POST_RESIZE_TCL     = $(PROJECT_ROOT)/flow/repair_place.tcl
 export SKIP_REPORT_METRICS = 1
 
