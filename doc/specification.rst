@@ -611,29 +611,79 @@ register's revision field is built for the same kind of change.
 Spare groups
 ~~~~~~~~~~~~
 
-The spares stand in groups of three kinds:
+The spares stand in groups of four kinds:
 
-======== ======================================================================= ================
-group    place                                                                   instances
-======== ======================================================================= ================
-grid     on a regular grid about 30 um apart over the standard-cell area, which  ``spare_gNN_*``
-         skips the macros and their halos and the row of data macros
-channel  at mid-height in each channel between two data macros                   ``spare_cNN_*``
-APB      beside the APB slave, the counters and the register read multiplexer,   ``spare_apb_*``
-         centred on the register unit's registers
-======== ======================================================================= ================
+========= ====================================================================== ===================
+group     place                                                                  instances
+========= ====================================================================== ===================
+grid      on a regular grid about 30 um apart over the standard-cell area, which ``spare_gNN_*``
+          skips the macros and their halos and the row of data macros
+channel   two in each channel between two data macros, at mid-width and at one   ``spare_cNN_*``
+          and three quarters of its height
+APB       centred on the register unit's registers other than its event          ``spare_apb_*``
+          registers and counters
+APB pins  beside the APB slave by the APB pins, centred on the APB slave's       ``spare_apbpins_*``
+          registers
+========= ====================================================================== ===================
 
 The grid divides the core into cells of about 30 um (8 columns and 6 rows of 29.4 by 28.0 um in the
 fixed outline) and puts a group at the centre of each. A centre that falls within 2 um of a macro
 moves up to 10 um to leave it; one in the row of data macros, or with no free place that near, is
-skipped, since the channels have groups of their own. The channels are as deep as the macro row, so
-without groups of their own the slice registers and read-bus repeaters in them would lie far from
-every grid group; a channel group holds one gate of each kind of the mix. The APB group stands where
-most late changes are expected, in the register and APB logic. Its place is the centre of the
-register unit's registers other than its event registers and counters, which spread over the west of
-the die: first after the global placement without pins, and again after the global placement with
-pins (``flow/spares_apb.tcl``), when the register unit stands where it will stay. A group's cells
-fill rows of up to 3.6 um from its centre.
+skipped, since the channels have groups of their own. The channels are as deep as the macro row
+(84 um), so one group at mid-height would leave the registers at their ends about 42 um from it. Two
+groups, each at the middle of one half of the channel, bring every channel register within about
+21 um of one. A channel group holds one gate of each kind of the mix.
+
+The APB group stands where most late changes are expected, in the register and APB logic. Its place
+is the centre of the register unit's registers other than its event registers and counters
+(``u_regs.event_q`` and ``u_regs.g_counter``), which spread over the west of the die. The APB slave
+(``u_apb_bridge``) is placed apart from the register unit, mostly in the channel of slice 0 above the
+APB pins, so it has a group of its own at the centre of its registers. The APB-pins group is a full
+group with a flop on ``clk`` only, since the stitcher puts no ``pclk`` flop but the APB group's into
+chain 11. Both groups take a first place after the global placement without pins, and move to their
+centres again after the global placement with pins (``flow/spares_apb.tcl``), when the register unit
+and the APB slave stand where they will stay. A group's cells fill rows of up to 3.6 um from its
+centre.
+
+The flow records the distance from every register to the centre of its nearest group at placement
+(``make spares-place``). The placed trials spares-1g0 and spares-1g2 gave 40 groups (30 grid,
+8 channel, the APB group and the APB-pins group) and 577 spare cells, 41 of them flops, in 72.6 um2
+in each grade. In release 2.2, with one group in each channel and no APB-pins group, run release-2.2
+had 35 groups, 514 cells and 64.5 um2, and its channel registers lay up to 42.2 um (1.0 GHz) and
+42.1 um (1.2 GHz) from a group.
+
+.. list-table:: Distance from each register to the centre of a group: median, p95 and max (um), and
+   the registers over 20 um
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - registers
+     - group
+     - 1.0 GHz (spares-1g0)
+     - 1.2 GHz (spares-1g2)
+   * - channels
+     - nearest
+     - 14.2, 20.0, 21.3; 49 of 1,009
+     - 13.4, 19.6, 21.3; 39 of 1,071
+   * - standard-cell area
+     - nearest
+     - 10.7, 16.8, 21.2; 11 of 15,259
+     - 10.8, 16.5, 21.2; 9 of 15,197
+   * - register unit
+     - APB
+     - 19.1, 24.0, 35.6; 31 of 75
+     - 19.7, 27.0, 36.8; 34 of 75
+   * - APB slave
+     - APB pins
+     - 13.3, 41.3, 75.4; 15 of 62
+     - 9.9, 45.1, 82.5; 20 of 62
+
+One group cannot hold the whole APB slave within 20 um. Most of its registers lie in the channel of
+slice 0, from the APB pins up to about 75 um, with the read-data register in the upper half. Its
+``presetn`` synchronizer stands in the channel of slice 1, and the first stage of its core-reset
+synchronizer near the reset pin on the north edge, which is its farthest register in both grades.
+Like every other register, each of them lies within 21.3 um of some group (the first two rows), and a
+change in metal only may take its spares from any group.
 
 Every group holds:
 
@@ -678,7 +728,8 @@ stop the flow.
 ``flow/spares.tcl`` creates the groups in the layout flow, right after the first global placement
 (the one made before the pins are placed) and before scan stitching, so that the stitcher and the
 tree builder take the spare flops as they take every other flop. It finds the standard-cell area, the
-macros with their halos, the channels and the read-data register by query.
+macros with their halos, the channels, the register unit's registers and the APB slave's registers
+by query.
 
 The spares are in the netlist but not in the RTL. They need no entry in the sign-off configuration
 unless a check reports one, and a spare that a check reports is listed there with its reason and is

@@ -7,8 +7,9 @@
 # taken. The revision ties and their nets are dont_touch. Exits 1 on any problem.
 #   ODB=... REPORT=... $(PNR) flow/report_spares.tcl
 # Regions: the channels (inside the row of data macros, between them) and the standard-cell area
-# (the rest of the core). The APB slave and the register unit's registers other than the event
-# registers and counters (which spread over the west of the die) are also given against the APB group.
+# (the rest of the core). The register unit's registers other than the event registers and counters
+# (which spread over the west of the die) are also given against the APB group, and the APB slave's
+# against the APB-pins group.
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -146,27 +147,29 @@ proc nearest {x y {only ""}} {
   list $best $best_group
 }
 
-set distances {channels {} {standard-cell area} {} {APB slave and register unit, to the APB group} {}}
+set register_unit {register unit, to the APB group}
+set apb_slave {APB slave, to the APB-pins group}
+set distances [dict create channels {} {standard-cell area} {} $register_unit {} $apb_slave {}]
 set worst {}
+proc record_distance {region d group name} {
+  global distances worst
+  dict lappend distances $region $d
+  if {![dict exists $worst $region] || $d > [lindex [dict get $worst $region] 0]} {
+    dict set worst $region [list $d $name $group]
+  }
+}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(SDF|DFF)} $master] || [string match spare_* [$inst getName]]} continue
   lassign [centre $inst] x y
-  set region [expr {$x > $row_lx && $x < $row_ux && $y < $row_uy ? "channels" : "standard-cell area"}]
-  lassign [nearest $x $y] d group
-  dict lappend distances $region $d
-  if {![dict exists $worst $region] || $d > [lindex [dict get $worst $region] 0]} {
-    dict set worst $region [list $d [string map {\\ {}} [$inst getName]] $group]
-  }
   set name [string map {\\ {}} [$inst getName]]
-  if {([string match u_regs.* $name] && ![string match u_regs.count* $name] && ![string match u_regs.event_q* $name]) \
-      || [string match u_apb_bridge.* $name]} {
-    set region {APB slave and register unit, to the APB group}
-    lassign [nearest $x $y apb] d group
-    dict lappend distances $region $d
-    if {![dict exists $worst $region] || $d > [lindex [dict get $worst $region] 0]} {
-      dict set worst $region [list $d $name $group]
-    }
+  set region [expr {$x > $row_lx && $x < $row_ux && $y < $row_uy ? "channels" : "standard-cell area"}]
+  record_distance $region {*}[nearest $x $y] $name
+  if {[string match u_regs.* $name] && ![string match u_regs.g_counter* $name] && ![string match u_regs.event_q* $name]} {
+    record_distance $register_unit {*}[nearest $x $y apb] $name
+  }
+  if {[string match u_apb_bridge.* $name]} {
+    record_distance $apb_slave {*}[nearest $x $y apbpins] $name
   }
 }
 

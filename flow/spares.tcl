@@ -264,17 +264,25 @@ proc record {name kind insts} {
 
 # The APB group stands at the centre of the register unit's registers other than its event registers
 # and counters (which spread over the west of the die): its read-data register, configuration,
-# error and handshake registers, beside the register read multiplexer and the APB slave. After the
-# first global placement, which has no pins yet, it takes a first place there; after the global
-# placement with the pins (spares_mode apb, flow/spares_apb.tcl) it moves to the same centre again.
-proc apb_anchor {} {
+# error and handshake registers, beside the register read multiplexer. The APB-pins group stands at
+# the centre of the APB slave's registers, which sit by the APB pins on the south edge. After the
+# first global placement, which has no pins yet, each takes a first place there; after the global
+# placement with the pins (spares_mode apb, flow/spares_apb.tcl) each moves to its centre again.
+proc register_unit_register {name} {
+  expr {[string match u_regs.* $name] && ![string match u_regs.g_counter* $name] && ![string match u_regs.event_q* $name]}
+}
+proc apb_slave_register {name} {
+  string match u_apb_bridge.* $name
+}
+
+# the free point nearest the centre of the registers that TEST accepts
+proc register_anchor {test what} {
   global block
   set sum_x 0
   set sum_y 0
   set count 0
   foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {![string match u_regs.* $name] || [string match u_regs.count* $name] || [string match u_regs.event_q* $name]} continue
+    if {![$test [string map {\\ {}} [$inst getName]]]} continue
     if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
     set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
@@ -282,37 +290,42 @@ proc apb_anchor {} {
     incr count
   }
   if {$count == 0} {
-    error "spares: no register of the register unit to place the APB group by"
+    error "spares: no register of $what to place a group by"
   }
   set point [free_point [um [expr {$sum_x / $count}]] [um [expr {$sum_y / $count}]]]
   if {![llength $point]} {
-    error "spares: no free site near the register unit's registers"
+    error "spares: no free site near $what"
   }
   return $point
 }
 
-if {[info exists ::spares_mode] && $::spares_mode eq "apb"} {
-  # the APB group's cells leave the occupancy, and take the same masters at the new centre
+# Moves a placed group to a new point: its cells leave the occupancy and take the same masters there.
+proc move_group {name test what} {
+  global block taken
   set group {}
   foreach inst [$block getInsts] {
-    if {[string match spare_apb_* [$inst getName]]} {
+    if {[string match spare_${name}_* [$inst getName]]} {
       lappend group [list [$inst getName] [$inst getMaster]]
       set box [$inst getBBox]
       set taken [lsearch -all -inline -not -exact $taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
     }
   }
   if {![llength $group]} {
-    error "spares: no APB group to move"
+    error "spares: no group $name to move"
   }
-  set point [apb_anchor]
-  place_group apb {*}$point $group
-  puts [format "spares: APB group (%d cells) moved to %.2f %.2f, the centre of the register unit's registers" \
-    [llength $group] {*}$point]
+  set point [register_anchor $test $what]
+  place_group $name {*}$point $group
+  puts [format "spares: group %s (%d cells) moved to %.2f %.2f, the centre of %s" $name [llength $group] {*}$point $what]
+}
+
+if {[info exists ::spares_mode] && $::spares_mode eq "apb"} {
+  move_group apb register_unit_register "the register unit's registers"
+  move_group apbpins apb_slave_register "the APB slave's registers"
   return
 }
 
-# The row of data macros, with its channels, keeps its grid sites out: each channel has a group of
-# its own at mid-height, and a grid site moved into a channel would crowd it.
+# The row of data macros, with its channels, keeps its grid sites out: each channel has groups of
+# its own, and a grid site moved into a channel would crowd it.
 set row_lx [tcl::mathfunc::min {*}[lmap rect $data_macros { lindex $rect 0 }]]
 set row_ly [tcl::mathfunc::min {*}[lmap rect $data_macros { lindex $rect 1 }]]
 set row_ux [tcl::mathfunc::max {*}[lmap rect $data_macros { lindex $rect 2 }]]
@@ -342,7 +355,9 @@ for {set j 0} {$j < $lines} {incr j} {
   }
 }
 
-# channel groups: at mid-height between two data macros whose facing edges leave a channel of rows
+# Channel groups: two in each channel between data macros, at mid-width and at one and three
+# quarters of the height that the facing edges share. The channels are 84 um deep, and it takes two
+# groups to keep every register in them within about 21 um of one.
 set data_macros [lsort -real -index 0 $data_macros]
 set channel 0
 for {set m 1} {$m < [llength $data_macros]} {incr m} {
@@ -350,17 +365,23 @@ for {set m 1} {$m < [llength $data_macros]} {incr m} {
   lassign [lindex $data_macros $m] blx bly bux buy
   if {$blx - $aux < 4.0} continue
   set x [expr {($aux + $blx) / 2}]
-  set y [expr {(max($aly, $bly) + min($auy, $buy)) / 2}]
-  set name [format c%02d $channel]
-  incr channel
-  record $name channel [make_group $name $x $y 1]
+  set bottom [expr {max($aly, $bly)}]
+  set top [expr {min($auy, $buy)}]
+  foreach quarter {1 3} {
+    set y [expr {$bottom + $quarter * ($top - $bottom) / 4.0}]
+    set name [format c%02d $channel]
+    incr channel
+    record $name channel [make_group $name $x $y 1]
+  }
 }
 
-record apb apb [make_group apb {*}[apb_anchor] 0]
+record apb apb [make_group apb {*}[register_anchor register_unit_register "the register unit's registers"] 0]
+# The APB-pins group has no pclk flop: the stitcher takes only the APB group's into the APB slave's chain.
+record apbpins apbpins [make_group apbpins {*}[register_anchor apb_slave_register "the APB slave's registers"] 0]
 
-puts [format "spares: %d groups (%d grid, %d channel, 1 APB), %d cells, %.2f um2; %d grid sites on macros skipped" \
+puts [format "spares: %d groups (%d grid, %d channel, APB, APB pins), %d cells, %.2f um2; %d grid sites on macros skipped" \
         [llength $groups] $index $channel $cells $area $skipped]
 foreach group $groups {
   lassign $group name kind x y n
-  puts [format "spares: group %-4s %-7s at %7.2f %7.2f, %2d cells" $name $kind $x $y $n]
+  puts [format "spares: group %-7s %-7s at %7.2f %7.2f, %2d cells" $name $kind $x $y $n]
 }
