@@ -518,6 +518,7 @@ POWER_SOURCE ?= the sign-off run of grade $(GRADE) at commit $(shell git describ
 .PHONY: power-breakdown
 power-breakdown:
 	mkdir -p $(BUILD)/power
+	rm -f $(BUILD)/power/breakdown.txt
 	python3 scripts/power_breakdown.py $(POWER_RUN) --lib-dir $(PLATFORM)/lib/NLDM $(addprefix --lef ,$(POWER_LEFS)) \
 	  --title "Standard-cell power by unit, class and flavor, grade $(GRADE)" --source "$(POWER_SOURCE)" \
 	  --out $(BUILD)/power/breakdown.txt

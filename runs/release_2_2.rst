@@ -176,10 +176,10 @@ box of their group with the drivers they join put the low decode in the APB grou
 ``hold_word[0]``, whose output then lost 154 ps and set the 1.2 GHz grade's worst setup at +7.9 ps;
 the choice by added wire keeps it at +14.0 ps.
 
-The own equivalence check (eqcheck) could not pair the two threshold registers of the 1.0 GHz ECO,
-whose synthesized names differ from the layout's only in their cell kind (a set on reset became a
-clear, INCONCLUSIVE after 13 minutes); the wrapper now gives the netlist copy the synthesized name of
-such a register (``tools/eqcheck.sh``), and the check passes in 23 s. The 1.2 GHz grade's synthesis
+The own equivalence check could not pair the two threshold registers of the 1.0 GHz ECO, whose
+synthesized names differ from the layout's only in their cell kind (a set on reset became a clear),
+and ended undecided after 13 minutes; the check's wrapper in ``tools/`` now gives the netlist copy the
+synthesized name of such a register, and the check passes in 23 s. The 1.2 GHz grade's synthesis
 named both registers alike and passed before and after.
 
 Run release-2.2: releases 2.2 and 2.3

@@ -55,6 +55,23 @@ r2.3/0    18ab441  final       +46.2     0        +13.1     0          0      10
 r2.3/2    18ab441  final       +14.1     0        +12.8     0          0      11,289
 r2.3e/0   18ab441  ECO, final  +46.2     0        +13.1     --         0      10,818
 r2.3e/2   18ab441  ECO, final  +14.0     0        +12.8     --         0      11,289
+p24/0     354f307  clock tree  +37.1     0        +10.0     --         --     10,483
+p24/0     354f307  global rt.  +55.5     0        +10.2     0          --     10,725
+p24/0     354f307  final       +59.0     0        +12.8     0          0      10,867
+p24/2     354f307  clock tree  -35.7     -4805.5  +6.6      --         --     10,695
+p24/2     354f307  global rt.  -39.2     -5775.7  +4.4      2          --     10,980
+t2d/2     1dc4c23  clock tree  -43.8     -9176.3  +0.1      --         --     10,631
+t2d/2     1dc4c23  global rt.  -33.8     -7505.7  +7.7      0          --     10,969
+t2d/2     1dc4c23  final       +14.2     0        +15.0     0          0      11,331
+t2d/0     1dc4c23  clock tree  +37.1     0        +10.0     --         --     10,483
+t2d/0     1dc4c23  global rt.  +55.5     0        +10.2     0          --     10,725
+t2d/0     1dc4c23  final       +59.0     0        +14.1     0          0      10,918
+f24/0     b5291e1  clock tree  +46.6     0        +10.0     --         --     10,469
+f24/0     b5291e1  global rt.  +36.8     0        +10.3     0          --     10,661
+f24/0     b5291e1  final       +45.7     0        +15.1     0          0      10,980
+f24/2     b5291e1  clock tree  -55.9     -8364.2  +10.0     --         --     10,646
+f24/2     b5291e1  global rt.  -33.9     -7443.4  +10.0     0          --     10,962
+f24/2     b5291e1  final       +12.3     0        +15.0     0          0      11,298
 ========= ======== =========== ========= ======== ========= ========== ====== ==========
 
 The DRC column counts sign-off's routing markers; the router's log showed the same 246 on route-1.
@@ -91,6 +108,11 @@ r2.2 layout, made in metal only (no cell added, removed, moved or resized). Sign
 +56.6 ps of setup and +13.0 ps of hold (1.0 GHz) and at +25.2 and +12.1 ps (1.2 GHz).
 r2.3 and r2.3e are the release-2.3 run's rebuild of commit 18ab441, release 2.2's layouts and ECO 2
 on each, with the same bytes as r2.2's and eco2's; sign-off read them as it read r2.2 and eco2.
+p24 is release 2.4's first layout of each grade, with the power measures P1 to P3; its 1.2 GHz global
+route ended with two tracks of overflow, so the route stage refused it. t2d is the 1.2 GHz grade placed
+at density 0.60 and the 1.0 GHz grade with the route repair's hold margin of 14 ps. f24 is the layout
+of each grade at commit b5291e1, with the new spare groups, which runs record24-1g0 and record24-1g2
+read (``release_2_4.rst``).
 
 Records
 -------
@@ -115,3 +137,7 @@ Records
   review of the built change, the port-path stage that closed the 1.2 GHz grade's views, ECO 2 in
   metal only on each grade, and the release runs of the four layouts (release-2.2, and release-2.3,
   which declared release 2.3)
+- ``release_2_4.rst``: release 2.4: ECO 2 folded into the sources, the power breakdown of release
+  2.3, the power measures, their review and trials, the new spare groups, the record runs and the
+  release run of both grades, with release 2.4 against release 2.3; the breakdown tables are in
+  ``power/``

@@ -6,19 +6,20 @@ topix_mcw,bench_read_latency_cycles,6
 topix_mcw,bench_steady_end_ns,3809
 topix_mcw,bench_steady_start_ns,1309
 topix_mcw,bench_write_cells_per_cycle,1
-topix_mcw,cell_area_um2,10818.2
+topix_mcw,cell_area_um2,10980.2
 topix_mcw,core_area_um2,39476.3
 topix_mcw,die_area_um2,41235.9
-topix_mcw,excepted_endpoints,8375
+topix_mcw,excepted_endpoints,8631
 topix_mcw,exceptions,15
-topix_mcw,hold_slack_ns,0.013039
+topix_mcw,hold_slack_ns,0.014464
 topix_mcw,max_delays_ns,1
 topix_mcw,period_ns,1
-topix_mcw,power_mw,90.5881
-topix_mcw,setup_slack_ns,0.056604
-topix_mcw,synth_cells,49597
-topix_mcw,timed_endpoints,70026
-topix_mcw,wire_length_um,560271
+topix_mcw,power_mw,87.3785
+topix_mcw,setup_slack_ns,0.058976
+topix_mcw,std_cell_power_mw,22.6767
+topix_mcw,synth_cells,50356
+topix_mcw,timed_endpoints,70619
+topix_mcw,wire_length_um,550855
 topix_mcw_1g2,bench_idle_end_ns,3388
 topix_mcw_1g2,bench_idle_start_ns,388
 topix_mcw_1g2,bench_read_cells_per_cycle,1
@@ -26,19 +27,20 @@ topix_mcw_1g2,bench_read_latency_cycles,6
 topix_mcw_1g2,bench_steady_end_ns,3809
 topix_mcw_1g2,bench_steady_start_ns,1309
 topix_mcw_1g2,bench_write_cells_per_cycle,1
-topix_mcw_1g2,cell_area_um2,11289.2
+topix_mcw_1g2,cell_area_um2,11297.9
 topix_mcw_1g2,core_area_um2,39476.3
 topix_mcw_1g2,die_area_um2,41235.9
-topix_mcw_1g2,excepted_endpoints,8375
+topix_mcw_1g2,excepted_endpoints,8631
 topix_mcw_1g2,exceptions,15
-topix_mcw_1g2,hold_slack_ns,0.012104
+topix_mcw_1g2,hold_slack_ns,0.014582
 topix_mcw_1g2,max_delays_ns,1
 topix_mcw_1g2,period_ns,0.833
-topix_mcw_1g2,power_mw,105.653
-topix_mcw_1g2,setup_slack_ns,0.025199
-topix_mcw_1g2,synth_cells,51081
-topix_mcw_1g2,timed_endpoints,70026
-topix_mcw_1g2,wire_length_um,576062
+topix_mcw_1g2,power_mw,101.441
+topix_mcw_1g2,setup_slack_ns,0.019097
+topix_mcw_1g2,std_cell_power_mw,28.1126
+topix_mcw_1g2,synth_cells,51325
+topix_mcw_1g2,timed_endpoints,70619
+topix_mcw_1g2,wire_length_um,572373
 topix_mcw_1g2_eco2,bench_idle_end_ns,3388
 topix_mcw_1g2_eco2,bench_idle_start_ns,388
 topix_mcw_1g2_eco2,bench_read_cells_per_cycle,1
