@@ -552,7 +552,7 @@ built.
        every measure that adds cells is counted against the 1.2 GHz grade's 200 um2; the flavor of
        clocked cells is a measured class (RVT already).
      - the breakdown of run release-2.3; the floorplan check of both grades
-     - open
+     - closed: runs record24-1g0 and record24-1g2; 52.2% and 52.4% at the floorplan
    * - W2
      - An offset of tree buffers that replaces the data macros' hold chains scales with insertion
        delay: 33 to 41 ps at FF becomes 60 to 74 ps at SS, on top of 44.0 ps of skew, past 80 ps.
@@ -560,7 +560,7 @@ built.
      - The SS skew headroom is budgeted once between offsets and tree changes; the measures take no
        offset, and the headroom goes to the new gate level of P1 to P3.
      - the own skew check at SS, TT and FF and sign-off ``clocks``, both grades
-     - open
+     - closed: runs record24-1g0 and record24-1g2; skew at SS 38.4 and 51.4 ps (own), 35.7 and 50.3 ps (sign-off)
    * - W3
      - A flavor swap or downsize for power held only to the flat floors reverts the port-path buffers
        that the views need, passes the floors and misses the views by up to about 30 ps; trimming a
@@ -570,7 +570,7 @@ built.
        hold); any power resize runs before the threshold and port-path stages; the views check of both
        grades runs with every measure.
      - ``make views`` in both grades
-     - open
+     - closed: no power resize taken; ``make views-grade`` on both f24 layouts passes at all 1,704 ports
    * - W4
      - Release 2.3 catches 27 of 30 mutants (bar 26) and 16 of 20 in control logic (bar 14). A new
        gate enable that a mutant opens more often changes no port, and the locked bench cannot gain a
@@ -579,7 +579,7 @@ built.
      - An RTL measure is adopted only after lock, design, bench, coverage and mutants pass on it in
        both grades; each new gate is the register's load condition in place of a hold multiplexer.
      - ``signoff run --only lock,design,bench,coverage,mutants``, both grades
-     - open
+     - closed: run m2-bench, both grades 27 of 30 and 16 of 20
    * - W5
      - The power table gives one total an instance: a flop's clock-pin share, how often a register was
        clocked or loaded and the unit of an inserted cell cannot be read from it.
@@ -596,7 +596,7 @@ built.
      - Each new gate hangs below the unit's gate of release 2.3 (``u_count_gate``, the pool's gate,
        the descriptor gate), whose enable holds the new ones and stays shut in idle.
      - the idle-power check of both grades
-     - open
+     - closed: idle 13.13% and 12.44% random, 7.79% and 7.45% held (own checks on the f24 layouts)
    * - R24-2
      - The mutants run passed with 15 of 20 in control logic against 14; the new survivor was a free
        pool group's accept stuck at 0 (cells lost from the vector while the count still counts them).
@@ -607,7 +607,7 @@ built.
        so the high half has no logic of its own. The free-vector gates are kept for their saving, and
        the group's accept stuck at 0 stays a listed survivor that the locked bench cannot catch.
      - ``signoff run --only lock,design,bench,coverage,mutants``, both grades
-     - open
+     - closed: run m2-bench; survivor 106 listed (*Topix-MCW specification*, Verification)
    * - R24-3
      - An enable needs 44 to 68 ps of setup at a gate against 16 to 26 ps at a flop. At 1.2 GHz the
        free vector's refill and accept terms (+78.0 and +87.8 ps at the flops in release 2.3) and the
@@ -616,7 +616,7 @@ built.
      - Each group judges a free into it from its own sixteen bits (16-to-1 in place of 256-to-1). The
        reset keeps its one synchronizer flop; the layout decides whether it needs a copy.
      - setup at SS in ``func`` at global route and sign-off, both grades
-     - open
+     - closed: +59.0 and +19.1 ps in sign-off (runs record24-1g0 and record24-1g2); no worst path ends at a new gate
    * - R24-4
      - The counters and FIFO entries, written as one array from several gated clocks, gave lint
        warnings, and an open synthesis left them as memories with incompatible write clocks.
@@ -624,28 +624,28 @@ built.
      - Each counter and each entry is a register of its own in its generate block, assigned to the
        array.
      - synthesis of both grades; ``design`` and ``rtl``
-     - open
+     - closed: both grades synthesize each counter and entry as flops; ``equiv`` and ``rtl`` pass in runs record24-1g0 and record24-1g2
    * - R24-5
      - The FIFO entry's enable held ``~rst``, whose widening changes no port (1,000,000 cycles with 91
        resets), and it was the one new gate that reset closes.
      - minor
      - The enable is the write into the entry alone; the entries hold no reset state.
      - ``mutants``, both grades
-     - open
+     - closed: run m2-bench
    * - R24-6
      - 2,515 flops move to about 160 small clusters, and the gate level below the units' gates takes a
        share of the SS skew headroom (36 and 39.5 ps) that nothing had allotted.
      - minor
      - The measures take the headroom; no offset is taken (W2).
      - the own skew check at SS, TT and FF and sign-off ``clocks``
-     - open
+     - closed: as W2
    * - R24-7
      - None: the gates add about 49 um2 and the logic about 6 um2 net, inside the 1.2 GHz grade's
        200 um2.
      - minor
      - none needed
      - the floorplan check of both grades
-     - open
+     - closed: as W1
    * - R24-8
      - None: every register takes release 2.3's value at every edge where its old clock loaded it, in
        reset, in a refill and accept in one group, in the refused counter's step of two and in a clear
@@ -653,7 +653,7 @@ built.
      - none
      - none needed
      - ``bench`` and ``crossings``
-     - open
+     - closed: ``bench`` and ``crossings`` pass in runs record24-1g0 and record24-1g2
    * - R24-9
      - The measures had no entry in the specification and no rows here.
      - minor

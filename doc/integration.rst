@@ -384,6 +384,19 @@ idle, seed 2                388-3388 ns    random                 3.02 mW     11
 idle, seed 2, held inputs   388-3388 ns    held                   1.44 mW     5.48%
 =========================== ============== ====================== =========== ============
 
+From release 2.4 the block draws less at full load. Runs record24-1g0 and record24-1g2 (the
+sign-off power check at TT over the same workload window, release 2.4's layouts at commit b5291e1)
+give 22.68 mW of standard-cell power at 1.0 GHz and 28.11 mW at 1.2 GHz (25.87 and 32.34 mW in
+release 2.3), beside 64.70 and 73.33 mW in the macros, 87.38 and 101.44 mW in all. The own idle-power
+check on the same layouts gives 13.13% of full load with random idle inputs and 7.79% with held ones
+at 1.0 GHz, and 12.44% and 7.45% at 1.2 GHz (the check's own full-load run reads 23.11 and 28.71 mW of
+standard cells). The ratio rose from release 2.3's 11.18% because the full load fell, not because
+idle power rose (with random inputs 3.04 mW at 1.0 GHz against 2.94 mW in release 2.3, and 3.57 mW
+at 1.2 GHz against 3.66 mW). Sixteen slices
+at 1.2 GHz draw about 68 mW less standard-cell power than release 2.3's. The function is release
+2.3's, and so is ``ID`` (0x4D435702): the revision field names the function that software sees, not
+the layout.
+
 Static IR drop is at most 2.5% on each rail inside the block, with each 256x128 macro
 modelled at 2 mW and each 1R1W macro at 1 mW; the sign-off run of route-3 read 2.26% on VDD
 (15.8 mV) and 1.87% on VSS (13.1 mV), both worst at the east bitmap macro. That is the block's own

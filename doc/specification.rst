@@ -920,6 +920,16 @@ then ``ERR_CLEAR_CLEAR``), as the run's older discard-merge case does, and passe
 copy of entry 3. We ran each of those on a scratch copy of the RTL with the mutated file, with the
 bench built in Verilator, once with the whole clears run and once with only the new case.
 
+For release 2.4 the bench is release 2.3's, locked. The sign-off mutant draw on the RTL with the
+power measures (run m2-bench, commit 354f307, both grades) caught 27 of 30 and 16 of 20 in control
+logic, as release 2.3's. Survivors 9, 11, 20, 96, 100 and 107 are kinds of the table above: a
+slice's read pipeline bit and the writer's first sequence number ignoring the reset, the discard
+merge's bit 11, a bitmap macro's read enable in shift, the APB bridge's new access and a walker's
+candidate branch. Survivor 106 is
+new: a free-vector group's accept stuck at 0 in ``mcw_free_pool`` loses that group's freed cells from
+the vector while the free count and the group's free flag still count them; the bench never runs a
+pool dry, so no port shows it, and while the bench is locked no test can be added.
+
 The bench checks ``FREE_CELLS_MIN`` at the ports alone, so some of its cases are seen only in part:
 whether a write in the cycle of an allocation loads the count before or after it gives the same reads
 from the next cycle on (only the free case tells them apart); a free and an allocation of one bank in
@@ -1203,6 +1213,41 @@ Not taken:
   delay cells costs about 1.8 ps of SS skew for each ps of FF hold, and the SS headroom is kept for the
   measures above.
 
+Results
+~~~~~~~
+
+The release-2.4 layouts (runs record24-1g0 and record24-1g2 at commit b5291e1, rebuilt by the release
+run) carry P1 to P3 with two flow changes that closing them needed (*Topix-MCW design review*, Power
+recovery (release 2.4); ``runs/release_2_4.rst``): the route repair keeps 14 ps of hold, since the
+1.0 GHz grade's first layout ended at +12.6 ps against the floor of +13.0 ps, and the 1.2 GHz grade
+places at density 0.60, since at 0.62 its global route kept one or two tracks of overflow in the read
+arbiter. The power-driven flavor swap was not needed.
+
+============================== ================= =================
+standard cells (mW)            1.0 GHz           1.2 GHz
+============================== ================= =================
+release 2.3 (run release-2.3)  25.870            32.342
+release 2.4                    22.677 (-12.3%)   28.113 (-13.1%)
+goal                           23.28             29.10
+clock tree buffers             4.457 to 3.673    5.553 to 4.649
+clock gates                    0.581 to 0.724    0.692 to 0.807
+flop clock pins                7.805 to 5.351    9.524 to 6.530
+flop data                      4.261 to 4.112    5.288 to 4.995
+hold cells                     1.403 to 1.579    1.933 to 2.083
+repair buffers                 3.736 to 3.662    4.775 to 4.298
+logic                          3.583 to 3.526    4.526 to 4.692
+register unit (``u_regs``)     3.577 to 1.155    4.399 to 1.454
+free pools (``u_pool``)        1.229 to 0.579    1.453 to 0.702
+============================== ================= =================
+
+The counters are now clocked 400 flops a cycle for the same 25 that change (1,984 before), the free
+vectors 18.2 for 2.0 (476.5) and the FIFO entries 12.8 for 4.7 (208). The costs came out as
+expected: setup at SS in ``func`` +59.0 and +19.1 ps (+56.6 and +25.2 ps in release 2.3; the 1.2 GHz
+grade's worst path is a counter's own increment below its gate), hold at FF +14.5 and +14.6 ps, skew
+at SS 38.4 and 51.4 ps (own check), idle power 13.13% and 12.44% of the new full load with random
+idle inputs, 50,356 and 51,325 cells at synthesis, 52.2% and 52.4% at the floorplan. The hold cells
+grew with the margin of 14 ps; the 1.2 GHz grade's lower density moved repair buffers to logic.
+
 Status
 ------
 
@@ -1268,6 +1313,10 @@ release bars and all eight own checks on each; ECO 2 reads +56.6 ps and +23.4 ps
 ``func`` and +13.0 ps and +12.2 ps of hold at FF (1.0 and 1.2 GHz), with no cell added, removed,
 moved or resized.
 
-Release 2.4 is in progress. Commit 6028942 folds ECO 2 into the sources (Engineering changes,
-Changes in metal only (ECO 2)), and from there ``make signoff`` builds and signs off the two grades'
-own layouts.
+Release 2.4 is commit a06dac3. Commit 6028942 folds ECO 2 into the sources (Engineering changes,
+Changes in metal only (ECO 2)), and the power measures P1 to P3 (Power recovery (release 2.4)) take
+standard-cell power at full load to 22.68 mW at 1.0 GHz and 28.11 mW at 1.2 GHz, 12.3% and 13.1%
+under release 2.3's. Its ``make signoff`` (run release-2.4, ``runs/release_2_4.rst``) rebuilt both
+grades' layouts with the same bytes as the recorded ones and passed the whole sign-off of each under
+the release bars and all eight own checks; setup at SS in ``func`` is +59.0 ps and +19.1 ps, hold at
+FF +14.5 ps and +14.6 ps, and the views pass the port budgets at every port.

@@ -72,6 +72,8 @@ f24/0     b5291e1  final       +45.7     0        +15.1     0          0      10
 f24/2     b5291e1  clock tree  -55.9     -8364.2  +10.0     --         --     10,646
 f24/2     b5291e1  global rt.  -33.9     -7443.4  +10.0     0          --     10,962
 f24/2     b5291e1  final       +12.3     0        +15.0     0          0      11,298
+r2.4/0    a06dac3  final       +45.7     0        +15.1     0          0      10,980
+r2.4/2    a06dac3  final       +12.3     0        +15.0     0          0      11,298
 ========= ======== =========== ========= ======== ========= ========== ====== ==========
 
 The DRC column counts sign-off's routing markers; the router's log showed the same 246 on route-1.
@@ -112,7 +114,8 @@ p24 is release 2.4's first layout of each grade, with the power measures P1 to P
 route ended with two tracks of overflow, so the route stage refused it. t2d is the 1.2 GHz grade placed
 at density 0.60 and the 1.0 GHz grade with the route repair's hold margin of 14 ps. f24 is the layout
 of each grade at commit b5291e1, with the new spare groups, which runs record24-1g0 and record24-1g2
-read (``release_2_4.rst``).
+read (``release_2_4.rst``). r2.4 is the release-2.4 run's rebuild of commit a06dac3, with the same
+bytes as f24; sign-off read it as runs record24-1g0 and record24-1g2 read f24.
 
 Records
 -------
