@@ -107,25 +107,28 @@ $(SYNTH_DIR)/units/units.txt: $(NETLIST) tools/synth_units.tcl
 floorplan: $(RESULTS)/2_floorplan.odb
 
 # The outline is fixed at RTL freeze: flow/outline.mk is the one that flow/outline.tcl derived then,
-# and make outline derives it again from the current netlist to compare.
-$(FLOW)/outline.mk: flow/outline.mk
+# and make outline derives it again from the current netlist to compare. The portrait derivative's
+# outline, flow/outline_portrait.mk, is fixed by its slot (Topix-MCW specification, Portrait
+# derivative).
+$(FLOW)/outline.mk: $(OUTLINE_MK)
 	mkdir -p $(@D)
 	cp $< $@
 
 .PHONY: outline
 outline: $(NETLIST) flow/outline.tcl
 	mkdir -p $(FLOW)
-	tclsh flow/outline.tcl $(NETLIST) $(PLATFORM) $(FLOW)/outline_derived.mk | tee $(FLOW)/outline.txt
-	@if diff -I '^#' flow/outline.mk $(FLOW)/outline_derived.mk > /dev/null; then \
+	tclsh flow/outline.tcl $(NETLIST) $(PLATFORM) $(FLOW)/outline_derived.mk \
+	  $(if $(filter portrait,$(SHAPE)),$(OUTLINE_MK)) | tee $(FLOW)/outline.txt
+	@if diff -I '^#' $(OUTLINE_MK) $(FLOW)/outline_derived.mk > /dev/null; then \
 	  echo "the netlist gives the frozen outline"; \
 	else \
-	  echo "the netlist gives another outline than the frozen one:"; diff -I '^#' flow/outline.mk $(FLOW)/outline_derived.mk || true; \
+	  echo "the netlist gives another outline than the frozen one:"; diff -I '^#' $(OUTLINE_MK) $(FLOW)/outline_derived.mk || true; \
 	fi
 
 $(STAMPS)/floorplan.hash: $(NETLIST) $(FLOW)/outline.mk FORCE
 	$(call stamp,$(NETLIST) $(FLOW)/outline.mk constraints/func.sdc constraints/layout.sdc \
-	  flow/config.mk flow/dont_use.tcl flow/pre_floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/layer_rc.tcl flow/scan_swap.tcl \
-	  tools/tools.mk $(PLATFORM_STAMP),DONT_USE=$(DONT_USE))
+	  flow/config.mk flow/dont_use.tcl flow/pre_floorplan.tcl flow/pins.tcl flow/macros.tcl flow/data_block.tcl flow/pdn.tcl \
+	  flow/layer_rc.tcl flow/scan_swap.tcl tools/tools.mk $(PLATFORM_STAMP),DONT_USE=$(DONT_USE))
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash
 	test -x "$(PNR_EXE)" || { echo "error: the place and route tool is not installed" >&2; exit 1; }
@@ -312,6 +315,15 @@ $(FLOW)/reports/spares_final.txt: $(RESULTS)/6_final.odb flow/report_spares.tcl 
 	ODB=$< REPORT=$@.part $(PNR) flow/report_spares.tcl > $(FLOW)/reports/spares_final.log
 	mv $@.part $@
 
+# the write and read buses of the final layout: the longest bits and their spread (flow/report_buses.tcl)
+.PHONY: bus-report
+bus-report: $(FLOW)/reports/buses.txt
+
+$(FLOW)/reports/buses.txt: $(FINAL)/6_final.odb flow/report_buses.tcl
+	mkdir -p $(@D)
+	ODB=$< REPORT=$@.part $(PNR) flow/report_buses.tcl > $(FLOW)/reports/buses.log
+	mv $@.part $@
+
 # pictures for the documents, drawn by OpenROAD: the floorplan and the routing of the final DEF, and
 # the congestion of a global route of the clock-tree DEF, which OpenROAD routes again itself
 PICTURES = $(FLOW)/reports
@@ -477,7 +489,7 @@ early: $(RESULTS)/3_place.odb
 # on those rows. The command refuses --record together with --release, so the release run compares its
 # figures with the recorded ones, and signoff-record writes them in a plain whole run. Both parts always
 # run; a layout fails when either fails, and each ends with a summary line.
-SIGNED = 1g0:base 1g2:base
+SIGNED = 1g0:base 1g2:base portrait:base
 .PHONY: signoff signoff-grade signoff-record own-checks
 signoff:
 	@$(MAKE) --no-print-directory setup
@@ -560,7 +572,7 @@ own-checks:
 # Each own check on the grade's layout as it stands, without remaking it: scripts/own_checks.sh runs
 # these (the layout, RTL and synthesis that they read are set at the top).
 OWN = own-equivalence own-scan_shift own-xcheck own-idle_power own-clock_skew own-vt_share \
-      own-floorplan own-final_layout
+      own-floorplan own-final_layout own-spares
 .PHONY: $(OWN)
 own-equivalence:
 	SYNTH_EXE="$(SYNTH_EXE)" EQUIV_EXE="$(EQUIV_EXE)" THREADS=$(THREADS) \
@@ -597,10 +609,31 @@ own-floorplan:
 own-final_layout:
 	STAGE=final ODB=$(FINAL)/6_final.odb $(PNR) scripts/check_floorplan.tcl
 
+# the spare groups and revision ties of the final layout, every register within 25 um of a group
+own-spares:
+	mkdir -p $(BUILD)/own_checks$(LAYOUT_TAG)
+	ODB=$(FINAL)/6_final.odb REPORT=$(BUILD)/own_checks$(LAYOUT_TAG)/spares_report.txt $(PNR) flow/report_spares.tcl
+
 # a planted fault of the sign-off configuration: a signal wire on M8 in the final database
 .PHONY: fault-signal-wire-on-m8
 fault-signal-wire-on-m8:
 	ODB=$(FINAL)/6_final.odb $(PNR) tests/faults/signal_wire_on_m8.tcl
+
+# planted faults of the portrait derivative's floorplan check: a core 20 rows short (outline), a
+# row B macro 2.16 um above the others and the whole of row B 10.8 um higher (data rows)
+.PHONY: fault-portrait-short-core fault-portrait-row-b-shifted fault-portrait-row-b-raised fault-spare-group-removed
+fault-portrait-short-core:
+	ODB=$(RESULTS)/2_1_floorplan.odb $(PNR) tests/faults/portrait_short_core.tcl
+
+fault-portrait-row-b-shifted:
+	ODB=$(FINAL)/6_final.odb $(PNR) tests/faults/portrait_row_b_shifted.tcl
+
+fault-portrait-row-b-raised:
+	ODB=$(FINAL)/6_final.odb $(PNR) tests/faults/portrait_row_b_raised.tcl
+
+# a planted fault of the spares check: the cells of one channel group removed from the final database
+fault-spare-group-removed:
+	ODB=$(FINAL)/6_final.odb $(PNR) tests/faults/spare_group_removed.tcl
 
 # ownership protocol models, outside CI
 model:

@@ -88,36 +88,77 @@ proc place {inst x y orientation} {
 
 puts "Macro placement (instance, orientation, box in um)"
 
-# Data row along the south edge: four slice pairs west to east, bank 0 mirrored beside bank 1 so
-# that both pin edges face the slice's own channel.
+# The outline's shape chooses the arrangement: a core wider than tall (the landscape block) takes the
+# data macros in one row, a core taller than wide (the portrait derivative, Topix-MCW specification,
+# Portrait derivative) in two rows of two slice pairs.
+set portrait [expr {$core_uy - $core_ly > $core_ux - $core_lx}]
 lassign [size_of fakeram_256x128] ram_width ram_height
-set channel 11.0
-set pair_gap 2.0
-set row_span [expr {4 * (2 * $ram_width + $channel) + 3 * $pair_gap}]
-set x [snap [expr {$core_lx + ($core_ux - $core_lx - $row_span) / 2}] $site_width]
-# flush with the core's south edge, which the outline's pin margin puts on the macro grid
-set y $core_ly
-for {set slice 0} {$slice < 4} {incr slice} {
+source [file join [file dirname [info script]] data_block.tcl]
+set channel [data_channel_width]
+set pair_gap [data_pair_gap]
+
+# One slice pair from x at y: bank 0 mirrored beside bank 1, so that both pin edges face the slice's
+# own channel. Returns the x after the pair and its gap.
+proc place_pair {slice x y} {
+  # the sizes of the caller's scope: the flow sources this script inside a procedure
+  upvar 1 ram_width ram_width channel channel pair_gap pair_gap site_width site_width
   place [find_macro fakeram_256x128 "g_slice\\\[$slice\\\].*g_bank\\\[0\\\]"] $x $y MY
   set x [snap [expr {$x + $ram_width + $channel}] $site_width]
   place [find_macro fakeram_256x128 "g_slice\\\[$slice\\\].*g_bank\\\[1\\\]"] $x $y R0
-  set x [snap [expr {$x + $ram_width + $pair_gap}] $site_width]
+  snap [expr {$x + $ram_width + $pair_gap}] $site_width
 }
 
-# The south-east corner beside the row keeps no cells in its lowest 10 um. Output registers placed
-# there, 80 um under the read pins, drew the read bus along the die's south edge under the row,
-# where global routing overflowed by one track.
-set se_lx $x
-set se_uy [expr {$core_ly + 10.0}]
-# The blockage is soft: the global placer keeps cells out of it, and the fixed end caps of the rows
-# may stand in it.
-set se_blockage [odb::dbBlockage_create $block [expr {round($se_lx * $dbu)}] [expr {round($core_ly * $dbu)}] \
-  [expr {round($core_ux * $dbu)}] [expr {round($se_uy * $dbu)}]]
-$se_blockage setSoft
-puts [format "placement blockage: %.2f %.2f %.2f %.2f" $se_lx $core_ly $core_ux $se_uy]
+if {!$portrait} {
+  # Data row along the south edge: four slice pairs west to east, centred.
+  set row_span [expr {4 * (2 * $ram_width + $channel) + 3 * $pair_gap}]
+  set x [snap [expr {$core_lx + ($core_ux - $core_lx - $row_span) / 2}] $site_width]
+  # flush with the core's south edge, which the outline's pin margin puts on the macro grid
+  set y $core_ly
+  for {set slice 0} {$slice < 4} {incr slice} {
+    set x [place_pair $slice $x $y]
+  }
 
-# the band above the row, clear of the row's keep-out
-set band_ly [expr {$core_ly + $ram_height + 2.0}]
+  # The south-east corner beside the row keeps no cells in its lowest 10 um. Output registers placed
+  # there, 80 um under the read pins, drew the read bus along the die's south edge under the row,
+  # where global routing overflowed by one track.
+  set se_lx $x
+  set se_uy [expr {$core_ly + 10.0}]
+  # The blockage is soft: the global placer keeps cells out of it, and the fixed end caps of the rows
+  # may stand in it.
+  set se_blockage [odb::dbBlockage_create $block [expr {round($se_lx * $dbu)}] [expr {round($core_ly * $dbu)}] \
+    [expr {round($core_ux * $dbu)}] [expr {round($se_uy * $dbu)}]]
+  $se_blockage setSoft
+  puts [format "placement blockage: %.2f %.2f %.2f %.2f" $se_lx $core_ly $core_ux $se_uy]
+  set data_top [expr {$core_ly + $ram_height}]
+} else {
+  # Two rows of two slice pairs at the south: row A on the core's south edge holds slices 0 and 1,
+  # row B directly above it slices 2 and 3, each pair above the pair of row A at the same x, so that
+  # a slice's channel runs on as one corridor (flow/data_block.tcl for the block's west edge).
+  set x_start [data_block_west $core_lx $core_ux $ram_width $channel $pair_gap $site_width]
+  # row B on the macro grid, the rows' keep-outs apart
+  set row_b [expr {$core_ly + ceil(($ram_height + 2.0) / $macro_grid - 1e-9) * $macro_grid}]
+  foreach {y slices} [list $core_ly {0 1} $row_b {2 3}] {
+    set x $x_start
+    foreach slice $slices {
+      set x [place_pair $slice $x $y]
+    }
+  }
+  set data_top [expr {$row_b + $ram_height}]
+
+  # The south-east corner beside row A keeps no cells in its lowest 10 um, as in the landscape block.
+  # The first placement of the derivative put output registers and some of slice 0's read registers
+  # there, and the global route ended one track over at row A's south-east corner, where read-bus
+  # wires ran under the macros in the pin margin.
+  set se_lx $x
+  set se_uy [expr {$core_ly + 10.0}]
+  set se_blockage [odb::dbBlockage_create $block [expr {round($se_lx * $dbu)}] [expr {round($core_ly * $dbu)}] \
+    [expr {round($core_ux * $dbu)}] [expr {round($se_uy * $dbu)}]]
+  $se_blockage setSoft
+  puts [format "placement blockage: %.2f %.2f %.2f %.2f" $se_lx $core_ly $core_ux $se_uy]
+}
+
+# the band above the data macros, clear of their keep-out
+set band_ly [expr {$data_top + 2.0}]
 set band_height [expr {$core_uy - $band_ly}]
 set middle [expr {($core_lx + $core_ux) / 2}]
 set link_channel 10.0
@@ -127,14 +168,21 @@ set link_channel 10.0
 lassign [size_of fakeregfile_128x64] link_width link_height
 set y [snap [expr {$core_uy - 12.0 - $link_height}] $macro_grid]
 set x [snap [expr {$middle - $link_channel / 2 - $link_width}] $site_width]
+set link_lx $x
 place [find_macro fakeregfile_128x64 {u_link\..*g_bank\[0\]}] $x $y MY
 set x [snap [expr {$middle + $link_channel / 2}] $site_width]
 place [find_macro fakeregfile_128x64 {u_link\..*g_bank\[1\]}] $x $y R0
 
-# Bitmap macros centre-west, between the writer and the arbiter, with the ownership pipelines in
-# their channel.
+# Bitmap macros between the writer and the arbiter, with the ownership pipelines in their channel:
+# in the landscape block centre-west, a third of the width from the west edge; in the portrait
+# derivative, whose band is narrower, midway between the core's west edge and the link macros, so
+# that the arbiter keeps its room beside the links.
 lassign [size_of fakeregfile_64x64] bitmap_width bitmap_height
-set bitmap_middle [expr {$core_lx + 0.33 * ($core_ux - $core_lx)}]
+if {!$portrait} {
+  set bitmap_middle [expr {$core_lx + 0.33 * ($core_ux - $core_lx)}]
+} else {
+  set bitmap_middle [expr {($core_lx + $link_lx) / 2}]
+}
 set y [snap [expr {$band_ly + ($band_height - $bitmap_height) / 2}] $macro_grid]
 set x [snap [expr {$bitmap_middle - $link_channel / 2 - $bitmap_width}] $site_width]
 place [find_macro fakeregfile_64x64 {u_ownership\..*g_bank\[0\]}] $x $y MY

@@ -1,5 +1,7 @@
-# Block outline from the synthesized netlist: tclsh flow/outline.tcl NETLIST PLATFORM OUTLINE.mk
-lassign $argv netlist platform outline
+# Block outline from the synthesized netlist: tclsh flow/outline.tcl NETLIST PLATFORM OUTLINE.mk [FIXED.mk]
+# With FIXED.mk, an outline fixed by a slot (the portrait derivative's), it gives the netlist's
+# utilization in that outline and writes that outline again, instead of deriving one.
+lassign $argv netlist platform outline fixed
 
 set utilization 0.52
 set aspect 1.4
@@ -56,6 +58,31 @@ dict for {master count} $counts {
 if {$cell_count == 0 || $macro_area == 0.0} {
   puts stderr "error: no standard cells or macros found in $netlist"
   exit 1
+}
+
+if {$fixed ne ""} {
+  set channel [open $fixed]
+  set text [read $channel]
+  close $channel
+  if {![regexp {CORE_AREA = ([0-9.]+) ([0-9.]+) ([0-9.]+) ([0-9.]+)} $text -> lx ly ux uy] ||
+      ![regexp {DIE_AREA = 0 0 ([0-9.]+) ([0-9.]+)} $text -> die_width die_height]} {
+    puts stderr "error: no CORE_AREA or DIE_AREA in $fixed"
+    exit 1
+  }
+  set core_width [expr {$ux - $lx}]
+  set core_height [expr {$uy - $ly}]
+  puts "Outline of topix_mcw, fixed in [file tail $fixed]"
+  puts [format "  standard cells  %6d cells, %9.1f um2" $cell_count $cell_area]
+  puts [join $macro_lines \n]
+  puts [format "  macros          %9.1f um2" $macro_area]
+  puts [format "  core            %.3f x %.3f um (%d sites, %d rows), 1:%.3f north-south, utilization %.1f%%" \
+          $core_width $core_height [expr {round($core_width / $site_width)}] [expr {round($core_height / $row_height)}] \
+          [expr {$core_height / $core_width}] [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  puts [format "  die             %.3f x %.3f um, %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+  set channel [open $outline w]
+  puts -nonewline $channel $text
+  close $channel
+  exit 0
 }
 
 # core at the starting utilization, 1.4:1 east-west, snapped to sites and rows

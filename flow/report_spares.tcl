@@ -9,7 +9,9 @@
 # Regions: the channels (inside the row of data macros, between them) and the standard-cell area
 # (the rest of the core). The register unit's registers other than the event registers and counters
 # (which spread over the west of the die) are also given against the APB group, and the APB slave's
-# against the APB-pins group.
+# against the APB-pins group. Every register of the channels and the standard-cell area must lie within
+# 25 um of the centre of its nearest group (Topix-MCW specification, Spare groups); one farther is a
+# problem.
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -173,6 +175,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the specification's bound on the distance from any register to its nearest group
+set bound 25.0
+foreach region {channels {standard-cell area}} {
+  if {![dict exists $worst $region]} continue
+  set over [llength [lsearch -all -exact -inline [lmap d [dict get $distances $region] { expr {$d > $bound} }] 1]]
+  if {$over} {
+    lassign [dict get $worst $region] d name group
+    problem [format "%d registers of the %s over %.0f um from their nearest group, the farthest %s at %.1f um (group %s)" \
+      $over $region $bound $name $d $group]
+  }
+}
+
 set out [open $::env(REPORT) w]
 puts $out [format "spare groups: %d, cells %d (%d flops), area %.2f um2; %d taken (%s)" [dict size $groups] \
   $cells $flops $area [dict size $used] [join [dict keys $used] ", "]]
@@ -197,7 +211,7 @@ if {[llength $problems]} {
     puts $out "  $problem"
   }
 } else {
-  puts $out "spares report: PASS, every spare FIXED with its master; free gates and ties dont_touch on their group's ties, taken ones free of it; flops free; revision ties dont_touch"
+  puts $out "spares report: PASS, every spare FIXED with its master; free gates and ties dont_touch on their group's ties, taken ones free of it; flops free; revision ties dont_touch; every register within 25 um of a group"
 }
 close $out
 puts [read [open $::env(REPORT)]]

@@ -4,7 +4,7 @@
 # global.
 global block dbu pitch keepout nudge group_width tie_lo_master tie_hi_master flop_master spare_mix \
   data_row core_lx core_ly core_ux core_uy macros data_macros blocked taken rows clock_net apb_clock_net scan_en_net \
-  groups cells area
+  groups cells area macro_rows
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] spare_mix.tcl]
@@ -344,6 +344,15 @@ for {set j 0} {$j < $lines} {incr j} {
   for {set i 0} {$i < $columns} {incr i} {
     set x [expr {$core_lx + ($i + 0.5) * $step_x}]
     set y [expr {$core_ly + ($j + 0.5) * $step_y}]
+    # A site inside the data macros' area within half a step of its north edge moves just north of
+    # it, so that the band's south edge keeps its groups. In the landscape block no site is that close
+    # (the nearest lies 16 um under the row's keep-out, with a half step of 14 um); in the portrait
+    # derivative the sites 10 um under row B's keep-out move, and the registers at the band's south
+    # edge were 25.2 um from a group without them (trial p25-3).
+    set row_top [lindex $data_row 3]
+    if {[inside $x $y [list $data_row]] && $row_top - $y < $step_y / 2} {
+      set y [expr {$row_top + 1.0}]
+    }
     set point [free_point $x $y]
     if {[inside $x $y [list $data_row]] || ![llength $point] || [inside {*}$point [list $data_row]]} {
       incr skipped
@@ -355,23 +364,31 @@ for {set j 0} {$j < $lines} {incr j} {
   }
 }
 
-# Channel groups: two in each channel between data macros, at mid-width and at one and three
-# quarters of the height that the facing edges share. The channels are 84 um deep, and it takes two
-# groups to keep every register in them within about 21 um of one.
-set data_macros [lsort -real -index 0 $data_macros]
+# Channel groups: two in each channel between data macros of one row, at mid-width and at one and
+# three quarters of the height that the facing edges share. The channels are 84 um deep, and it takes
+# two groups to keep every register in them within about 21 um of one. The landscape block has one
+# row of data macros; the portrait derivative two, row A and row B, taken from the south, so that a
+# corridor holds two groups in each row's segment.
+set macro_rows {}
+foreach rect $data_macros {
+  dict lappend macro_rows [lindex $rect 1] $rect
+}
 set channel 0
-for {set m 1} {$m < [llength $data_macros]} {incr m} {
-  lassign [lindex $data_macros [expr {$m - 1}]] alx aly aux auy
-  lassign [lindex $data_macros $m] blx bly bux buy
-  if {$blx - $aux < 4.0} continue
-  set x [expr {($aux + $blx) / 2}]
-  set bottom [expr {max($aly, $bly)}]
-  set top [expr {min($auy, $buy)}]
-  foreach quarter {1 3} {
-    set y [expr {$bottom + $quarter * ($top - $bottom) / 4.0}]
-    set name [format c%02d $channel]
-    incr channel
-    record $name channel [make_group $name $x $y 1]
+foreach row_y [lsort -real [dict keys $macro_rows]] {
+  set row_macros [lsort -real -index 0 [dict get $macro_rows $row_y]]
+  for {set m 1} {$m < [llength $row_macros]} {incr m} {
+    lassign [lindex $row_macros [expr {$m - 1}]] alx aly aux auy
+    lassign [lindex $row_macros $m] blx bly bux buy
+    if {$blx - $aux < 4.0} continue
+    set x [expr {($aux + $blx) / 2}]
+    set bottom [expr {max($aly, $bly)}]
+    set top [expr {min($auy, $buy)}]
+    foreach quarter {1 3} {
+      set y [expr {$bottom + $quarter * ($top - $bottom) / 4.0}]
+      set name [format c%02d $channel]
+      incr channel
+      record $name channel [make_group $name $x $y 1]
+    }
   }
 }
 

@@ -1,10 +1,17 @@
-# Floorplan and scan targets of a saved stage: STAGE (floorplan, place or final) and ODB in the environment
+# Floorplan and scan targets of a saved stage: STAGE (floorplan, place or final), SHAPE (landscape, the
+# block of both speed grades, or portrait, the derivative of Topix-MCW specification, Portrait
+# derivative) and ODB in the environment
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set stage $::env(STAGE)
 if {$stage ni {floorplan place final}} {
   puts "FAIL stage \"$stage\" is none of floorplan, place, final"
+  exit 1
+}
+set shape [expr {[info exists ::env(SHAPE)] ? $::env(SHAPE) : ""}]
+if {$shape ni {landscape portrait}} {
+  puts "FAIL shape \"$shape\" is neither landscape nor portrait"
   exit 1
 }
 set failures 0
@@ -67,10 +74,16 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $cell_area / ([$core dx] * [$core dy])}]
 
-# outline
-set aspect [expr {$core_width / $core_height}]
-check outline [expr {abs($aspect - 1.4) < 0.01}] \
-  [format "core %.2f x %.2f um, %.3f:1" $core_width $core_height $aspect]
+# outline: 1.4 east-west for the landscape block, 1.4 north-south for the portrait derivative
+if {$shape eq "landscape"} {
+  set aspect [expr {$core_width / $core_height}]
+  check outline [expr {abs($aspect - 1.4) < 0.01}] \
+    [format "core %.2f x %.2f um, %.3f:1" $core_width $core_height $aspect]
+} else {
+  set aspect [expr {$core_height / $core_width}]
+  check outline [expr {abs($aspect - 1.4) < 0.01}] \
+    [format "core %.2f x %.2f um, 1:%.3f north-south" $core_width $core_height $aspect]
+}
 
 # utilization at the floorplan, before scan, taps and repair
 if {$stage eq "floorplan"} {
@@ -148,14 +161,69 @@ foreach inst $macros {
     [format "%s: pins %s and %s, channel %.2f um" [string trimright $owner .] [pin_edge $inst] [pin_edge $partner] $gap]
 }
 
-# the data row on the core's south edge
-set on_edge 1
-foreach inst $data_row {
-  if {[[$inst getBBox] yMin] != [$core yMin]} {
-    set on_edge 0
+# The data macros: the landscape block's eight in one row on the core's south edge; the portrait
+# derivative's in two rows, row A on the south edge with slices 0 and 1 and row B above it, clear of
+# row A, with slices 2 and 3, each of row B's macros at the x of the same bank of the slice two below.
+if {$shape eq "landscape"} {
+  set on_edge 1
+  foreach inst $data_row {
+    if {[[$inst getBBox] yMin] != [$core yMin]} {
+      set on_edge 0
+    }
   }
+  check "data row" [expr {[llength $data_row] == 8 && $on_edge}] "[llength $data_row] data macros on the south edge"
+} else {
+  set row_a {}
+  set row_b {}
+  set misplaced {}
+  set row_a_top [$core yMin]
+  set row_b_y {}
+  foreach inst $data_row {
+    regexp {g_slice\[(\d)\]} [plain [$inst getName]] -> slice
+    if {$slice < 2} {
+      lappend row_a $inst
+      if {[[$inst getBBox] yMin] != [$core yMin]} {
+        lappend misplaced "[plain [$inst getName]] off the south edge"
+      }
+      set row_a_top [expr {max($row_a_top, [[$inst getBBox] yMax])}]
+    } else {
+      lappend row_b $inst
+      lappend row_b_y [[$inst getBBox] yMin]
+    }
+  }
+  set row_b_y [lsort -unique -integer $row_b_y]
+  # Row B stands directly above row A: the macro's height and both keep-outs, rounded up to the
+  # 2.16 um macro grid, above the core's south edge.
+  set ram_height [um [[[ord::get_db] findMaster fakeram_256x128] getHeight]]
+  set keepouts [expr {2 * [dict get $settings MACRO_ROWS_HALO_Y]}]
+  set row_b_wanted [expr {[$core yMin] + round(ceil(($ram_height + $keepouts) / 2.16 - 1e-9) * 2.16 * $dbu)}]
+  if {[llength $row_b_y] != 1} {
+    lappend misplaced "row B at [llength $row_b_y] heights"
+  } elseif {[lindex $row_b_y 0] < $row_a_top} {
+    lappend misplaced "row B overlaps row A"
+  } elseif {[lindex $row_b_y 0] != $row_b_wanted} {
+    lappend misplaced [format "row B not at %.2f um" [um [expr {$row_b_wanted - [$core yMin]}]]]
+  }
+  foreach inst $row_b {
+    set below [string map {g_slice[2] g_slice[0] g_slice[3] g_slice[1]} [plain [$inst getName]]]
+    set found 0
+    foreach other $row_a {
+      if {[plain [$other getName]] eq $below} {
+        set found 1
+        if {[[$other getBBox] xMin] != [[$inst getBBox] xMin]} {
+          lappend misplaced "[plain [$inst getName]] not above $below"
+        }
+      }
+    }
+    if {!$found} {
+      lappend misplaced "[plain [$inst getName]] has no macro below"
+    }
+  }
+  set detail [format "row A %d on the south edge, row B %d at %s um" [llength $row_a] [llength $row_b] \
+    [join [lmap y $row_b_y { format %.2f [um [expr {$y - [$core yMin]}]] }] ,]]
+  check "data rows" [expr {[llength $row_a] == 4 && [llength $row_b] == 4 && ![llength $misplaced]}] \
+    "$detail above the core's south edge [lrange $misplaced 0 3]"
 }
-check "data row" [expr {[llength $data_row] == 8 && $on_edge}] "[llength $data_row] data macros on the south edge"
 
 # keep-outs: no cell inside a macro's halo
 set halo_x [expr {round([dict get $settings MACRO_ROWS_HALO_X] * $dbu)}]

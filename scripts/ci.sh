@@ -20,7 +20,7 @@ step() {
   fi
 }
 
-# the function group, shared by both speed grades
+# the function group, shared by all three layouts
 step bench make --no-print-directory bench
 
 # the 1.0 GHz grade through placement
@@ -41,6 +41,14 @@ step check-place-1g2 make --no-print-directory check-place GRADE=1g2
 step check-floorplan-1g2 make --no-print-directory check-floorplan GRADE=1g2
 step spares-1g2 make --no-print-directory spares-place GRADE=1g2
 step early-1g2 make --no-print-directory early GRADE=1g2
+
+# the portrait derivative through placement, with its early check
+step place-portrait make --no-print-directory place GRADE=portrait
+step timing-place-portrait make --no-print-directory timing-place GRADE=portrait
+step check-place-portrait make --no-print-directory check-place GRADE=portrait
+step check-floorplan-portrait make --no-print-directory check-floorplan GRADE=portrait
+step spares-portrait make --no-print-directory spares-place GRADE=portrait
+step early-portrait make --no-print-directory early GRADE=portrait
 
 if ((failed > 0)); then
   echo "failed steps: ${failures[*]}"

@@ -17,7 +17,7 @@ export LAYOUT=$layout
 tag=$([[ $layout == base ]] || echo "_$layout")
 build=$(make --no-print-directory -s print-build GRADE="$grade") || { echo "own checks: FAIL, no grade $grade"; exit 1; }
 out=$build/own_checks$tag
-all=(equivalence scan_shift xcheck idle_power clock_skew vt_share floorplan final_layout)
+all=(equivalence scan_shift xcheck idle_power clock_skew vt_share floorplan final_layout spares)
 (($# > 0)) && names=("$@") || names=("${all[@]}")
 
 # the verdict line of each check, and how many it prints
@@ -30,6 +30,7 @@ declare -A verdict=(
   [vt_share]='^vt share: '
   [floorplan]='^floorplan check: '
   [final_layout]='^floorplan check: '
+  [spares]='^spares report: '
 )
 declare -A lines=([clock_skew]=3)
 # time-outs in minutes; the netlist bench of idle power is rebuilt when the netlist changes

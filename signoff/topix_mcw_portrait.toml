@@ -1,0 +1,154 @@
+# Topix-MCW, portrait derivative: release 2.4's block at 1.0 GHz in a 1:1.4 north-south outline
+# (Topix-MCW specification, Portrait derivative), the core clock at 1000 ps (flow/grades.mk), built in
+# build/portrait/. The same locked limits as the landscape block; the derivative's own targets are the
+# goals below.
+include = "signoff/topix_mcw.limits.toml"
+design = "design.json"
+patience = 3
+
+# standard-cell power at the sustained workload (the power check at TT) within release 2.4's goal of
+# the 1.0 GHz grade, so that the derivative keeps the power recovery
+[[goal]]
+figure = "std_cell_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 23.28
+
+# the slot's shape: the die 1.4 +/- 0.01 times as tall as it is wide
+[[goal]]
+figure = "die_height_over_width"
+value = "die_height_um / die_width_um"
+min = 1.39
+max = 1.41
+
+[files]
+synth = "build/portrait/synth/topix_mcw.v"
+def = "build/portrait/flow/results/asap7/topix_mcw/base/6_final.def"
+gds = "build/portrait/flow/results/asap7/topix_mcw/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+lef = "build/platform/asap7/lef/fakeram_256x128.lef"
+lib = { typical = "build/platform/asap7/lib/NLDM/fakeram_256x128.lib" }
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "build/platform/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "build/platform/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "build/platform/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "build/platform/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and the chains stitched in the layout flow"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "penable", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "registers are word-addressed and at most 10 bits wide, and counters clear on any write value; an access starts on psel, and pready rises only in the access phase after the crossing"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.meta_n", "u_core_reset.sync_n"]
+reason = "the core reset asserts asynchronously and releases through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_bridge.u_apb_reset.meta_n", "u_apb_bridge.u_apb_reset.sync_n"]
+reason = "the APB reset asserts asynchronously and releases through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.bus_req", "u_regs.bus_ack", "u_core_reset.sync_n"]
+reason = "four-phase request and acknowledge of the register crossing, and the core reset into the APB clock, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.hold_word", "u_apb_bridge.bus_write", "u_apb_bridge.bus_wdata"]
+reason = "held address, data and direction load only while the request and the synchronized acknowledge are low, and the core reads them after its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.bus_rdata", "u_regs.bus_err"]
+reason = "the core's read data and error are held while the acknowledge is high, and the APB side reads them after its synchronized acknowledge rises"
+
+[power]
+workload = "test=workload,seed=1"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+
+# own checks, each seen to fail on a planted fault
+[[fault]]
+name = "router_marker"
+build = "cp tests/cases/route_drc_one_marker.rpt build/portrait/flow/reports/final_drc.rpt"
+command = "scripts/check_drc_report.sh build/portrait/flow/reports/final_drc.rpt"
+says = "routing check: FAIL"
+
+[[fault]]
+name = "slvt_netlist"
+build = '''sed -i -E 's/^(\s*\w+)_ASAP7_75t_R /\1_ASAP7_75t_SL /' build/portrait/flow/results/asap7/topix_mcw/base/6_final.v'''
+command = "python3 scripts/vt_share.py build/portrait/flow/results/asap7/topix_mcw/base/6_final.v"
+says = "vt share: FAIL"
+needs = ["build/portrait/flow/results/asap7/topix_mcw/base/6_final.v"]
+
+[[fault]]
+name = "macro_enable_in_shift"
+build = '''sed -i -E '0,/\.we_in\([^)]*\)/s//.we_in(scan_en)/' build/portrait/flow/results/asap7/topix_mcw/base/6_final.v'''
+command = "make --no-print-directory scan-shift-final KEEP_LAYOUT=1 GRADE=portrait"
+says = "scan shift: FAIL"
+needs = ["build/portrait/flow/results/asap7/topix_mcw/base/6_final.v"]
+
+[[fault]]
+name = "signal_wire_on_m8"
+build = "make --no-print-directory fault-signal-wire-on-m8 GRADE=portrait"
+command = "make --no-print-directory own-final_layout GRADE=portrait"
+says = "floorplan check: FAIL at final"
+needs = ["build/portrait/flow/results/asap7/topix_mcw/base/6_final.odb"]
+
+# the derivative's own items of the floorplan check
+[[fault]]
+name = "portrait_short_core"
+build = "make --no-print-directory fault-portrait-short-core GRADE=portrait"
+command = "make --no-print-directory own-floorplan GRADE=portrait"
+says = "FAIL outline"
+needs = ["build/portrait/flow/results/asap7/topix_mcw/base/2_1_floorplan.odb"]
+
+[[fault]]
+name = "portrait_row_b_shifted"
+build = "make --no-print-directory fault-portrait-row-b-shifted GRADE=portrait"
+command = "make --no-print-directory own-final_layout GRADE=portrait"
+says = "FAIL data rows"
+needs = ["build/portrait/flow/results/asap7/topix_mcw/base/6_final.odb"]
+
+[[fault]]
+name = "portrait_row_b_raised"
+build = "make --no-print-directory fault-portrait-row-b-raised GRADE=portrait"
+command = "make --no-print-directory own-final_layout GRADE=portrait"
+says = "FAIL data rows"
+needs = ["build/portrait/flow/results/asap7/topix_mcw/base/6_final.odb"]
+
+# the spares check's bound of 25 um from every register to its nearest group
+[[fault]]
+name = "spare_group_removed"
+build = "make --no-print-directory fault-spare-group-removed GRADE=portrait"
+command = "make --no-print-directory own-spares GRADE=portrait"
+says = "over 25 um from their nearest group"
+needs = ["build/portrait/flow/results/asap7/topix_mcw/base/6_final.odb"]
