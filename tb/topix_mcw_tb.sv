@@ -963,6 +963,94 @@ module topix_mcw_tb;
     end
   endtask
 
+  // The buffer is filled a second time after every cell has been taken and freed once. Each bank's
+  // free pool has then run dry and taken all of its cells back, so the second fill must write every
+  // one of the 512 cells again. A freed cell that FREE_CELLS counts but the writer never gets shows
+  // here as a missing cell and in_ready low with cells counted free.
+  task automatic refill_check();
+    int        base;
+    int        bank0;
+    int        bank1;
+    int        head;
+    int        missing [2];
+    int        first_missing;
+    int        repeated;
+    int        held [2];
+    longint    taken;
+    bit        written [BUFFER_CELLS];
+    mcw_packet pkt;
+
+    read_free_cells(bank0, bank1, "full: refill");
+    if (bank0 != BANK_CELLS || bank1 != BANK_CELLS) begin
+      fail($sformatf("full: refill starts with FREE_CELLS %0d and %0d, expected %0d and %0d", bank0, bank1,
+                     BANK_CELLS, BANK_CELLS));
+    end
+
+    // one-cell packets, eight more than the buffer holds
+    sched.automatic_requests = 0;
+    base = bench.desc_log.size();
+    for (int i = 0; i < BUFFER_CELLS + 8; i++) source.add_packet(1, 16'h0001, 1 + i % 63);
+    for (int i = 0; i < 3000 && bench.desc_log.size() < base + BUFFER_CELLS; i++) @(negedge clk);
+    wait_cycles(100);
+    if (bench.desc_log.size() != base + BUFFER_CELLS) begin
+      fail($sformatf("full: refill: %0d descriptors after the emptied buffer was filled again, expected %0d",
+                     bench.desc_log.size() - base, BUFFER_CELLS));
+    end
+
+    // every cell written once
+    foreach (written[i]) written[i] = 0;
+    repeated = 0;
+    for (int i = base; i < bench.desc_log.size(); i++) begin
+      head = int'(bench.desc_log[i].head);
+      if (written[head]) repeated++;
+      written[head] = 1;
+    end
+    missing[0]    = 0;
+    missing[1]    = 0;
+    first_missing = -1;
+    for (int i = 0; i < BUFFER_CELLS; i++) begin
+      if (written[i]) continue;
+      missing[i / BANK_CELLS]++;
+      if (first_missing < 0) first_missing = i;
+    end
+    if (missing[0] + missing[1] != 0) begin
+      fail($sformatf("full: refill: %0d cells of bank 0 and %0d of bank 1 not written again, the first cell %0d",
+                     missing[0], missing[1], first_missing));
+    end
+    if (repeated != 0) fail($sformatf("full: refill: %0d cells written twice with no cell freed", repeated));
+    $display("full: refill wrote %0d cells, %0d missing in bank 0 and %0d in bank 1", bench.desc_log.size() - base,
+             missing[0], missing[1]);
+
+    // the writer holds the waiting cells only while both banks have no free cell
+    taken = source.taken;
+    wait_cycles(100);
+    read_free_cells(bank0, bank1, "full: refill");
+    if (source.taken != taken || in_ready !== 1'b0) begin
+      fail("full: refill: in_ready high or a cell taken while no cell is free");
+    end
+    if (bank0 != 0 || bank1 != 0) begin
+      fail($sformatf("full: refill: FREE_CELLS %0d and %0d with %0d cells waiting at the ingress, expected 0 and 0",
+                     bank0, bank1, source.pending()));
+    end
+
+    // FREE_CELLS against the described cells that the model holds in each bank. The cells taken at the
+    // ingress but not yet written have no bank, so the model's own bounds do not apply while they wait.
+    held[0] = 0;
+    held[1] = 0;
+    for (int i = base; i < bench.desc_log.size(); i++) begin
+      pkt = bench.packet_of(bench.desc_log[i]);
+      if (pkt != null && pkt.remain[0] != 0) held[bench.desc_log[i].head[8]]++;
+    end
+    if (bank0 != BANK_CELLS - held[0] || bank1 != BANK_CELLS - held[1]) begin
+      fail($sformatf("full: refill: FREE_CELLS %0d and %0d, expected %0d and %0d from the cells that the model holds",
+                     bank0, bank1, BANK_CELLS - held[0], BANK_CELLS - held[1]));
+    end
+
+    sched.automatic_requests = 1;
+    bench.request_all(16'h0001, base);
+    settle_and_check("full: refill", 0);
+  endtask
+
   // A full buffer, a full bank and a stalled port
   task automatic test_full();
     int          count;
@@ -1020,6 +1108,7 @@ module topix_mcw_tb;
     sched.automatic_requests = 1;
     bench.request_all(16'h0001);
     settle_and_check("full: buffer", 0);
+    refill_check();
     reg_write(ADDR_ADMIT_THRESHOLD, 32'd160, "full");
 
     // one-cell packets alternate between a stalled port (4) and a live port (11)
