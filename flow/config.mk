@@ -69,7 +69,8 @@ export POST_RESIZE_TCL     = $(PROJECT_ROOT)/flow/repair_place.tcl
 export SKIP_REPORT_METRICS = 1
 
 # clock tree, then repair at both corners against the built tree
-export CTS_ARGS               = $(CTS_BOUNDS)
+# the tree builder's bounds of the layout (tools/tools.mk): the portrait derivative's own, else the block's
+export CTS_ARGS               = $(or $(CTS_BOUNDS_$(GRADE)),$(CTS_BOUNDS))
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/repair_cts.tcl
 # The flow no longer passes SDC_FILE to these stages, so the hooks read the constraints under names

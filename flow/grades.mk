@@ -27,6 +27,10 @@ OUTLINE_MK_portrait     = flow/outline_portrait.mk
 SHAPE_1g0               = landscape
 SHAPE_1g2               = landscape
 SHAPE_portrait          = portrait
+# hold kept by the repair after detailed routing (ps; tools/repair_route.tcl)
+ROUTE_HOLD_MARGIN_1g0      = 14
+ROUTE_HOLD_MARGIN_1g2      = 14
+ROUTE_HOLD_MARGIN_portrait = 16
 
 # Threshold flavors. Synthesis and the flow's repairs use LVT and RVT in both grades; the last stage
 # before the final report (flow/vt_swap.tcl) moves cells of paths short of their margin a flavor
@@ -45,6 +49,7 @@ export CORE_PERIOD_NS = $(shell awk 'BEGIN { printf "%g", $(CORE_PERIOD_PS) / 10
 export MCW_BUILD      = $(GRADE_BUILD_$(GRADE))
 export SHAPE          = $(SHAPE_$(GRADE))
 OUTLINE_MK            = $(OUTLINE_MK_$(GRADE))
+export ROUTE_HOLD_MARGIN = $(ROUTE_HOLD_MARGIN_$(GRADE))
 # the layout's configuration
 SIGNOFF_NAME          = $(SIGNOFF_NAME_$(GRADE))$(LAYOUT_TAG)
 export FLOW_VTS       = $(FLOW_VTS_$(GRADE))

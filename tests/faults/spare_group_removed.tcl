@@ -4,8 +4,14 @@
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set removed 0
+foreach net [list spare_c00_lo spare_c00_hi] {
+  if {[$block findNet $net] ne "NULL"} {
+    [$block findNet $net] setDoNotTouch 0
+  }
+}
 foreach inst [$block getInsts] {
   if {[string match spare_c00_* [$inst getName]]} {
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
     incr removed
   }
