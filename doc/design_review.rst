@@ -607,7 +607,7 @@ built.
        so the high half has no logic of its own. The free-vector gates are kept for their saving, and
        the group's accept stuck at 0 stays a listed survivor that the locked bench cannot catch.
      - ``signoff run --only lock,design,bench,coverage,mutants``, both grades
-     - closed: run m2-bench; survivor 106 listed (*Topix-MCW specification*, Verification)
+     - closed: run m2-bench; survivor 106 listed (*Topix-MCW specification*, Verification), and caught from release 2.5 by the ``full`` run's refill (runs bench25-1g0 and bench25-1g2)
    * - R24-3
      - An enable needs 44 to 68 ps of setup at a gate against 16 to 26 ps at a flop. At 1.2 GHz the
        free vector's refill and accept terms (+78.0 and +87.8 ps at the flops in release 2.3) and the
@@ -660,3 +660,161 @@ built.
      - The specification's section on power recovery and this table.
      - this commit
      - closed
+
+Portrait derivative (release 2.5)
+---------------------------------
+
+One reviewer read the requirements, the plan with its portrait-derivative section, the block's
+specification, flow scripts and records at release 2.4 and the macro and technology LEFs, and worked
+the cases X1 to X3 through them. Each is fixed in the plan and in *Topix-MCW specification*, Portrait
+derivative (release 2.5). The reviewer also found that the margins add up, every edge's pins fit at two
+tracks, a corridor segment keeps its 229 M5 tracks for its own 148 nets while row A's nets pass over
+row B's macros on M5 and M7, the latency and port budgets hold, the eight data macros sit under about
+as many M8 and M9 crossings as in the landscape block, the ingress entry flops and their leaf gates fit
+beside their pins, scan stitching by strips and the pclk chain work in the new shape, and the band
+above row B is the tightest region at about 56% local density against the placement density of 0.62.
+
+The derivative's section of the specification was then reviewed, before the first routed layout and
+after its first floorplan, placement and global route (trials p25-1 to p25-3, ``runs/release_2_5.rst``),
+by a reviewer who had no part in it, from the requirements, the plan, the section, the flow scripts,
+the sign-off configuration and the trials' databases and reports. The reviewer ran read-only queries on
+copies of the databases (pin spacing, register distances, clock arrivals, tap rows, spare distances,
+the floorplan check on planted inputs) and no layout step or sign-off check of its own; routing, IR
+drop, idle power, the views and the bench were not reviewed. Findings X4 to X13 are that review's,
+against the section's first version; the fixes are in the section and the flow as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 17 7
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - run
+     - status
+   * - X1
+     - The planned outline fails either the floorplan check or the locked die area: a core of 167.3 x
+       236.0 um rounds to 874 rows by 3,098 sites, 1:1.411 north-south, outside 1.4 +/- 0.01, and its
+       die of 171.612 x 240.30 um is 41,238.4 um2, over the locked 41,236 um2; the outline script's own
+       derivation north-south gives 3,109 sites by 871 rows and 41,241.6 um2, also over. The check also
+       required all eight data macros on the core's south edge.
+     - serious
+     - The core is 3,097 sites by 873 rows (167.238 x 235.710 um, 1:1.409), the die 171.558 x 240.030
+       um (41,179 um2), fixed in ``flow/outline_portrait.mk`` before the first layout; the floorplan
+       check takes the derivative's own items (the outline north-south, two data rows).
+     - the floorplan check on the derivative's floorplan; sign-off goals on die area and height over
+       width
+     - closed: run record25-portrait; the floorplan check reads 1:1.409 and 52.3%, the goals die 41,179.1 um2 and 1.3991
+   * - X2
+     - The read bus is about 200 um, not 120 um: every read register sits beside the lower 37 um of
+       its macros, and the read-data pins spread over the east edge, so a bit whose pin is near the
+       top is at least 110 um above its read register.
+     - minor
+     - The longest read path is derived as about 200 um, and the east margin keeps room for
+       repeaters.
+     - the longest read-register-to-output-register path on the first routed layout
+     - closed: ``make bus-report`` on trial p25-5, the longest read-bus bit 232.2 um of wire, its registers 167.8 um apart; setup +58.1 ps in run record25-portrait
+   * - X3
+     - The clock tree's farthest sinks are the port registers in the south corners, about 320 um from
+       the root at the middle of the north edge, not row A (about 265 um), against about 285 um in the
+       landscape block.
+     - minor
+     - Reach and insertion delay are derived from the corners.
+     - the own skew check at SS, TT and FF and sign-off ``clocks`` on the first routed layout
+     - closed: farthest sink 315.5 um; own skew check 33.4 / 27.5 / 25.8 ps, sign-off ``clocks`` 33.3 ps (run record25-portrait)
+   * - X4
+     - The planted fault ``portrait_short_core`` removed the top 20 rows only; the floorplan check
+       reads the database's core area, which kept its height, so it printed ``ok outline ... 1:1.409``
+       on the bad input.
+     - serious
+     - The fault also takes the 20 rows off the core area (``setCoreArea``); the check then gives
+       ``FAIL outline ... 1:1.377`` and ``FAIL utilization 53.5%``.
+     - the fault on a copy of trial p25-1's floorplan; sign-off ``faults`` of the derivative
+     - closed: the fault's check gives ``FAIL outline``; sign-off ``faults`` 8 of 8 in run record25-portrait
+   * - X5
+     - The 25 um spare target was missed and nothing checked it: in trial p25-3's placement a request
+       queue register at (86.0, 174.0) um lay 25.1 um from its nearest group and nine over 24 um, all at
+       the band's south edge, where the grid sites at y 164.2 um fell inside the data macros' area and
+       were skipped.
+     - serious
+     - A grid site inside the data macros' area within half a grid step of its north keep-out moves
+       just north of it (three sites in the derivative, none in the landscape block); the spares report
+       fails a register over 25 um from its nearest group and is an own check of every layout; the
+       planted fault ``spare_group_removed`` shows it failing.
+     - ``make spares-place GRADE=portrait`` (trial p25-4: 43 groups, at most 22.6 um); ``own-spares``
+       on all three layouts
+     - closed: trial p25-5, 43 groups and every register within 22.6 um; ``own-spares`` passes on all three layouts in run release-2.5
+   * - X6
+     - The read- and write-bus derivations did not describe the first layout: no code orders the
+       read-data pins by slice (placed between y 42.8 and 210.2 um), only 42 of slice 0's 128 read
+       registers stood in its corridor, and the longest staging-to-write-data distance was 97.8 um,
+       not about 160 um; the longest read register to output register was 189 um at placement.
+     - minor
+     - The section gives the buses as measured by ``make bus-report`` on the routed layout, and says
+       that the pins follow their output registers' placement.
+     - ``make bus-report GRADE=portrait`` on the signed-off layout
+     - closed: the section gives the measured buses (trial p25-5)
+   * - X7
+     - The clock-reach text named the APB slave, which is on ``pclk``, as a core-clock sink, gave the
+       landscape block's farthest sink as 285 um (270.8 um measured) and called the corner registers
+       near the mean arrival, while they are late sinks; insertion delay was not derived, and the
+       global route's SS skew (50.9 ps) was above the tree builder's bound of 50 ps.
+     - minor
+     - The section gives the measured reach (315.5 against 270.8 um), the insertion delay after the
+       route (343 to 383 ps at SS against 301 to 340 ps) and leaves the judgement to the skew checks.
+     - the own skew check at SS, TT and FF; sign-off ``clocks`` and ``slack``
+     - closed: the section gives the measured reach and insertion delay; own skew check and sign-off pass (run record25-portrait)
+   * - X8
+     - The standard-cell power goal of 23.28 mW was at risk: the derivative's tree had 779 clock
+       buffers against 698 (+11.6%) and its global route 372 more hold cells (+14%), scaled from release
+       2.4's breakdown about +0.65 mW against the 0.60 mW left under the goal.
+     - minor
+     - The estimate stands in the section; the power check and the breakdown run on the first routed
+       layout.
+     - sign-off ``power`` and ``goals``; ``make power-breakdown GRADE=portrait``
+     - closed: 21.60 mW in run record25-portrait; the idle ratio, which trial p25-4 missed at 15.40%, is 14.13% with the derivative's tree bounds
+   * - X9
+     - The south-east soft blockage and the read-pin start above row A's read pins were in the code's
+       comments only, with no run record, and the blockage does not keep every cell out: 24 logic cells
+       stand in it after placement (23 in the landscape block).
+     - minor
+     - Both measures and their trials are in the section and in ``runs/release_2_5.rst``; the section
+       says what a soft blockage does.
+     - trials p25-1 to p25-3
+     - closed: trial p25-3's global route ends with no overflow
+   * - X10
+     - The floorplan check's data-rows item accepted row B at any height above row A: with row B
+       10.8 um higher it printed ``ok data rows``.
+     - minor
+     - Row B must stand at the macro's height and both keep-outs rounded up to the macro grid above
+       the core's edge (86.4 um), found by query; the planted fault ``portrait_row_b_raised`` shows
+       the item failing.
+     - the fault on a copy of trial p25-3's placement; sign-off ``faults``
+     - closed: sign-off ``faults`` 8 of 8 in run record25-portrait
+   * - X11
+     - Some figures were stale or slightly off: reports older than the databases, the band at 48.3%
+       not 48.0%, the south pins ending at 45.42 um, the gap between pairs 1.91 um.
+     - minor
+     - The section's figures are those of the signed-off layout's floorplan and placement (trial
+       p25-4).
+     - trial p25-4
+     - closed
+   * - X12
+     - The section said that the 2.4 um between the rows holds no row because the keep-outs take it;
+       0.4 um is left, which holds one row, cut where the keep-outs cover it.
+     - note
+     - The section says so.
+     - none needed
+     - closed
+   * - X13
+     - The section left out the rule for an RTL change and how the landscape layouts' bytes are
+       compared; ``make outline GRADE=portrait`` compared the fixed outline with itself; the channel
+       and pair-gap sizes stood in two scripts; ``runs/signoff.csv`` had no rows for the derivative.
+     - note
+     - The section gives the rule and the comparison (in the release record) and says that ``make
+       outline`` gives the netlist's utilization in the fixed outline and derives none, so that its
+       comparison always matches; both sizes stand once, in ``flow/data_block.tcl``; the record run
+       writes the derivative's rows.
+     - the record run
+     - closed: run record25-portrait wrote the derivative's rows

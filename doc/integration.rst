@@ -59,6 +59,83 @@ and ``clocks``), so an integrator who times the block flat, or with the hand-off
 sees the budgets met; one who times it from the Liberty views alone, with the 5% derate on the whole
 tree and no credit for the common clock path, sees those six inputs short by up to 2.6 ps.
 
+Portrait derivative (release 2.5)
+---------------------------------
+
+From release 2.5 the block also comes as the portrait derivative, for a slot that is taller than it
+is wide (*Topix-MCW specification*, Portrait derivative (release 2.5)). It is the 1.0 GHz grade's RTL,
+netlist, constraints and port budgets in another outline, so its function, registers, ``ID``
+(0x4D435702), latency and budgets are those of the 1.0 GHz grade. A slot that is 1.4:1 east-west
+takes the landscape layout of either speed grade; a slot that is 1:1.4 north-south, with the adjacent
+pipe west, the crossbar east, the egress scheduler and the queue manager north and APB and test south,
+takes the derivative. ``make views`` writes its views into ``build/portrait/views``.
+
+============================ ==================================== ====================================
+item                         landscape (both speed grades)        portrait derivative (1.0 GHz)
+============================ ==================================== ====================================
+die                          239.382 x 172.260 um, 41,235.9 um2   171.558 x 240.030 um, 41,179.1 um2
+core                         235.062 x 167.940 um                 167.238 x 235.710 um
+pin margin                   2.16 um                              2.16 um
+data macros                  one row on the south edge            two rows at the south, 2 x 4
+============================ ==================================== ====================================
+
+The derivative's pins, from the south-west corner of its die (run release-2.5's layout; the pin
+placer puts each pin beside its register, so the order inside an edge is not by bit):
+
+========= ============================================= ====== ================================= ==========
+edge      ports                                         pins   extent (um)                       layers
+========= ============================================= ====== ================================= ==========
+west      ingress (``in_*``)                            538    y 2.32 to 206.99                  M4, M6
+north     descriptors (``desc_*``)                      54     x 12.40 to 31.88                  M5, M7
+north     discards (``clr_*``)                          46     x 33.42 to 66.44                  M5, M7
+north     requests (``req_*``)                          480    x 33.04 to 157.55                 M5, M7
+north     ``clk``, ``rst_n``                            2      x 82.86 and 82.83                 M5, M7
+east      read data (``rd_*``)                          530    y 42.83 to 210.19                 M4, M6
+south     APB                                           83     x 0.78 to 44.84                   M5, M7
+south     test (``scan_*``, ``test_mode``)              26     x 2.80 to 45.42                   M5, M7
+========= ============================================= ====== ================================= ==========
+
+The supply pins are the M9 straps, 8 for ``VDD`` at x = 5.96 + 21.6 k um and 8 for ``VSS`` at
+x = 3.36 + 21.6 k um (k = 0 to 7), each 1.6 um wide and running north to south over the whole core
+(y 2.151 to 237.879 um).
+
+The derivative's figures come from run record25-portrait (the sign-off command), its own checks and
+``make views-grade GRADE=portrait`` on the same layout, which run release-2.5 rebuilt with the same
+bytes (``runs/release_2_5.rst``); the 1.0 GHz grade's are release 2.4's, which release 2.5 keeps.
+
+============================================ ========================= =========================
+figure                                       portrait derivative       1.0 GHz grade
+============================================ ========================= =========================
+``clk`` insertion delay, mean, SS / TT / FF  339.2 / 244.6 / 190.9 ps  323.0 / 228.5 / 175.0 ps
+``clk`` skew at SS / TT / FF                 33.4 / 27.5 / 25.8 ps     38.4 / 29.6 / 25.3 ps
+``pclk`` insertion delay, SS                 139.0 ps                  169.1 ps
+standard-cell power, sustained workload (TT) 21.60 mW                  22.68 mW
+idle to full load, random / held             14.13% / 8.25%            13.13% / 7.79%
+static IR drop, VDD / VSS                    1.53% / 1.62%             1.44% / 1.34%
+============================================ ========================= =========================
+
+The derivative's views are those of the landscape block in kind: the abstract reads as a ``BLOCK`` of
+171.558 x 240.030 um with 1,759 signal pins and two supply pins, each timing view alone has the same
+1,759 ports and 1,083 setup, 1,081 hold and 1,294 clock-to-output arcs, and the netlist with its SPEF
+and each mode's hand-off constraints gives the flow's final figures within 1 ps. Every port leaves
+its budget; the worst margin of each group in the views' check:
+
+=========== === ===== ====== ============= =============
+interface   dir ports budget worst setup   worst hold
+=========== === ===== ====== ============= =============
+ingress     in  537   400 ps 78.1 ps       14.2 ps
+ingress     out 1     400 ps 138.4 ps      28.4 ps
+requests    in  464   450 ps 82.5 ps       16.4 ps
+requests    out 16    450 ps 104.5 ps      10.2 ps
+discards    in  45    450 ps 125.1 ps      16.3 ps
+discards    out 1     450 ps 164.0 ps      16.5 ps
+descriptors in  1     450 ps 202.1 ps      22.0 ps
+descriptors out 53    450 ps 144.3 ps      14.9 ps
+read data   out 530   550 ps 88.1 ps       8.5 ps
+APB         in  22    4 ns   5641.2 ps     21.7 ps
+APB         out 34    4 ns   5663.0 ps     48.4 ps
+=========== === ===== ====== ============= =============
+
 Hand-off
 --------
 

@@ -810,9 +810,13 @@ every descriptor and every counter with the model. One testbench runs every case
        merged masks keep, and their reads
    * - full
      - a full buffer, one full bank with a lone request, a stalled port beside a live one with
-       alternating one-cell packets, a burst after reads have drained one bank
+       alternating one-cell packets, a burst after reads have drained one bank; from release 2.5,
+       after the first fill has run both pools dry and every cell has come back, a refill with 520
+       one-cell packets, eight more than the buffer holds
      - latency of the lone request, the writer's progress, the live port's rate, the longest run of
-       claimed slots
+       claimed slots; in the refill, 512 descriptors with each of the 512 cells written exactly once,
+       ``in_ready`` low and no cell taken while packets wait, ``FREE_CELLS`` 0 and 0 and then each
+       bank against the model's cells, every cell read back against the model
    * - errors
      - every protocol error of the interface, stale clears after a core reset
      - counters, refused frees, no cell allocated twice
@@ -927,8 +931,22 @@ slice's read pipeline bit and the writer's first sequence number ignoring the re
 merge's bit 11, a bitmap macro's read enable in shift, the APB bridge's new access and a walker's
 candidate branch. Survivor 106 is
 new: a free-vector group's accept stuck at 0 in ``mcw_free_pool`` loses that group's freed cells from
-the vector while the free count and the group's free flag still count them; the bench never runs a
-pool dry, so no port shows it, and while the bench is locked no test can be added.
+the vector while the free count and the group's free flag still count them; the bench of release 2.4
+never ran a pool dry after its cells had come back, so no port showed it, and while the bench was
+locked no test could be added.
+
+For release 2.5 the lock no longer holds the bench, and the ``full`` run gains the refill above
+(``refill_check`` in ``tb/topix_mcw_tb.sv``): after the run's first fill has taken every cell and the
+settle has freed them all, 520 one-cell packets fill the buffer again, and every cell of both banks
+must be written exactly once. On a scratch copy of the RTL with a group's accept stuck at 0 the run
+ends with 496 descriptors and 16 cells of bank 1 never written again, and so with the fault in any of
+the 32 groups; on the RTL all twelve runs pass. The sign-off mutant draw (``signoff run --only
+lock,design,bench,coverage,mutants`` on commit 46c7c13, runs bench25-1g0 and bench25-1g2, both
+configurations of the landscape block; the derivative's RTL and bench are the same) catches mutant 106
+and 27 of 30 over all modules and 17 of 20 in control logic (16 in release 2.4); survivors 9, 11, 20,
+96, 100 and 107 stand as the table above gives them, and no other survivor changes. Coverage gives
+100% of lines (613 of 613) and 227 of 228 branches (the walker's hold branch). The ``full`` run grows
+from 12,798 to 15,638 cycles.
 
 The bench checks ``FREE_CELLS_MIN`` at the ports alone, so some of its cases are seen only in part:
 whether a write in the cycle of an allocation loads the count before or after it gives the same reads
@@ -942,15 +960,15 @@ partition inside, so the flat timing of the routed netlist with its extracted pa
 ``func`` and ``shift`` at SS, TT and FF, is the level's own timing. Short scripts of our own cover what
 that command does not: a scan shift simulation through every chain, a four-state simulation in which
 no control output is unknown after reset, and any target above that the command does not measure. CI
-runs the bench, coverage and the mutants, and for each speed grade the flow through placement with a
-check of the floorplan and scan targets and the early sign-off check; for the 1.0 GHz grade also the
-check of the placed design, the equivalence proof of that netlist, the scan shift and the four-state
-check. ``make signoff`` rebuilds both speed grades from a clean checkout, one after the other: for
-each, the layout to its GDS, the whole sign-off of that grade's configuration, which compares its
-figures with those recorded in ``runs/signoff.csv``, and then the project's own checks on the same
-layout. A grade with no pending row runs under the release bars; a grade with pending rows gets a
-whole run that must end SIGNOFF OPEN, on those rows only. ``make signoff-record GRADE=...`` records a
-grade's figures in a plain whole run.
+runs the bench, coverage and the mutants, and for each layout (both speed grades and, from release
+2.5, the portrait derivative) the flow through placement with a check of the placed design, the
+floorplan and scan check, the spares check and the early sign-off check; for the 1.0 GHz grade also
+the equivalence proof of the placed netlist, the scan shift and the four-state check. ``make
+signoff`` rebuilds every layout from a clean checkout, side by side: for each, the layout to its GDS,
+the whole sign-off of its configuration, which compares its figures with those recorded in
+``runs/signoff.csv``, and the project's own checks on the same layout. A layout with no pending row
+runs under the release bars; one with pending rows gets a whole run that must end SIGNOFF OPEN, on
+those rows only. ``make signoff-record GRADE=...`` records a layout's figures in a plain whole run.
 
 The testbench was locked for releases 2.0 and 2.1 (it was release 1.1's), so an RTL change in those
 releases was adopted only when coverage, the mutants and the gate-level bench passed with it as it
@@ -960,9 +978,9 @@ join an existing run. The clears run gained the queued-merge case, which lengthe
 expected name and revision field stand once, in the reference model (``ID_NAME`` and
 ``ID_REVISION``), so a new revision changes one line there. With the revision field's tie cells at
 0x02 in a scratch copy of the RTL, the idle run fails on both of its reads of ``ID``. In the sign-off
-run above, the twelve runs took 6.9 s of simulation together. From release 2.4 the testbench is
+run above, the twelve runs took 6.9 s of simulation together. In release 2.4 the testbench was
 release 2.3's, the one that ECO 2 brought (Engineering changes, Changes in metal only (ECO 2)), and it
-is locked again.
+was locked again; from release 2.5 it is the project's own again and gains the refill case.
 
 Engineering changes
 -------------------
@@ -1247,6 +1265,229 @@ grade's worst path is a counter's own increment below its gate), hold at FF +14.
 at SS 38.4 and 51.4 ps (own check), idle power 13.13% and 12.44% of the new full load with random
 idle inputs, 50,356 and 51,325 cells at synthesis, 52.2% and 52.4% at the floorplan. The hold cells
 grew with the margin of 14 ps; the 1.2 GHz grade's lower density moved repair buffers to logic.
+
+Portrait derivative (release 2.5)
+---------------------------------
+
+A derivative switch die places the slice in a slot that is taller than it is wide, 1:1.4 north-south,
+with the same neighbours on the same sides: the adjacent pipe west, the crossbar east, the egress
+scheduler and the queue manager north, APB and test south. Release 2.5 adds that layout of release
+2.4's block at 1.0 GHz, beside the two landscape layouts, with every target of this specification and
+the same sign-off. ``GRADE=portrait`` selects it (``flow/grades.mk``): build folder ``build/portrait``,
+sign-off configuration ``signoff/topix_mcw_portrait.toml``.
+
+Base
+~~~~
+
+The RTL, the constraints and the port budgets are release 2.4's, and so is the netlist: the
+derivative's synthesis at 1,000 ps gives the same bytes as the 1.0 GHz grade's. ``ID`` reads
+0x4D435702, and the spare groups and the revision ties are built as in release 2.4. A change to the RTL
+would need a reason from a report of the derivative, keep the function and the cycle at every port,
+and rebuild and sign off all three layouts; none was made. The derivative differs only in its outline,
+``flow/outline_portrait.mk``, and the flow's scripts take every choice of its floorplan from the
+outline's shape (a core taller than wide) and the macro masters, so that the two landscape layouts
+rebuild with the same bytes; the release run compares their final DEFs, databases and netlists with
+release 2.4's (``runs/release_2_5.rst``). The free-pool test that the bench gains for release 2.5 is in
+Verification.
+
+Outline
+~~~~~~~
+
+The slot allows a die of at most 171.6 x 240.3 um, and the locked limits a die of at most 41,236 um2.
+The outline script's own derivation at 52% and 1.4:1 north-south gives 3,109 sites by 871 rows and a
+die of 41,241.6 um2, over the limit, and a core of 167.3 x 236.0 um rounds to 1:1.411, outside the
+floorplan check's 1.4 +/- 0.01 (finding X1 of *Topix-MCW design review*). The outline is therefore
+fixed by the slot before the first layout, in the same 2.16 um pin margin as the landscape block:
+
+========== ====================== ===================================================
+outline    size                   derivation
+========== ====================== ===================================================
+core       167.238 x 235.710 um   3,097 sites by 873 rows, 1:1.409 north-south
+die        171.558 x 240.030 um   the core and 2.16 um for pins on each side, 41,179 um2, 1:1.399
+========== ====================== ===================================================
+
+``make outline GRADE=portrait`` gives release 2.4's netlist (50,356 cells, 8,329 um2, with 12,266 um2
+of macros) 52.2% of that core; the floorplan check reads 52.3% on the floorplan stage's database. For
+the derivative that target prints the utilization in the fixed outline and derives none.
+
+Floorplan
+~~~~~~~~~
+
+The sizes below are those of the derivative's floorplan, which has not changed since the first one
+(trial p25-1, ``runs/release_2_5.rst``), and the densities those of the placement of trial p25-4,
+which trial p25-5, the layout that was signed off, has with the same bytes. Four slice pairs of 16.72 + 11 + 16.72 um do not fit one row in 167 um, so
+the data macros form two rows of two pairs at the south of the core (``flow/macros.tcl``,
+``flow/data_block.tcl``):
+
+=============================== ======================== ===================================================
+item                            floorplan                derivation
+=============================== ======================== ===================================================
+row A (slices 0 and 1)          y 2.16 to 86.16 um       on the core's south edge
+row B (slices 2 and 3)          y 88.56 to 172.56 um     86.4 um above the core's edge: the macro height and
+                                                         the two 1 um keep-outs, rounded up to the 2.16 um
+                                                         macro grid
+block of data macros            x 46.49 to 137.41 um     two pairs and the gap between them (1.91 um once the
+                                                         macros step off the M5 tracks over their pins),
+                                                         90.9 um; each row B pair at the x of the row A pair
+                                                         below it
+west margin                     44.3 um                  58% of the width left beside the block
+east margin                     32.0 um                  the other 42%
+corridors                       10.93 and 11.20 um wide  slice 0 and 2's channel, slice 1 and 3's, each one
+                                                         corridor 170.4 um tall from the south edge to row B's
+                                                         top
+band above row B                63.3 um tall             from row B's keep-out to the core's north edge
+link macros                     x 72.47 and 90.88 um,    at the north centre, 12 um under the core's edge for
+                                y 192.24 um              the request input registers
+bitmap macros                   x 24.08 and 42.17 um,    midway between the core's west edge and the link
+                                y 192.24 um              macros, at the band's middle height, so that the
+                                                         arbiter keeps its room beside the links
+=============================== ======================== ===================================================
+
+The 2.4 um between the rows holds one row of sites, cut where the macros' keep-outs cover it, so no
+cell stands between a row A macro and the row B macro above it, and a corridor runs on unbroken. Each
+corridor segment holds its own slice's registers, bank select and hold cells beside its pins, as a
+channel of the landscape block does; the placer spreads the write-data and read registers beyond
+their corridors, as it does in the landscape block. Row A's write-data and address nets pass row B
+over its macros on M5 and M7. The band above row B holds the request input registers and queues under
+the north pins, the arbiter and the link macros at their centre, and ownership with the bitmap macros
+toward the west; it is the tightest region, with 4,661 um2 of cells in the 9,725 um2 left beside its
+macros (47.9%). The west margin (40.1%) holds the ingress skid buffer, the writer and both free pools
+beside the ingress pins, and the APB slave and counters at its south end beside the APB and scan pins;
+the east margin (32.0%) holds the output register beside the read-data pins. The corridors are at
+23.5% and 29.2%.
+
+========= ============================================= ====== ================= ==================
+edge      ports                                         pins   extent            mean spacing
+========= ============================================= ====== ================= ==================
+west      ingress                                       538    the whole edge    0.45 um
+north     requests, discards, descriptors, clock, reset 582    the whole edge    0.29 um
+east      read data                                     530    y 42.8 to 236.0   0.36 um
+south     APB and test                                  109    x 0 to 45.44      0.42 um
+========= ============================================= ====== ================= ==================
+
+The clock and the core reset stand at the middle of the north edge, as in the landscape block. The APB
+and test pins take the south edge west of the data macros, which stand on the core's south edge
+(``flow/pins.tcl``, which finds the block's west edge from the outline and the macro master, since the
+pins are constrained before the macros are placed). The read-data pins start 4 um above row A's
+read-data pins (the macro master's ``rd_out`` pins, in its lower 37 um), and the south-east corner
+beside row A keeps the global placer out of its lowest 10 um (a soft blockage, which legalization and
+repair may still use: 24 cells stand in it after placement, 23 in the landscape block's). With the
+pins down to the corner, trial p25-1 placed output registers and some of slice 0's read registers in
+that corner, and read-bus wires ran under row A's last macro in the pin margin: its global route ended
+one track over there. The blockage alone (trial p25-2) still left one track over, at the macro's east
+edge 10 um up; with the pins above row A's read pins as well (trial p25-3) the global route ends with
+no overflow. The pin placer orders the read-data pins by the placement of their output registers, not
+by slice; in the signed-off layout they stand between y 42.8 and 210.2 um.
+
+The write bus runs from the writer's staging register in the west margin east over the block on M6
+and into the corridors, and the read bus from each slice's read registers east over the block on M6
+to the output register in the east margin. Row A's read buses cross the macros east of their corridor
+on M6 alone, since the macros obstruct M1 to M4 and M5 and M7 run north-south. ``make bus-report``
+(``flow/report_buses.tcl``) traces each bit from its launching register through buffers and inverters
+and gives the routed wire of its nets (with their other branches, the scan chain's among them) and the
+distance between the two registers. On the signed-off layout the longest write-bus bit has 175.6 um of
+wire (100.2 um between its registers, slice 1), and the longest read-bus bit 232.2 um (167.8 um,
+slice 2's read register to its output bit), against 121.0 and 272.4 um (118.7 and 214.4 um) in the
+1.0 GHz landscape layout of release 2.4. The plan's estimates of about 160 um for the write bus and
+about 200 um for the read bus (finding X2) assumed registers beside their macros and pins in slice
+order; the measured paths are within the one-cycle budgets of Timing budgets.
+
+The clock root stays at the middle of the north edge (``clk`` at x 82.9 um). The farthest clock sinks
+are the ingress flops by the lowest ingress pins in the south-west corner, 315.5 um from the root
+(Manhattan distance), against 270.8 um in the landscape block (finding X3), and the corner registers
+are among the late sinks. With the landscape block's tree bounds, trial p25-4's tree took 993 cells
+against 698, with a depth of 7 to 9 levels against 6 to 8: the nearer sinks are padded to the latency
+of the taller core. The padding sits largely in the tree's free-running part, from the root to the
+clock gates and the ungated registers, which runs in idle: 408 cells against 205, 5,565 um of wire
+against 4,864. The own idle-power check read 15.40% of full load with random idle inputs, over the
+limit of 15%, with the clock tree at 1.83 mW in idle against 1.49 mW in the 1.0 GHz landscape layout.
+The derivative's tree therefore bounds the span of a leaf cluster at 60 um (``CTS_BOUNDS_portrait`` in
+``tools/tools.mk``), which at the clock tree stage gave 712 cells and 142 in the free-running part,
+skew 29.0 ps and setup +40.3 ps (trial p25-d); bounds of skew of 60 and 70 ps changed nothing, and a
+longer distance between buffers or larger clusters gave less. The signed-off layout (trial p25-5)
+has that tree: 142 cells and 5,457 um of wire in its free-running part, and registers at 322 to 356 ps
+at SS after the route (skew 33.4 ps), against 301 to 340 ps (38.4 ps) in the 1.0 GHz landscape
+layout. The skew and the port budgets are judged by the own skew check at SS, TT and FF and by
+sign-off ``clocks`` and ``slack``.
+
+Trial p25-4's route also ended at +14.2 ps of hold at FF in the flow and +12.8 ps in sign-off, on a
+slice's write-data register into its macro, under the floor of +13.0 ps, so the derivative's route
+repair keeps 16 ps of hold (``ROUTE_HOLD_MARGIN`` in ``flow/grades.mk``; 14 ps in the landscape
+block).
+
+The power grid is the landscape block's (Power, IR drop and threshold voltages): rails on M1 and M2,
+straps on M5 to M7 and the mesh on M8 and M9 at 21.6 um, laid over the taller core by pitch and
+offset from its edge, with the link and bitmap macros' own M5 straps. The eight data macros sit under
+about as many M8 and M9 crossings as in the landscape block. The tap cells are the flow's, by rows;
+every row segment has one, the corridors' 8.9 and 9.1 um segments included. Scan stitching takes
+strips of equal count from west to east and a serpentine of 5 um bands in each, as in the landscape
+block, so the eleven core chains of 1,476 or 1,477 flops run north-south; the pclk chain is the APB
+slave's.
+
+The spare grid is the landscape block's 30 um grid over the core's 167 x 236 um, with two channel
+groups in each corridor segment (eight in all) at one and three quarters of the segment's height, the
+APB group and the APB-pins group. A grid site that falls inside the data macros' area within half a
+grid step of its north keep-out moves just north of it: in the derivative the three sites 10 um under
+row B's keep-out move to the band's south edge, where the request queues' registers were 25.1 to
+25.2 um from a group without them (trials p25-1 to p25-3), and in the landscape block no site is that
+close (the nearest lies 16 um under the row's keep-out, against a half step of 14 um). That gives 43
+groups and 622 cells (40 and 577 in the landscape block), and every register within 22.6 um of a
+group. The spares report fails a register of the channels or the standard-cell area farther than
+25 um from its nearest group, and is an own check of every layout (``own-spares``).
+
+The floorplan check (``scripts/check_floorplan.tcl``, ``SHAPE`` from ``flow/grades.mk``) takes the
+derivative's own items: the outline at 1.4 +/- 0.01 north-south, and the data macros in two rows, row
+A's four on the core's south edge with slices 0 and 1, row B's four at one height with slices 2 and
+3, that height being the macro's and both keep-outs rounded up to the macro grid, and each row B macro
+above the same bank of the slice two below. The derivative's sign-off configuration plants faults for
+them: a core 20 rows short (``portrait_short_core``), a row B macro 2.16 um above the others
+(``portrait_row_b_shifted``), row B 10.8 um higher (``portrait_row_b_raised``), and a channel spare
+group removed (``spare_group_removed``) for the spares check.
+
+Targets
+~~~~~~~
+
+The derivative at 1.0 GHz meets every target of the 1.0 GHz grade: setup at SS in ``func`` at least
++15 ps and in ``shift`` at least 0, hold at FF at least +13.0 ps, the port budgets in sign-off and the
+views check at all 1,704 ports, core skew at most 80 ps at SS, TT and FF and in sign-off, idle
+standard-cell power at most 15% of full load with idle inputs random and held, SLVT at most 32%, IR drop
+at most 2.5% per rail, read latency 6 cycles, one cell written and one read per cycle, 52% +/- 1% at
+the floorplan, a die of at most 41,236 um2, no router marker, every register within 25 um of a spare
+group and the revision ties present. Its sign-off configuration adds two goals: standard-cell power at
+the sustained workload at most 23.28 mW (release 2.4's goal of the 1.0 GHz grade), and the die's
+height over its width at 1.4 +/- 0.01. Before the first routed layout the power goal looked at risk:
+the derivative's tree had about 12% more buffers and its global route about 14% more hold cells, some
+0.65 mW against the 0.60 mW of room that the 1.0 GHz grade left (finding X8); the result is below.
+
+Results
+~~~~~~~
+
+The signed-off layout is trial p25-5 (commit 9249db6), read by the whole sign-off run record25-portrait
+(SIGNOFF PASS, 29 checks, the goals and the planted faults among them) and the own checks (9 of 9):
+
+======================================== =========================== ===========================
+target                                   limit                       portrait derivative
+======================================== =========================== ===========================
+setup at SS, ``func`` / ``shift``        +15 ps / 0                  +58.1 / +142.4 ps
+hold at FF                               +13.0 ps                    +15.5 ps
+core skew at SS / TT / FF; sign-off      80 ps                       33.4 / 27.5 / 25.8; 33.3 ps
+port budgets; views                      every port; 1,704 ports     met; 0 short
+standard-cell power, workload            23.28 mW                    21.60 mW
+idle power, random / held inputs         15% of full load            14.13% / 8.25%
+SLVT                                     32%                         0%
+IR drop, VDD / VSS                       2.5%                        1.53% / 1.62%
+read latency; cells a cycle              6; 1.0 written and read     6; 1.000 and 1.000
+utilization at the floorplan             52% +/- 1%                  52.3%
+die; height over width                   41,236 um2; 1.4 +/- 0.01    41,179.1 um2; 1.3991
+router markers                           none                        0
+spare groups                             every register within 25 um 22.6 um at most, 43 groups
+``ID``                                   0x4D435702                  0x4D435702 (bench ``idle``)
+======================================== =========================== ===========================
+
+Against the 1.0 GHz landscape layout of release 2.4 the derivative draws 1.08 mW less at full load:
+its repair buffers draw 1.21 mW less and its buses are shorter, its hold cells 0.46 mW more (the route
+repair's margin of 16 ps) and its clock tree 0.13 mW more. The full comparison, class by class and unit
+by unit, is in ``runs/release_2_5.rst``.
 
 Status
 ------

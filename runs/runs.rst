@@ -74,6 +74,20 @@ f24/2     b5291e1  global rt.  -33.9     -7443.4  +10.0     0          --     10
 f24/2     b5291e1  final       +12.3     0        +15.0     0          0      11,298
 r2.4/0    a06dac3  final       +45.7     0        +15.1     0          0      10,980
 r2.4/2    a06dac3  final       +12.3     0        +15.0     0          0      11,298
+p25-1/p   --       placement   +68.0     0        --        --         --     --
+p25-1/p   --       global rt.  +31.5     0        +10.0     1          --     10,664
+p25-2/p   --       global rt.  +31.1     0        +10.1     1          --     10,766
+p25-3/p   --       global rt.  +31.1     0        +10.3     0          --     10,816
+p25-4/p   3990664  placement   +73.3     0        --        --         --     --
+p25-4/p   3990664  clock tree  +43.5     0        +6.3      --         --     10,588
+p25-4/p   3990664  global rt.  +31.0     0        +10.0     0          --     10,781
+p25-4/p   3990664  final       +35.2     0        +14.2     0          0      10,982
+p25-d/p   --       clock tree  +40.3     0        +7.1      --         --     10,542
+p25-d/p   --       global rt.  +34.7     0        +10.2     0          --     10,728
+p25-d/p   --       final       +44.4     0        +14.2     0          0      10,923
+p25-5/p   9249db6  clock tree  +40.3     0        +7.1      --         --     10,542
+p25-5/p   9249db6  global rt.  +34.7     0        +10.2     0          --     10,728
+p25-5/p   9249db6  final       +44.4     0        +16.0     0          0      11,001
 ========= ======== =========== ========= ======== ========= ========== ====== ==========
 
 The DRC column counts sign-off's routing markers; the router's log showed the same 246 on route-1.
@@ -117,6 +131,16 @@ of each grade at commit b5291e1, with the new spare groups, which runs record24-
 read (``release_2_4.rst``). r2.4 is the release-2.4 run's rebuild of commit a06dac3, with the same
 bytes as f24; sign-off read it as runs record24-1g0 and record24-1g2 read f24.
 
+From p25-1 on the rows are release 2.5's (``release_2_5.rst``), ``/p`` the portrait derivative: p25-1
+is its first floorplan, placement and global route, p25-2 the south-east blockage beside row A, p25-3
+the read-data pins above row A's read pins, all three before commit 3990664 with the flow as it then
+stood, and p25-4 the layout at commit 3990664 with the spare grid of the review, which sign-off read
+in run record25-p4 at +41.2 ps of setup and +12.8 ps of hold (under the floor of +13.0 ps) and whose
+idle power was 15.40% of full load. p25-d is p25-4's placement with the tree's leaf clusters bounded
+at 60 um, in a scratch build folder, with the route repair's old hold margin of 14 ps (its DRC figure is the flow's router check); p25-5 is the
+layout at commit 9249db6 with that bound and a hold margin of 16 ps, which sign-off read as run
+record25-portrait. Placement rows give setup with ideal clocks and no area.
+
 Records
 -------
 
@@ -144,3 +168,6 @@ Records
   2.3, the power measures, their review and trials, the new spare groups, the record runs and the
   release run of both grades, with release 2.4 against release 2.3; the breakdown tables are in
   ``power/``
+- ``release_2_5.rst``: release 2.5: the bench's refill test for the free-pool survivor, the portrait
+  derivative's floorplan, its review and trials, its record run, the release run of all three layouts,
+  and the derivative against release 2.4's 1.0 GHz layout
