@@ -481,10 +481,12 @@ bench:
 early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
 
-# The sign-off of both speed grades. Both release layouts are rebuilt to their GDS side by side (each
-# at the fixed thread count). Then the command runs on each layout in turn with its grade's
-# configuration, one at a time for its memory, while the project's own checks run beside it, the two
-# grades side by side. A layout with no row in signoff/pending runs under the release bars; one with
+# The sign-off of every layout (SIGNED). The layouts are rebuilt to their GDS side by side (each at
+# the fixed thread count). Then the command runs on each layout in turn with its configuration, one
+# at a time for its memory, while the project's own checks run beside it, one layout after the
+# other: with three layouts' own checks side by side, the idle-power checks' netlist builds and the
+# command ran out of memory together (the command was killed on the 1.0 GHz layout, and every
+# idle-power build failed, in the first release-2.5 run). A layout with no row in signoff/pending runs under the release bars; one with
 # rows gets a whole run that must end SIGNOFF OPEN, which the command gives only when all that fails is
 # on those rows. The command refuses --record together with --release, so the release run compares its
 # figures with the recorded ones, and signoff-record writes them in a plain whole run. Both parts always
@@ -498,15 +500,16 @@ signoff:
 	  $(MAKE) --no-print-directory layout GRADE=$$grade > build/layout_$$grade.log 2>&1 & pids="$$pids $$!"; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	if ((status)); then echo "make signoff: a layout failed, see build/layout_*.log"; exit 1; fi
-	@status=0; own=; for grade in $(GRADES); do \
-	  build=$$($(MAKE) --no-print-directory -s print-build GRADE=$$grade); \
-	  echo "own checks of grade $$grade, log in $$build/own_checks.log"; \
-	  $(MAKE) --no-print-directory signoff-own GRADE=$$grade > $$build/own_checks.log 2>&1 & own="$$own $$!"; \
-	done; \
+	@status=0; \
+	( own_status=0; for grade in $(GRADES); do \
+	    build=$$($(MAKE) --no-print-directory -s print-build GRADE=$$grade); \
+	    echo "own checks of grade $$grade, log in $$build/own_checks.log"; \
+	    $(MAKE) --no-print-directory signoff-own GRADE=$$grade > $$build/own_checks.log 2>&1 || own_status=1; \
+	  done; exit $$own_status ) & own=$$!; \
 	for item in $(SIGNED); do \
 	  $(MAKE) --no-print-directory signoff-command GRADE=$${item%%:*} LAYOUT=$${item##*:} || status=1; \
 	done; \
-	for pid in $$own; do wait $$pid || status=1; done; \
+	wait $$own || status=1; \
 	echo "make signoff, summary of each layout:"; \
 	for item in $(SIGNED); do \
 	  grade=$${item%%:*}; layout=$${item##*:}; tag=$$([[ $$layout == base ]] || echo _$$layout); \
