@@ -744,7 +744,7 @@ against the section's first version; the fixes are in the section and the flow a
        planted fault ``spare_group_removed`` shows it failing.
      - ``make spares-place GRADE=portrait`` (trial p25-4: 43 groups, at most 22.6 um); ``own-spares``
        on all three layouts
-     - closed: trial p25-5, 43 groups and every register within 22.6 um; ``own-spares`` passes on all three layouts in run release-2.5
+     - closed: trial p25-5, 43 groups and every register within 22.6 um; ``own-spares`` passes on the derivative (own checks of run record25-portrait) and on both landscape layouts (run release-2.5b)
    * - X6
      - The read- and write-bus derivations did not describe the first layout: no code orders the
        read-data pins by slice (placed between y 42.8 and 210.2 um), only 42 of slice 0's 128 read

@@ -79,7 +79,7 @@ pin margin                   2.16 um                              2.16 um
 data macros                  one row on the south edge            two rows at the south, 2 x 4
 ============================ ==================================== ====================================
 
-The derivative's pins, from the south-west corner of its die (run release-2.5's layout; the pin
+The derivative's pins, from the south-west corner of its die (trial p25-5's layout; the pin
 placer puts each pin beside its register, so the order inside an edge is not by bit):
 
 ========= ============================================= ====== ================================= ==========
@@ -100,8 +100,8 @@ x = 3.36 + 21.6 k um (k = 0 to 7), each 1.6 um wide and running north to south o
 (y 2.151 to 237.879 um).
 
 The derivative's figures come from run record25-portrait (the sign-off command), its own checks and
-``make views-grade GRADE=portrait`` on the same layout, which run release-2.5 rebuilt with the same
-bytes (``runs/release_2_5.rst``); the 1.0 GHz grade's are release 2.4's, which release 2.5 keeps.
+``make views-grade GRADE=portrait`` on the same layout, which runs release-2.5a and release-2.5b rebuilt
+with the same bytes (``runs/release_2_5.rst``); the 1.0 GHz grade's are release 2.4's, which release 2.5 keeps.
 
 ============================================ ========================= =========================
 figure                                       portrait derivative       1.0 GHz grade
@@ -580,3 +580,8 @@ the macros' typical-only timing views are estimates.
 Release 1.1 (ECO 1 on the release-1.0 database) is commit abcf27e, signed off by run release-1.1, the
 clean rebuild described in ``runs/release_1_1.rst``; its figures above come from run eco-1, which the
 clean rebuild repeated byte for byte, and ``make views`` there wrote and read the views of release 1.1.
+
+Release 2.5's candidate (commit e79cb39, ``runs/release_2_5.rst``) keeps release 2.4's two layouts
+with the same bytes and adds the portrait derivative (Portrait derivative (release 2.5) above);
+``make views`` wrote, read and checked the views of all three in run release-2.5a's build. Release
+2.5 is not declared until a clean ``make signoff`` of it ends with exit status 0.

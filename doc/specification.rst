@@ -1313,11 +1313,12 @@ the derivative that target prints the utilization in the fixed outline and deriv
 Floorplan
 ~~~~~~~~~
 
-The sizes below are those of the derivative's floorplan, which has not changed since the first one
-(trial p25-1, ``runs/release_2_5.rst``), and the densities those of the placement of trial p25-4,
-which trial p25-5, the layout that was signed off, has with the same bytes. Four slice pairs of 16.72 + 11 + 16.72 um do not fit one row in 167 um, so
-the data macros form two rows of two pairs at the south of the core (``flow/macros.tcl``,
-``flow/data_block.tcl``):
+The sizes below are those of the derivative's floorplan, whose outline and macros have not moved
+since the first one (trial p25-1, ``runs/release_2_5.rst``; the south-east blockage and the read-pin
+extent below came with trials p25-2 and p25-3), and the densities those of the placement of trial
+p25-4, which trial p25-5, the layout that was signed off, has with the same bytes. Four slice pairs of
+16.72 + 11 + 16.72 um do not fit one row in 167 um, so the data macros form two rows of two pairs at
+the south of the core (``flow/macros.tcl``, ``flow/data_block.tcl``):
 
 =============================== ======================== ===================================================
 item                            floorplan                derivation
@@ -1357,7 +1358,7 @@ the east margin (32.0%) holds the output register beside the read-data pins. The
 23.5% and 29.2%.
 
 ========= ============================================= ====== ================= ==================
-edge      ports                                         pins   extent            mean spacing
+edge      ports                                         pins   region            mean spacing
 ========= ============================================= ====== ================= ==================
 west      ingress                                       538    the whole edge    0.45 um
 north     requests, discards, descriptors, clock, reset 582    the whole edge    0.29 um
@@ -1561,3 +1562,10 @@ under release 2.3's. Its ``make signoff`` (run release-2.4, ``runs/release_2_4.r
 grades' layouts with the same bytes as the recorded ones and passed the whole sign-off of each under
 the release bars and all eight own checks; setup at SS in ``func`` is +59.0 ps and +19.1 ps, hold at
 FF +14.5 ps and +14.6 ps, and the views pass the port budgets at every port.
+
+Release 2.5's candidate is commit e79cb39, with the portrait derivative (Portrait derivative
+(release 2.5)) and the bench's refill test (Verification). Release 2.5 is not declared: no clean
+``make signoff`` of it has ended with exit status 0 yet (runs release-2.5a to release-2.5c,
+``runs/release_2_5.rst``). The derivative's layout passed the whole sign-off in run
+record25-portrait and all nine own checks, and the landscape layouts, with release 2.4's bytes,
+passed the whole sign-off under the release bars and all nine own checks in run release-2.5b.

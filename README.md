@@ -6,7 +6,9 @@ buffer of eight 256x128 SRAM macros, chains the cells of each packet, and hands 
 queue manager. The egress scheduler asks for packets on 16 per-port request queues, and the read port
 walks each packet's chain at one cell per cycle, serving every port that waits on the same cell in one
 read. A cell returns to the free pool when all ports that own it have read or discarded it. The block
-is one flat level, `topix_mcw`, in ASAP7, in two speed grades from one RTL: 1.0 GHz and 1.2 GHz.
+is one flat level, `topix_mcw`, in ASAP7, in two speed grades from one RTL: 1.0 GHz and 1.2 GHz, and
+from release 2.5 also as the portrait derivative, the 1.0 GHz grade in a 1:1.4 north-south outline
+for a slot that is taller than it is wide.
 
 ![floorplan](doc/floorplan.png)
 
@@ -18,6 +20,20 @@ this scale; their places are given in *Topix-MCW specification*, Spare cells and
 (a grid of about 30 um, two groups in each channel between the data macros, one beside the register
 unit and one beside the APB slave), and `make spares-report` lists each group with the distance from
 every register to its nearest group.
+
+![portrait derivative, floorplan](doc/floorplan_portrait.png)
+
+Floorplan of the portrait derivative of release 2.5 (`GRADE=portrait`), drawn by `make layout` at
+commit 9249db6 (trial p25-5, whose layout runs release-2.5a and release-2.5b rebuilt with the same
+bytes): the data
+macros in two rows of two slice pairs at the south, each slice's channel one corridor through both
+rows, the bitmap and link macros in the band above, the ingress pins west, read data east from above
+row A's read pins, requests north and APB and test south-west.
+
+![portrait derivative, routed](doc/layout_routed_portrait.png)
+
+The routed layout of the portrait derivative (the same run); its global-route congestion map is
+`doc/congestion_grt_portrait.png`.
 
 ![1.2 GHz grade, routed](doc/layout_routed_1g2.png)
 
@@ -37,9 +53,11 @@ release-2.3 at commit 18ab441.
 | 2.2 | 45cc2e6 | 2.1 with spare cells in both grades and the revision field of `ID` built from tie cells (0x01); the 1.2 GHz grade's views closed | run release-2.2 (`runs/release_2_2.rst`) |
 | 2.3 | 18ab441 | ECO 2 made in metal only on each grade's routed release-2.2 database: `ID` 0x4D435702, `ADMIT_THRESHOLD` resets to 192, a write to a read-only register ends with `pslverr` | run release-2.3 (`runs/release_2_2.rst`) |
 | 2.4 | a06dac3 | 2.3's function in the sources (ECO 2 folded); standard-cell power at full load down by 12.3% and 13.1% (gates for the event counters, free vectors and descriptor FIFO entries); a second spare group in each channel and one at the APB pins | run release-2.4 (`runs/release_2_4.rst`) |
+| 2.5 | e79cb39 (candidate) | 2.4's two layouts unchanged, and the portrait derivative at 1.0 GHz (die 171.558 x 240.030 um, 1:1.4 north-south); the bench's refill test catches release 2.4's surviving free-pool mutant | not yet declared (`runs/release_2_5.rst`) |
 
-Releases 1.0 to 2.3 stay buildable from their commits: `git worktree add ../topix-2.3 18ab441` (or
-`6cf5b66` for 1.0, `abcf27e` for 1.1, `d305f49` for 2.0, `fed9a98` for 2.1, `45cc2e6` for 2.2), link
+Releases 1.0 to 2.4 stay buildable from their commits: `git worktree add ../topix-2.3 18ab441` (or
+`6cf5b66` for 1.0, `abcf27e` for 1.1, `d305f49` for 2.0, `fed9a98` for 2.1, `45cc2e6` for 2.2,
+`a06dac3` for 2.4), link
 its `build/` to an empty folder, and run `make signoff` there. At 6cf5b66 it builds and signs off the
 1.0 GHz layout; at abcf27e it rebuilds that layout, makes ECO 1 on it and signs off the ECO's layout.
 Release 2.0 folds ECO 1 into the sources. At 45cc2e6 `make signoff` signs off release 2.2's two
@@ -63,15 +81,19 @@ checks passed on each layout. `make views` on the same build wrote, read and che
 both layouts, each timing view in a session of its own: each read alone within 1 ps of the flow's final report, and the port budgets pass at all 1,704 ports of each. Record: `runs/release_2_4.rst`,
 excerpts in `runs/signoff/release_2_4_*.txt`.
 
-Commits after a06dac3 change only records and documents; a change to the design, its constraints
+Release 2.5's candidate is commit e79cb39. Release 2.5 is not declared: no clean run of it has ended with exit status 0 yet. Run release-2.5a (commit 1549704) ran out of memory with three layouts' own checks side by side; run release-2.5b (commit e79cb39) passed the command under the release bars and all nine own checks on both landscape layouts, and its derivative's command refused to start on a leftover of the stopped run 2.5a in its sign-off folder; run release-2.5c (commit e79cb39) had not ended when this was written. The derivative's layout, rebuilt with the same bytes by each of them, passed the whole sign-off in run record25-portrait and all nine own checks, and `make views` of all three layouts passed in run release-2.5a's build.
+Record: `runs/release_2_5.rst`, excerpts in `runs/signoff/release_2_5b_*.txt`.
+
+Commits after e79cb39 change only records and documents; a change to the design, its constraints
 or its flow makes a new release with a run of its own.
 
 ## Targets and results
 
-The figures come from runs record24-1g0 and record24-1g2, the whole sign-off runs of both grades'
-release-2.4 layouts at commit b5291e1, whose layouts run release-2.4 rebuilt at commit a06dac3, and
-from the own checks on those layouts (`runs/release_2_4.rst`, which also gives release 2.4 against
-release 2.3 class by class and unit by unit). Release 2.3's figures are run release-2.3's (ECO 2's
+The speed grades' figures come from runs record24-1g0 and record24-1g2, the whole sign-off runs of
+both grades' release-2.4 layouts at commit b5291e1, whose layouts runs release-2.4, release-2.5a and
+release-2.5b rebuilt with the same bytes, and from the own checks on those layouts (`runs/release_2_4.rst`, which
+also gives release 2.4 against release 2.3 class by class and unit by unit); the mutant scores are
+release 2.5's bench's (runs bench25-1g0 and bench25-1g2, and run release-2.5b's whole runs). Release 2.3's figures are run release-2.3's (ECO 2's
 layouts). Paths that touch the SRAM macros rest on their typical-only timing views, so those figures
 are estimates.
 
@@ -96,41 +118,58 @@ are estimates.
 | spare cells and revision ties | (release 2.2, checked on every database) | 40 groups, 577 cells, 72.6 um2; every register within 21.3 um of a group (channels 21.3 um, 42.2 in release 2.3) | the same; channels 21.2 um (42.1) | `make spares-report` |
 | outline | 1.4:1; die at most 41,236 um2 | die 239.382 x 172.260 um = 41,235.94 um2 | the same | sign-off `goals` |
 | planned size | about 50,000 cells | 50,356 at synthesis | 51,325 at synthesis | sign-off `size` |
-| mutants (the locked bench) | 26 of 30, 14 of 20 in control logic | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 | sign-off `mutants` |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 (16 of 20 with release 2.4's bench) | 27 of 30, 17 of 20 (16) | sign-off `mutants` |
 | router markers | none | 0 | 0 | sign-off `routing`, `drc` |
+
+The portrait derivative's figures come from run record25-portrait, the whole sign-off run of its
+layout at commit 9249db6 (trial p25-5), which runs release-2.5a and release-2.5b rebuilt with the same
+bytes, from the own
+checks on that layout and from `make views-grade GRADE=portrait` (`runs/release_2_5.rst`, which also
+gives the derivative against the 1.0 GHz grade class by class and unit by unit; *Topix-MCW
+specification*, Portrait derivative (release 2.5)).
+
+| target | limit | portrait derivative (1.0 GHz) | from |
+|---|---|---|---|
+| outline | 1:1.4 north-south (goal 1.39 to 1.41); die at most 41,236 um2 | die 171.558 x 240.030 um = 41,179.1 um2, height over width 1.3991; core 3,097 sites by 873 rows | sign-off `goals`, floorplan check |
+| setup at SS, 5% OCV, 30 ps uncertainty | +15 ps in `func`, 0 in `shift` | +58.1 ps in `func`, +142.4 ps in `shift` | sign-off `slack` |
+| hold at FF | +13.0 ps | +15.5 ps (+40.6 ps at SS) | sign-off `slack` |
+| port budgets | as specified | met at every port; the views' own bound met at all 1,704 ports | sign-off `slack`, `clocks`; `make views` |
+| core clock skew | 80 ps at SS, TT and FF | 33.4 / 27.5 / 25.8 ps (own), 33.3 ps (sign-off); insertion 339.2 ps at SS | sign-off `clocks`, `make clock-skew` |
+| standard-cell power, sustained workload (TT) | 23.28 mW (goal `std_cell_power_mw`) | 21.60 mW (4.51 + 9.32 + 7.77); macros 64.75 mW | sign-off `power`, `goals` |
+| idle standard-cell power | 15% of full load | 14.13% random, 8.25% held (full load 22.02 mW by the check's own run) | `make idle-power` |
+| static IR drop | 2.5% per rail | 1.53% (VDD), 1.62% (VSS) | sign-off `ir` |
+| SLVT share | 32% at most | 0.0% of 69,666 cells | `make vt-share` |
+| read latency; rates | 6 cycles; 1.0 cells/cycle written and read | 6; 1.000 and 1.000 | sign-off `bench` |
+| utilization | 52% +/- 1% at the floorplan | 52.3% at the floorplan, 59.6% routed | floorplan check, sign-off `placement` |
+| spare cells and revision ties | every register within 25 um of a group | 43 groups, 622 cells; at most 22.6 um | `make spares-report`, own check `spares` |
+| longest buses | one cycle | write bus 175.6 um of wire, read bus 232.2 um | `make bus-report` |
+| router markers | none | 0 | sign-off `routing`, `drc` |
 
 ## Status
 
-Closed: release 2.4 is signed off in both grades (run release-2.4). `make signoff` rebuilt both grades' layouts; for each the sign-off
-command passed under the release bars (30 checks, where frozen, antenna, rebuilt and levels do not
-apply) and all eight own checks passed: equivalence with the RTL, scan shift through all 12 chains,
-the four-state check after reset, idle power with idle inputs random and held, clock skew at SS, TT
-and FF, the SLVT share, and the floorplan and scan check on the floorplan and on the final layout.
-The four planted faults of each configuration made their check fail. Every target of the
-release is met in both grades, the standard-cell power goal among them (*Topix-MCW specification*,
-Power recovery (release 2.4)).
+Closed: the work of release 2.5 is done and each layout has passed the whole sign-off and every own check (the landscape layouts under the release bars in run release-2.5b, the derivative in run record25-portrait), but release 2.5 is not declared until a clean `make signoff` of commit e79cb39 ends with exit status 0 (see Release).
 
-- ECO 2 is folded into the sources: `ID` reads 0x4D435702, `ADMIT_THRESHOLD` resets to 192, a write
-  to `ID`, `FREE_CELLS` or `STATUS` ends with `pslverr`; the bench is release 2.3's, locked for this
-  release, and the sign-off command's lock check passes. Releases 2.3 and 2.4 read the same `ID`.
-- The power breakdown (`make power-breakdown`, tables in `runs/power/`) splits the sign-off power by
-  unit, cell class and flavor; it found the event counters clocked 1,984 flops a cycle for 25 that
-  change, and the flops and clock buffers already RVT.
-- Measures P1 to P3: a clock gate for each event counter and configuration register, each sixteen-bit
-  group of the free vectors and each descriptor FIFO entry, each below its unit's gate of release 2.3
-  and enabled by the register's load condition; reviewed before they were built (findings R24-1 to
-  R24-9) and adopted after lock, design, bench, coverage and mutants passed in both grades (27 of 30,
-  16 of 20 in control logic). The register unit's power fell from 3.58 to 1.16 mW and the free pools'
-  from 1.23 to 0.58 mW at 1.0 GHz.
-- Flow: the route repair keeps 14 ps of hold (the 1.0 GHz grade's first layout ended at +12.6 ps,
-  under the floor of +13.0 ps); the 1.2 GHz grade places at density 0.60 (at 0.62 its global route
-  kept one or two tracks of overflow in the read arbiter).
-- Spares: 40 groups, a second group in each channel and one at the APB pins; every register lies
-  within 21.3 um of its nearest group in both grades.
-- The design review's findings W1 to W5 and R24-1 to R24-9 are closed with their runs (*Topix-MCW
-  design review*, Power recovery (release 2.4)).
+- The bench is the project's own again (the lock holds only the limits): the `full` run refills the
+  emptied buffer after both pools ran dry, and catches release 2.4's surviving mutant 106 (a
+  free-vector group's accept stuck at 0); mutants 27 of 30 and 17 of 20 in control logic in both
+  landscape configurations (runs bench25-1g0 and bench25-1g2), the other survivors as before.
+- The portrait derivative (`GRADE=portrait`, `signoff/topix_mcw_portrait.toml`, `build/portrait`):
+  the slot's fixed outline (`flow/outline_portrait.mk`), the data macros in two rows with each slice's
+  channel one corridor, every floorplan choice taken from the outline's shape by the flow's scripts,
+  so the landscape layouts rebuild with the same bytes; the floorplan check takes the derivative's
+  own items (outline north-south, two data rows at their exact height), each seen to fail on a planted
+  fault. Its specification section was reviewed before the first detailed route (findings X4 to X13
+  of *Topix-MCW design review*, with the plan's X1 to X3), and every finding is closed with its run.
+- The derivative's own flow settings, each from a trial's report: the south-east soft blockage and
+  the read-data pins above row A's read pins (trials p25-1 to p25-3: global route one track over,
+  then none), a spare site moved to the band's south edge (a register 25.2 um from a group), the tree
+  builder's leaf clusters bounded at 60 um (trial p25-4's idle power was 15.40%, its free-running tree
+  408 cells against 205; now 142 and 14.13%) and a route-repair hold margin of 16 ps (trial p25-4
+  read +12.8 ps of hold in sign-off; now +15.5 ps).
+- A ninth own check on every layout, `spares`: every register within 25 um of a spare group and
+  every spare and revision tie as built (`flow/report_spares.tcl`).
 
-Open: no target of release 2.4 is open; `signoff/pending` holds no row. The known weaknesses
+Open: no target of release 2.5 is open; `signoff/pending` holds no row. The known weaknesses
 follow.
 
 Known weaknesses:
@@ -138,10 +177,21 @@ Known weaknesses:
 - the 1.2 GHz grade's setup margin is +19.1 ps at SS in sign-off against the floor of +15 ps (+25.2 ps
   in release 2.3); its worst path is a counter's own 32-bit increment, whose launch clock arrives
   52 ps after its capture clock below the counter's gate
-- mutant 106 survives: a free-vector group's accept stuck at 0 loses that group's freed cells from
-  the vector while the free count still counts them, and the locked bench never runs a pool dry, so
-  it cannot tell; no test can be added while the bench is locked (*Topix-MCW specification*,
-  Verification)
+- the portrait derivative's idle power is 14.13% of full load against the limit of 15%, and it holds
+  only with the derivative's own bound on the tree's leaf clusters; its tree still has 712 cells
+  against 698, and insertion delay 339.2 ps at SS against 323.0 ps
+- the derivative's tree bound and route-repair hold margin are chosen by `GRADE` (flow settings of
+  the layout, as the 1.2 GHz grade's placement density), not by query of the outline
+- in the derivative the pin placer orders the read-data pins by their output registers, not by
+  slice, and the placer spreads the write-data and read registers beyond their corridors (so in the
+  landscape block); the plan's bus estimates assumed otherwise, and the measured buses are given
+- the south-east blockage is soft: 24 cells stand in it in the derivative, 23 in the landscape block
+- the derivative's APB-pins group lies 83.7 um from the APB slave's farthest register (the core reset
+  synchronizer by the north reset pin), though every register is within 22.6 um of some group
+- the reference model's free-cell estimate holds only when the buffer is quiet; the refill test
+  compares each bank with the model's cells that have a descriptor instead
+- `make outline GRADE=portrait` derives no outline: it gives the netlist's utilization in the fixed
+  one, so its comparison always matches
 - the APB-pins group stands at the centre of the APB slave's registers, which spread from the APB
   pins up the channel of slice 0 and to the core reset's synchronizer by the north reset pin, so the
   slave's farthest register lies 75.4 um (1.0 GHz) and 97.6 um (1.2 GHz) from that group, though
@@ -177,33 +227,38 @@ synthesis and the layout flow through placement, a check of the placed design ag
 constraints, macros and supplies, the floorplan and scan check, the spares check of the placed
 design, equivalence of the placed netlist with the RTL, the scan shift simulation through every
 chain, the four-state check after reset and `signoff run --early` on the placed DEF, and for the
-1.2 GHz grade its own synthesis, placement, the placed check, the floorplan and scan check, the spares
-check and its early check. It took 909 s (16 steps) on a clean clone of commit a06dac3 at 8 threads, beside run
-release-2.4's first sign-off.
+1.2 GHz grade and the portrait derivative each its own synthesis, placement, the placed check, the
+floorplan and scan check, the spares check and its early check. It took 1,231 s (22 steps) on a clean clone of commit 46c7c13 at 8 threads, beside run record25-p4 and the derivative's own checks. The derivative's clock
+tree, routing, sign-off and own checks run in `make signoff`, which does not fit in the landing
+check's time.
 
-The speed grade is chosen by `GRADE=1g0` (1.0 GHz, the default, built in `build/`) or `GRADE=1g2`
-(1.2 GHz, built in `build/1g2/`) on make's command line (`flow/grades.mk`); the constraints take the
-core period from it, and nothing else in them differs (the 1.2 GHz grade places at density 0.60,
-the 1.0 GHz grade at 0.62; `flow/config.mk`). `make signoff` signs off release 2.4: it rebuilds both
-grades' layouts to their GDS side by side, then runs the whole sign-off of each in turn under the
+The layout is chosen by `GRADE=1g0` (1.0 GHz, the default, built in `build/`), `GRADE=1g2` (1.2 GHz,
+built in `build/1g2/`) or `GRADE=portrait` (the portrait derivative at 1.0 GHz, built in
+`build/portrait/`) on make's command line (`flow/grades.mk`); the constraints take the core period
+from it, and the derivative's outline is `flow/outline_portrait.mk`. The 1.2 GHz grade places at
+density 0.60, the others at 0.62 (`flow/config.mk`); the derivative's tree bounds its leaf clusters
+(`CTS_BOUNDS_portrait` in `tools/tools.mk`) and its route repair keeps 16 ps of hold against 14
+(`ROUTE_HOLD_MARGIN` in `flow/grades.mk`). `make signoff` signs off release 2.5: it rebuilds the
+three layouts to their GDS side by side, then runs the whole sign-off of each in turn under the
 release bars (or, for a configuration with rows in `signoff/pending`, a whole run that must end
-SIGNOFF OPEN), while the project's own checks run on each layout beside them
-(`scripts/own_checks.sh`, verdicts in each grade's `own_checks/summary.txt`). Each layout ends with a
-summary line, and the target fails when either part of either layout fails. It took 71 minutes on 8 threads a flow in run release-2.4. The
-command refuses `--record` together with `--release`, so each release run compares its figures with
-the recorded ones in `runs/signoff.csv`, and `make signoff-record GRADE=...` writes a grade's in a
-plain whole run. Other targets, each for the grade given: `make synth`, `make floorplan`, `make
-place`, `make timing-place`, `make layout` (clock tree, routing, the threshold and port-path stages,
-fill, GDS, the pictures and the spares report; it stops if the router's check of the final database
-finds a violation), `make spares-report`, `make power-breakdown` (the grade's sign-off power by unit,
-cell class and flavor, `scripts/power_breakdown.py`; `POWER_RUN=` names another sign-off run's
-folder), `make bench` (the function group of the sign-off), `make views` (the hand-off views of both
-grades: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in each grade's `views/`, each
-timing view written in a session of its own, then each read alone and the port budgets checked;
-`make views-grade` does one), `make own-checks`, each own check alone (`make idle-power`, `make
-clock-skew`, `make vt-share`, `make equivalence-final`, `make scan-shift-final`, `make
-xcheck-final`), `make outline` and `make model` (the Murphi models, outside the landing check; needs
-Debian's `rumur`).
+SIGNOFF OPEN), while the project's own checks run beside them, one layout after the other for their
+memory (`scripts/own_checks.sh`, nine checks, verdicts in each layout's `own_checks/summary.txt`). Each
+layout ends with a summary line, and the target fails when either part of any layout fails. It took
+71 minutes for two layouts in run release-2.4; no run of all three has ended yet. The command refuses `--record` together with
+`--release`, so each release run compares its figures with the recorded ones in `runs/signoff.csv`,
+and `make signoff-record GRADE=...` writes a layout's in a plain whole run. Other targets, each for
+the layout given: `make synth`, `make floorplan`, `make place`, `make timing-place`, `make layout`
+(clock tree, routing, the threshold and port-path stages, fill, GDS, the pictures and the spares
+report; it stops if the router's check of the final database finds a violation), `make
+spares-report`, `make bus-report` (the longest bits of the write and read buses,
+`flow/report_buses.tcl`), `make power-breakdown` (the layout's sign-off power by unit, cell class and
+flavor, `scripts/power_breakdown.py`; `POWER_RUN=` names another sign-off run's folder), `make bench`
+(the function group of the sign-off), `make views` (the hand-off views of all three layouts: GDS, LEF,
+Liberty at SS, TT and FF, netlist, SPEF and SDC in each layout's `views/`, each timing view written in
+a session of its own, then each read alone and the port budgets checked; `make views-grade` does
+one), `make own-checks`, each own check alone (`make idle-power`, `make clock-skew`, `make vt-share`,
+`make equivalence-final`, `make scan-shift-final`, `make xcheck-final`, `make own-spares`), `make
+outline` and `make model` (the Murphi models, outside the landing check; needs Debian's `rumur`).
 
 The project needs the `signoff` command (the sign-off), OpenROAD-flow-scripts with the ASAP7 platform,
 Verilator, KLayout, and the synthesis, layout, equivalence and simulation tools named in
