@@ -81,7 +81,7 @@ checks passed on each layout. `make views` on the same build wrote, read and che
 both layouts, each timing view in a session of its own: each read alone within 1 ps of the flow's final report, and the port budgets pass at all 1,704 ports of each. Record: `runs/release_2_4.rst`,
 excerpts in `runs/signoff/release_2_4_*.txt`.
 
-Release 2.5's candidate is commit e79cb39. Release 2.5 is not declared: no clean run of it has ended with exit status 0 yet. Run release-2.5a (commit 1549704) ran out of memory with three layouts' own checks side by side; run release-2.5b (commit e79cb39) passed the command under the release bars and all nine own checks on both landscape layouts, and its derivative's command refused to start on a leftover of the stopped run 2.5a in its sign-off folder; run release-2.5c (commit e79cb39) had not ended when this was written. The derivative's layout, rebuilt with the same bytes by each of them, passed the whole sign-off in run record25-portrait and all nine own checks, and `make views` of all three layouts passed in run release-2.5a's build.
+Release 2.5's candidate is commit e79cb39. Release 2.5 is not declared: no clean run of it has ended with exit status 0 yet. Run release-2.5a (commit 1549704) ran out of memory with three layouts' own checks side by side; run release-2.5b (commit e79cb39) passed the command under the release bars and all nine own checks on both landscape layouts, and its derivative's command refused to start on a leftover of the stopped run 2.5a in its sign-off folder; run release-2.5c (commit e79cb39) had not ended when this was written. The derivative's layout, rebuilt with the same bytes by runs release-2.5a and release-2.5b, passed the whole sign-off in run record25-portrait and all nine own checks, and `make views` of all three layouts passed in run release-2.5a's build.
 Record: `runs/release_2_5.rst`, excerpts in `runs/signoff/release_2_5b_*.txt`.
 
 Commits after e79cb39 change only records and documents; a change to the design, its constraints
