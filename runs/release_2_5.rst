@@ -237,6 +237,9 @@ eight had passed. Excerpts:
 ``signoff/release_2_5b_1g0.txt`` and ``signoff/release_2_5b_1g2.txt``.
 
 Run release-2.5c cloned commit e79cb39 into a new folder with an empty ``build/`` and started ``make
-signoff`` there with an empty HOME, 8 threads a flow; at this commit it was still running. Release 2.5 is therefore not
+signoff`` there with an empty HOME, 8 threads a flow. It rebuilt the three layouts with the same bytes as
+before (``cmp``), and ``make views`` on its build, started beside its sign-off commands, wrote, read and
+checked the views of all three in 200 s (each read alone within 1 ps, the port budgets pass at all
+1,704 ports of each); at this commit its sign-off commands were still running. Release 2.5 is therefore not
 declared in this record: a clean ``make signoff`` of commit e79cb39 that ends with exit status 0 comes
 first in the next session.
