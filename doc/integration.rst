@@ -581,7 +581,6 @@ Release 1.1 (ECO 1 on the release-1.0 database) is commit abcf27e, signed off by
 clean rebuild described in ``runs/release_1_1.rst``; its figures above come from run eco-1, which the
 clean rebuild repeated byte for byte, and ``make views`` there wrote and read the views of release 1.1.
 
-Release 2.5's candidate (commit e79cb39, ``runs/release_2_5.rst``) keeps release 2.4's two layouts
-with the same bytes and adds the portrait derivative (Portrait derivative (release 2.5) above);
-``make views`` wrote, read and checked the views of all three in run release-2.5a's build. Release
-2.5 is not declared until a clean ``make signoff`` of it ends with exit status 0.
+Release 2.5 (commit e79cb39, run release-2.5c, ``runs/release_2_5.rst``) keeps release 2.4's two
+layouts with the same bytes and adds the portrait derivative (Portrait derivative (release 2.5)
+above); ``make views`` wrote, read and checked the views of all three.

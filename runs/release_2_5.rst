@@ -236,10 +236,14 @@ derivative's own checks were killed in its idle-power check (exit 143, no verdic
 eight had passed. Excerpts:
 ``signoff/release_2_5b_1g0.txt`` and ``signoff/release_2_5b_1g2.txt``.
 
-Run release-2.5c cloned commit e79cb39 into a new folder with an empty ``build/`` and started ``make
-signoff`` there with an empty HOME, 8 threads a flow. It rebuilt the three layouts with the same bytes as
-before (``cmp``), and ``make views`` on its build, started beside its sign-off commands, wrote, read and
-checked the views of all three in 200 s (each read alone within 1 ps, the port budgets pass at all
-1,704 ports of each); at this commit its sign-off commands were still running. Release 2.5 is therefore not
-declared in this record: a clean ``make signoff`` of commit e79cb39 that ends with exit status 0 comes
-first in the next session.
+Run release-2.5c cloned commit e79cb39 into a new folder with an empty ``build/`` and ran ``make
+signoff`` there with an empty HOME, 8 threads a flow: 108 minutes, exit status 0. The three layouts
+were rebuilt side by side, both landscape layouts with the bytes of release 2.4's final DEFs,
+databases and netlists and the derivative's with those of run record25-portrait (``cmp``). The
+command ended SIGNOFF PASS under the release bars on all three (30 checks each; frozen, antenna,
+rebuilt and levels do not apply), every figure within the record's bounds, and all nine own checks
+passed on each. ``make views`` on the same build wrote, read and checked the views of all three: each
+read alone within 1 ps of the flow's final report, and the port budgets pass at all 1,704 ports of
+each. Release 2.5 is declared at commit e79cb39 on this run. Excerpts:
+``signoff/release_2_5_1g0.txt``, ``signoff/release_2_5_1g2.txt``, ``signoff/release_2_5_portrait.txt``
+and the own checks' summaries ``signoff/release_2_5_own_*.txt``.

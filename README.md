@@ -53,7 +53,7 @@ release-2.3 at commit 18ab441.
 | 2.2 | 45cc2e6 | 2.1 with spare cells in both grades and the revision field of `ID` built from tie cells (0x01); the 1.2 GHz grade's views closed | run release-2.2 (`runs/release_2_2.rst`) |
 | 2.3 | 18ab441 | ECO 2 made in metal only on each grade's routed release-2.2 database: `ID` 0x4D435702, `ADMIT_THRESHOLD` resets to 192, a write to a read-only register ends with `pslverr` | run release-2.3 (`runs/release_2_2.rst`) |
 | 2.4 | a06dac3 | 2.3's function in the sources (ECO 2 folded); standard-cell power at full load down by 12.3% and 13.1% (gates for the event counters, free vectors and descriptor FIFO entries); a second spare group in each channel and one at the APB pins | run release-2.4 (`runs/release_2_4.rst`) |
-| 2.5 | e79cb39 (candidate) | 2.4's two layouts unchanged, and the portrait derivative at 1.0 GHz (die 171.558 x 240.030 um, 1:1.4 north-south); the bench's refill test catches release 2.4's surviving free-pool mutant | not yet declared (`runs/release_2_5.rst`) |
+| 2.5 | e79cb39 | 2.4's two layouts unchanged, and the portrait derivative at 1.0 GHz (die 171.558 x 240.030 um, 1:1.4 north-south); the bench's refill test catches release 2.4's surviving free-pool mutant | run release-2.5c (`runs/release_2_5.rst`) |
 
 Releases 1.0 to 2.4 stay buildable from their commits: `git worktree add ../topix-2.3 18ab441` (or
 `6cf5b66` for 1.0, `abcf27e` for 1.1, `d305f49` for 2.0, `fed9a98` for 2.1, `45cc2e6` for 2.2,
@@ -81,8 +81,9 @@ checks passed on each layout. `make views` on the same build wrote, read and che
 both layouts, each timing view in a session of its own: each read alone within 1 ps of the flow's final report, and the port budgets pass at all 1,704 ports of each. Record: `runs/release_2_4.rst`,
 excerpts in `runs/signoff/release_2_4_*.txt`.
 
-Release 2.5's candidate is commit e79cb39. Release 2.5 is not declared: no clean run of it has ended with exit status 0 yet. Run release-2.5a (commit 1549704) ran out of memory with three layouts' own checks side by side; run release-2.5b (commit e79cb39) passed the command under the release bars and all nine own checks on both landscape layouts, and its derivative's command refused to start on a leftover of the stopped run 2.5a in its sign-off folder; run release-2.5c (commit e79cb39) had not ended when this was written. The derivative's layout, rebuilt with the same bytes by runs release-2.5a and release-2.5b, passed the whole sign-off in run record25-portrait and all nine own checks, and `make views` of all three layouts passed in run release-2.5a's build.
-Record: `runs/release_2_5.rst`, excerpts in `runs/signoff/release_2_5b_*.txt`.
+Release 2.5 is commit e79cb39. Run release-2.5c cloned it into a new folder with an empty `build/` and
+ran `make signoff` there at 8 threads a flow (108 minutes, exit status 0). The three layouts were rebuilt side by side, both landscape layouts with the bytes of release 2.4's final DEFs, databases and netlists and the derivative's with those of run record25-portrait (`cmp`). The command ended SIGNOFF PASS under the release bars on all three (30 checks each, the comparison with the recorded figures and the goals among them), and all nine own checks passed on each. `make views` on the same build wrote, read and checked the views of all three, each timing view in a session of its own: each read alone within 1 ps of the flow's final report, and the port budgets pass at all 1,704 ports of each. Runs release-2.5a (commit 1549704, out of memory with three layouts' own checks side by side) and release-2.5b (commit e79cb39, a leftover of the stopped run 2.5a in the derivative's sign-off folder) did not end so and are recorded.
+Record: `runs/release_2_5.rst`, excerpts in `runs/signoff/release_2_5_*.txt`.
 
 Commits after e79cb39 change only records and documents; a change to the design, its constraints
 or its flow makes a new release with a run of its own.
@@ -90,8 +91,8 @@ or its flow makes a new release with a run of its own.
 ## Targets and results
 
 The speed grades' figures come from runs record24-1g0 and record24-1g2, the whole sign-off runs of
-both grades' release-2.4 layouts at commit b5291e1, whose layouts runs release-2.4, release-2.5a and
-release-2.5b rebuilt with the same bytes, and from the own checks on those layouts (`runs/release_2_4.rst`, which
+both grades' release-2.4 layouts at commit b5291e1, whose layouts runs release-2.4 and release-2.5a to
+release-2.5c rebuilt with the same bytes, and from the own checks on those layouts (`runs/release_2_4.rst`, which
 also gives release 2.4 against release 2.3 class by class and unit by unit); the mutant scores are
 release 2.5's bench's (runs bench25-1g0 and bench25-1g2, and run release-2.5b's whole runs). Release 2.3's figures are run release-2.3's (ECO 2's
 layouts). Paths that touch the SRAM macros rest on their typical-only timing views, so those figures
@@ -147,7 +148,7 @@ specification*, Portrait derivative (release 2.5)).
 
 ## Status
 
-Closed: the work of release 2.5 is done and each layout has passed the whole sign-off and every own check (the landscape layouts under the release bars in run release-2.5b, the derivative in run record25-portrait), but release 2.5 is not declared until a clean `make signoff` of commit e79cb39 ends with exit status 0 (see Release).
+Closed: release 2.5 is signed off in all three layouts (run release-2.5c). `make signoff` rebuilt the 1.0 and 1.2 GHz layouts and the portrait derivative; for each the sign-off command passed under the release bars (30 checks, where frozen, antenna, rebuilt and levels do not apply) and all nine own checks passed: equivalence with the RTL, scan shift through all 12 chains, the four-state check after reset, idle power with idle inputs random and held, clock skew at SS, TT and FF, the SLVT share, the floorplan and scan check on the floorplan and on the final layout, and the spares check. The planted faults of each configuration made their check fail (four in each speed grade's, eight in the derivative's). Every target of the specification is met in all three layouts, the derivative's goals among them (*Topix-MCW specification*, Portrait derivative (release 2.5)).
 
 - The bench is the project's own again (the lock holds only the limits): the `full` run refills the
   emptied buffer after both pools ran dry, and catches release 2.4's surviving mutant 106 (a
@@ -246,7 +247,7 @@ release bars (or, for a configuration with rows in `signoff/pending`, a whole ru
 SIGNOFF OPEN), while the project's own checks run beside them, one layout after the other for their
 memory (`scripts/own_checks.sh`, nine checks, verdicts in each layout's `own_checks/summary.txt`). Each
 layout ends with a summary line, and the target fails when either part of any layout fails. It took
-71 minutes for two layouts in run release-2.4; no run of all three has ended yet. The command refuses `--record` together with
+108 minutes on 8 threads a flow in run release-2.5c. The command refuses `--record` together with
 `--release`, so each release run compares its figures with the recorded ones in `runs/signoff.csv`,
 and `make signoff-record GRADE=...` writes a layout's in a plain whole run. Other targets, each for
 the layout given: `make synth`, `make floorplan`, `make place`, `make timing-place`, `make layout`
