@@ -1,7 +1,9 @@
 // Read arbiter with seventeen packet walkers
 //
 // Each port walker, and a seventeenth for discards, walks one packet at a time, and every cycle the
-// walker whose current cell has the oldest sequence number wins the read. Every walker standing on
+// walker whose current cell has the oldest sequence number wins the read. When the candidates' sequence
+// numbers form a cycle of the age order, so that none is older than all the others, the lowest urgent
+// walker wins, or else the lowest walker, in the same cycle. Every walker standing on
 // the winner's cell is served by that read and moves on to the next cell, which the link macro
 // returns in the next cycle. The winner depends only on the sequence numbers, which are all held in
 // registers, so the link macro output reaches the link read address through a single 2:1 select and
@@ -102,13 +104,7 @@ module mcw_read_arb (
 
   // Walker i beats walker j when it alone is urgent, or when both are urgent or both are not and j
   // is not older. Equal sequence numbers, and numbers 512 apart, go to the lower index.
-  //
-  // Sequence numbers spread over more than half the space can leave no walker that beats all the
-  // others. No read is made in that cycle, and the next cycle leaves the age compare out, so that
-  // the lowest urgent walker, or else the lowest walker, wins. Taking this from a register keeps
-  // it off the link read path.
   logic [WALKERS-1:0] beats [WALKERS];
-  logic               stalled;
 
   always_comb begin
     for (int i = 0; i < WALKERS; i++) begin
@@ -119,9 +115,29 @@ module mcw_read_arb (
         if (candidate_urgent[i] != candidate_urgent[j]) begin
           beats[i][j] = candidate_urgent[i];
         end else begin
-          beats[i][j] = stalled | ~is_older(candidate_seq[j], candidate_seq[i]);
+          beats[i][j] = ~is_older(candidate_seq[j], candidate_seq[i]);
         end
         beats[j][i] = ~beats[i][j];
+      end
+    end
+  end
+
+  // Sequence numbers spread over more than half the space can form a cycle of the age order, in
+  // which no walker beats all the others. The lowest urgent candidate, or with none urgent the
+  // lowest candidate, then wins in the same cycle. That choice depends on registers alone, so it
+  // is ready before the age compare, and it joins the winner through one more select.
+  logic               any_urgent;
+  logic [WALKERS-1:0] fallback_pool;
+  logic [WALKERS-1:0] fallback;
+
+  assign any_urgent    = |candidate_urgent;
+  assign fallback_pool = any_urgent ? candidate_urgent : candidate;
+
+  always_comb begin
+    for (int w = 0; w < WALKERS; w++) begin
+      fallback[w] = fallback_pool[w];
+      for (int v = 0; v < w; v++) begin
+        fallback[w] = fallback[w] & ~fallback_pool[v];
       end
     end
   end
@@ -151,25 +167,19 @@ module mcw_read_arb (
     end
   end
 
-  // winner
+  // winner: the candidate that beats all the others, else the fallback
+  logic [WALKERS-1:0] oldest;
   logic [WALKERS-1:0] winner;
   logic               any_candidate;
 
   always_comb begin
     for (int w = 0; w < WALKERS; w++) begin
-      winner[w] = candidate[w] & (&(beats[w] | ~candidate));
+      oldest[w] = candidate[w] & (&(beats[w] | ~candidate));
     end
   end
 
+  assign winner        = (|oldest) ? oldest : fallback;
   assign any_candidate = |candidate;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      stalled <= 1'b0;
-    end else begin
-      stalled <= any_candidate & ~(|winner);
-    end
-  end
 
   // winner cell, link read and claim
   logic       winner_moved;
