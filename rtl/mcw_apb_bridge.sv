@@ -5,6 +5,11 @@
 // seen. The handshake is four-phase, so a new access waits until the acknowledge of the last one has
 // fallen, also after an APB reset that abandoned it. While the synchronized core reset is high every
 // access ends at once with pslverr, an access in flight included.
+//
+// The held registers load at the edge that starts an access, and bus_req rises from the register
+// launch one edge later. The APB reset asserts asynchronously and may reach the hold gate and launch
+// differently at the edge at which it arrives; at the next edge it is settled and keeps bus_req low,
+// so the core never sees a request whose held registers missed their load or took part of it.
 module mcw_apb_bridge (
   input  logic        pclk,
   input  logic        presetn,
@@ -57,6 +62,7 @@ module mcw_apb_bridge (
   // access control
   logic ready_q;
   logic error_q;
+  logic launch;
   logic waiting;
   logic start;
   logic refuse;
@@ -65,7 +71,7 @@ module mcw_apb_bridge (
 
   // An access is taken on psel alone, so that one whose setup phase fell into the APB reset is still
   // served in its access phase.
-  assign waiting = psel & ~bus_req & ~ready_q;
+  assign waiting = psel & ~launch & ~bus_req & ~ready_q;
   assign start   = waiting & ~core_reset_sync & ~ack_sync & ~apb_rst;
   assign refuse  = waiting & core_reset_sync;
   assign finish  = bus_req & (ack_sync | core_reset_sync);
@@ -73,11 +79,14 @@ module mcw_apb_bridge (
 
   always_ff @(posedge pclk) begin
     if (apb_rst) begin
+      launch  <= 1'b0;
       bus_req <= 1'b0;
       ready_q <= 1'b0;
       error_q <= 1'b0;
     end else begin
-      if (start) begin
+      launch <= start;
+
+      if (launch) begin
         bus_req <= 1'b1;
       end else if (finish) begin
         bus_req <= 1'b0;

@@ -1932,7 +1932,7 @@ module topix_mcw_tb;
   localparam int MIN_ACCESS_EDGES = 4;
   localparam int MIN_READ_DELAY   = 4;
   localparam int MIN_OFFSET_LOW   = 16;
-  localparam int MIN_OFFSET_HIGH  = 89;
+  localparam int MIN_OFFSET_HIGH  = 99;
   localparam int MIN_STEPS        = MIN_OFFSET_HIGH - MIN_OFFSET_LOW + 1;
   localparam int MIN_MARGIN       = 3;
 
