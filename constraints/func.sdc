@@ -102,9 +102,14 @@ set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[11]}]
 # Both resets assert asynchronously and release through a synchronizer of their own clock, so
 # their paths into the synchronizers' clear pins are held to the crossing bound.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to [all_registers -async_pins]
-# The bypass for test_mode also joins the resets to data pins, which keep the same bound. Paths
-# from the resets to outputs exist only through that bypass and are left untimed here; shift mode
-# times them.
+# The bypass for test_mode also joins the resets to data pins, which keep the same bound.
+# Paths from the resets to outputs are left untimed here. They run through the synchronizers'
+# clear arcs and the resets' gating of in_ready, clr_ready, req_credit, desc_valid and rd_valid
+# (core reset) and of pready and pslverr (APB reset), which hold those outputs low from the
+# assertion on, at any phase of the clocks, as the interface's Resets section states; an
+# asynchronous assertion has no clock edge to be timed against. The release reaches the same
+# outputs from the synchronizers' second stage on its clock, and those paths are timed as register
+# paths. Shift mode times the paths through the test_mode bypass.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to [all_registers -data_pins]
 # An asynchronous assertion has no hold requirement.
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -18,8 +18,9 @@ set_multicycle_path 9 -hold -from [get_ports scan_en]
 # count from the mean arrival. On the first layouts of release 2.1 that check read 61 to 67 ps less
 # input setup, 31 to 38 ps less output setup (1.2 GHz grade) and 16 to 18 ps less input hold
 # (1.0 GHz grade) than the flow's slack at the same ports, so the flow keeps about that much more
-# setup there, and 9 ps more input hold, which with the repairs' own hold margin of 10 to 11 ps
-# covers the 18 ps.
+# setup there, and 9 ps more input hold, which with the repairs' own hold margins (10 ps after the
+# clock tree; after routing 14 ps in the landscape layouts and 16 ps in the portrait derivative,
+# flow/config.mk and flow/grades.mk) covers the 18 ps.
 # Sign-off and the views check still count the budgets of the specification (constraints/func.sdc).
 set port_setup_in  70
 set port_setup_out 40

@@ -83,7 +83,7 @@ reason = "four-phase request and acknowledge of the register crossing, and the c
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.hold_word", "u_apb_bridge.bus_write", "u_apb_bridge.bus_wdata"]
-reason = "held address, data and direction load only while the request and the synchronized acknowledge are low, and the core reads them after its synchronized request rises"
+reason = "held address, data and direction load only while the request, its launch register and the synchronized acknowledge are low, and the request rises from the launch register one pclk edge after the load, which an APB reset arriving at the load holds low; the core reads them after its synchronized request rises"
 
 [[crossing]]
 scheme = "qualified"
