@@ -125,7 +125,7 @@ module mcw_read_arb (
   // Sequence numbers spread over more than half the space can form a cycle of the age order, in
   // which no walker beats all the others. The lowest urgent candidate, or with none urgent the
   // lowest candidate, then wins in the same cycle. That choice depends on registers alone, so it
-  // is ready before the age compare, and it joins the winner through one more select.
+  // is ready before the age compare.
   logic               any_urgent;
   logic [WALKERS-1:0] fallback_pool;
   logic [WALKERS-1:0] fallback;
@@ -167,9 +167,12 @@ module mcw_read_arb (
     end
   end
 
-  // winner: the candidate that beats all the others, else the fallback
+  // winner: the candidate that beats all the others, else the fallback. Each use of the winner is
+  // taken from the oldest candidate and from the fallback side by side and chosen last by
+  // none_oldest, which is ready no later than the oldest candidate's cell, so that the fallback adds
+  // one gate level to the link hop and no select ahead of the winner's cell.
   logic [WALKERS-1:0] oldest;
-  logic [WALKERS-1:0] winner;
+  logic               none_oldest;
   logic               any_candidate;
 
   always_comb begin
@@ -178,26 +181,31 @@ module mcw_read_arb (
     end
   end
 
-  assign winner        = (|oldest) ? oldest : fallback;
+  assign none_oldest   = ~(|oldest);
   assign any_candidate = |candidate;
 
   // winner cell, link read and claim
   logic       winner_moved;
+  logic [8:0] oldest_held_cell;
+  logic [8:0] fallback_held_cell;
   logic [8:0] winner_held_cell;
   logic [8:0] winner_cell;
   logic       read;
 
   always_comb begin
-    winner_held_cell = '0;
+    oldest_held_cell   = '0;
+    fallback_held_cell = '0;
     for (int w = 0; w < WALKERS; w++) begin
-      winner_held_cell = winner_held_cell | (held_cell[w] & {9{winner[w]}});
+      oldest_held_cell   = oldest_held_cell | (held_cell[w] & {9{oldest[w]}});
+      fallback_held_cell = fallback_held_cell | (held_cell[w] & {9{fallback[w]}});
     end
   end
 
   // The claim test is taken per walker ahead of the winner, so that the winner selects it.
-  assign winner_moved = |(winner & moved);
-  assign winner_cell  = winner_moved ? link_rd_next : winner_held_cell;
-  assign read         = |(winner & ~conflict);
+  assign winner_held_cell = oldest_held_cell | (fallback_held_cell & {9{none_oldest}});
+  assign winner_moved     = (|(oldest & moved)) | (none_oldest & (|(fallback & moved)));
+  assign winner_cell      = winner_moved ? link_rd_next : winner_held_cell;
+  assign read             = (|(oldest & ~conflict)) | (none_oldest & (|(fallback & ~conflict)));
 
   assign link_rd_valid = read;
   assign link_rd_cell  = winner_cell;
@@ -208,7 +216,8 @@ module mcw_read_arb (
 
   always_comb begin
     for (int w = 0; w < WALKERS; w++) begin
-      served[w]       = candidate[w] & (|(winner & meet[w] & ~conflict));
+      served[w]       = candidate[w] & ((|(oldest & meet[w] & ~conflict))
+                                        | (none_oldest & (|(fallback & meet[w] & ~conflict))));
       current_cell[w] = moved[w] ? link_rd_next : held_cell[w];
     end
   end
@@ -304,7 +313,7 @@ module mcw_read_arb (
     win_read_mask    <= served[15:0];
     win_discard      <= served[DISCARD];
     win_discard_mask <= active[DISCARD] ? walk_mask : discard_mask;
-    win_eop          <= |(winner & last);
+    win_eop          <= (|(oldest & last)) | (none_oldest & (|(fallback & last)));
   end
 
 endmodule
