@@ -753,6 +753,49 @@ package mcw_ref_pkg;
       track_waits('0);
     endfunction
 
+    // Whether the cells of the ports that surely stand on one form a cycle of the age order (no port
+    // older than or level with every other), the lowest such port, and whether any port's walker is
+    // unsure (a request that may or may not have reached it yet)
+    function bit age_order_cycle(bit has_of [PORTS], bit sure_of [PORTS], mcw_packet pkt_of [PORTS],
+                                 int idx_of [PORTS], output bit unsure, output int lowest);
+      longint seq_of [PORTS];
+      bit     top;
+      bit     any_top;
+      int     count;
+      unsure  = 0;
+      lowest  = -1;
+      any_top = 0;
+      count   = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!has_of[p] || pkt_of[p].stale) continue;
+        if (!sure_of[p]) begin
+          unsure = 1;
+          continue;
+        end
+        seq_of[p] = pkt_of[p].seq + idx_of[p];
+        if (lowest < 0) lowest = p;
+        count++;
+      end
+      if (count < 2) return 0;
+      for (int a = 0; a < PORTS; a++) begin
+        if (!has_of[a] || pkt_of[a].stale || !sure_of[a]) continue;
+        top = 1;
+        for (int b = 0; b < PORTS; b++) begin
+          if (b == a || !has_of[b] || pkt_of[b].stale || !sure_of[b]) continue;
+          if (older(seq_of[b], seq_of[a])) top = 0;
+          else if (!older(seq_of[a], seq_of[b]) && b < a) top = 0;
+        end
+        if (top) any_top = 1;
+      end
+      return !any_top;
+    endfunction
+
+    function bit discard_in_flight();
+      foreach (live[i]) if (live[i].pending_discard != 0) return 1;
+      foreach (stale[i]) if (stale[i].pending_discard != 0) return 1;
+      return 0;
+    endfunction
+
     function void clear_cell(mcw_packet pkt, int idx, bit [15:0] mask);
       bit [15:0] old;
       old = pkt.remain[idx];
@@ -771,6 +814,9 @@ package mcw_ref_pkg;
       longint    wseq;
       int        first;
       bit        favoured;
+      bit        age_cycle;
+      bit        unsure;
+      int        lowest;
 
       reads_total++;
       count(ADDR_CELLS_READ);
@@ -835,12 +881,21 @@ package mcw_ref_pkg;
         if (wait_since[q] >= 0 && cycle - wait_since[q] >= STARVATION_LIMIT - 32) starved[q] = 1;
         if (starved[q]) favoured = 1;
       end
+      // Cells more than 511 apart can form a cycle of the age order, in which no port is older than
+      // every other (numbers 512 apart go to the lower port). The lowest port is then served. The
+      // choice is held to that only where every port's walker is known and no discard is in flight,
+      // since the discard walker competes too.
+      age_cycle = age_order_cycle(has_of, sure_of, pkt_of, idx_of, unsure, lowest);
+      if (age_cycle && !favoured && !unsure && !winner.stale && lowest >= 0 && !discard_in_flight() && !mask[lowest]) begin
+        error($sformatf("arbitration: the ports' cells form a cycle of the age order, and port %0d was not served first (rd_mask 0x%04x)",
+                        lowest, mask));
+      end
       for (int q = 0; q < PORTS; q++) begin
         if (mask[q] || !has_of[q] || !sure_of[q] || pkt_of[q].stale || winner.stale) continue;
         if (pkt_of[q] == winner && idx_of[q] == widx) begin
           error($sformatf("read: port %0d stands on cell %0d of %s but is not in rd_mask 0x%04x", q, widx,
                           winner.name(), mask));
-        end else if (!favoured && older(pkt_of[q].seq + idx_of[q], wseq)) begin
+        end else if (!favoured && !age_cycle && older(pkt_of[q].seq + idx_of[q], wseq)) begin
           error($sformatf("arbitration: read cell seq %0d (%s) while port %0d stands on older seq %0d (%s)",
                           wseq, winner.name(), q, pkt_of[q].seq + idx_of[q], pkt_of[q].name()));
         end

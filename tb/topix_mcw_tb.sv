@@ -580,6 +580,123 @@ module topix_mcw_tb;
     settle_and_check("starvation");
   endtask
 
+  // Cells more than 511 sequence numbers apart form a cycle of the age order. One packet of AGE_CELLS
+  // cells on each of 'walkers' ports, each written 'spacing' sequence numbers after the last (one-cell
+  // packets of port 14, read back at once, fill the gaps, so that fewer than 256 cells are live and the
+  // writer never claims a slot), and the ports request them in one cycle with their walkers idle. The
+  // interface's Read arbitration serves the lowest port while no port is older than every other: a read
+  // in every cycle from the sixth after the requests, each packet on consecutive cycles, in the order
+  // that the rule gives (worked out below, cycle by cycle).
+  localparam int AGE_CELLS = 53;
+
+  task automatic age_cycle_case(input int walkers, input int spacing);
+    descriptor_t desc [4];
+    mcw_packet   pkt [4];
+    bit [9:0]    next_seq;
+    bit [9:0]    target;
+    bit [9:0]    pos [4];
+    int          left [4];
+    longint      expect_first [4];
+    longint      expect_last [4];
+    longint      start;
+    int          base;
+    int          gap;
+    int          count;
+    int          winner;
+    bit          top;
+    longint      step;
+    string       where;
+    where = $sformatf("age cycle: %0d walkers %0d apart", walkers, spacing);
+
+    for (int w = 0; w < walkers; w++) begin
+      if (w > 0) begin
+        // advance the sequence number to the next packet's with one-cell packets of port 14
+        target = desc[0].seq + 10'(spacing * w);
+        while (next_seq != target) begin
+          gap   = int'(10'(target - next_seq));
+          count = (gap > 32) ? 32 : gap;
+          base  = bench.desc_log.size();
+          for (int i = 0; i < count; i++) source.add_packet(1, 16'h4000);
+          wait_quiet(where);
+          bench.request_all(16'h4000, base);
+          wait_quiet(where);
+          next_seq = next_seq + 10'(count);
+        end
+      end
+      base = bench.desc_log.size();
+      source.add_packet(AGE_CELLS, 16'(1 << w));
+      wait_quiet(where);
+      if (bench.desc_log.size() != base + 1) fail($sformatf("%s: %0d descriptors for one packet", where, bench.desc_log.size() - base));
+      desc[w] = bench.desc_log[base];
+      if (w > 0 && desc[w].seq != target) begin
+        fail($sformatf("%s: packet %0d has desc_seq %0d, expected %0d", where, w, desc[w].seq, target));
+      end
+      next_seq = desc[w].seq + 10'(AGE_CELLS);
+    end
+
+    // the order that the rule gives: the walker older than or level with every other (level goes to the
+    // lower port), else the lowest walker
+    for (int w = 0; w < walkers; w++) begin
+      pos[w]          = desc[w].seq;
+      left[w]         = AGE_CELLS;
+      expect_first[w] = -1;
+    end
+    for (step = 0; step < walkers * AGE_CELLS; step++) begin
+      winner = -1;
+      for (int a = 0; a < walkers && winner < 0; a++) begin
+        if (left[a] == 0) continue;
+        top = 1;
+        for (int b = 0; b < walkers; b++) begin
+          if (b == a || left[b] == 0) continue;
+          if (model.older(pos[b], pos[a]) || (!model.older(pos[a], pos[b]) && b < a)) top = 0;
+        end
+        if (top) winner = a;
+      end
+      for (int a = 0; a < walkers && winner < 0; a++) if (left[a] != 0) winner = a;
+      if (expect_first[winner] < 0) expect_first[winner] = step;
+      expect_last[winner] = step;
+      pos[winner]++;
+      left[winner]--;
+    end
+
+    model.check_bubbles = 1;
+    start = bench.cycle + 2;
+    for (int w = 0; w < walkers; w++) bench.plan_request(w, desc[w], start);
+    wait_cycles(READ_LATENCY + walkers * AGE_CELLS + 10);
+    model.check_bubbles = 0;
+
+    for (int w = 0; w < walkers; w++) begin
+      pkt[w] = bench.packet_of(desc[w]);
+      if (pkt[w] == null || pkt[w].first_read[w] < 0) begin
+        fail($sformatf("%s: port %0d never read its packet", where, w));
+        continue;
+      end
+      if (pkt[w].request_cycle[w] != pkt[0].request_cycle[0]) begin
+        fail($sformatf("%s: port %0d requested in cycle %0d, port 0 in cycle %0d", where, w, pkt[w].request_cycle[w],
+                       pkt[0].request_cycle[0]));
+      end
+      if (pkt[w].first_read[w] - pkt[0].request_cycle[0] != READ_LATENCY + expect_first[w]
+          || pkt[w].last_read[w] - pkt[0].request_cycle[0] != READ_LATENCY + expect_last[w]) begin
+        fail($sformatf("%s: port %0d read its %0d cells %0d to %0d cycles after the requests, expected %0d to %0d",
+                       where, w, AGE_CELLS, pkt[w].first_read[w] - pkt[0].request_cycle[0],
+                       pkt[w].last_read[w] - pkt[0].request_cycle[0], READ_LATENCY + expect_first[w],
+                       READ_LATENCY + expect_last[w]));
+      end
+    end
+    for (int w = 0; w < walkers; w++) begin
+      $display("%s: port %0d read cycles %0d to %0d after the requests", where, w,
+               pkt[w] == null ? -1 : pkt[w].first_read[w] - pkt[0].request_cycle[0],
+               pkt[w] == null ? -1 : pkt[w].last_read[w] - pkt[0].request_cycle[0]);
+    end
+    settle_and_check(where);
+  endtask
+
+  task automatic age_cycle_check();
+    reg_write(ADDR_BALANCE_LIMIT, 32'd511, "age cycle");
+    age_cycle_case(3, 341);
+    age_cycle_case(4, 256);
+  endtask
+
   // Lone requests checked cycle by cycle
   task automatic test_latency();
     int          latency;
@@ -673,6 +790,7 @@ module topix_mcw_tb;
     bench.discard_all(16'h1000);
     settle_and_check("latency");
     starvation_check();
+    age_cycle_check();
   endtask
 
   // Clears of one cell in every cycle, of two cells of one bitmap word, merged discards, discards at load
