@@ -478,6 +478,11 @@ check-place: $(RESULTS)/3_place.odb
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/bench
 
+# the APB slave's own bench: an APB reset that meets the edge that starts an access (RTL, seconds)
+.PHONY: apb-reset
+apb-reset:
+	SIM="$(SIM)" scripts/apb_reset.sh
+
 early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
 

@@ -22,6 +22,7 @@ step() {
 
 # the function group, shared by all three layouts
 step bench make --no-print-directory bench
+step apb-reset make --no-print-directory apb-reset
 
 # the 1.0 GHz grade through placement
 step place make --no-print-directory place GRADE=1g0
