@@ -261,7 +261,10 @@ Read arbitration
 Each port has a walker that walks one requested packet at a time, and a seventeenth walker walks
 discards. In every cycle the arbiter serves the active walker whose current cell is the oldest by
 sequence number (modular 10-bit compare). Ties go to the lower port number, and the discard walker comes
-after every port. Every walker whose current cell equals the winner's cell is served by the same read:
+after every port. When the active walkers' cells form a cycle of the age order, so that no walker is
+older than every other (cells more than 511 sequence numbers apart, see below), the arbiter serves the
+lowest-numbered walker, the discard walker counting after every port, and the read is made in that
+cycle as in any other. Every walker whose current cell equals the winner's cell is served by the same read:
 the read ports appear in ``rd_mask``, and the ports of the discard walker clear their bits without data.
 A served walker moves to the next cell of its packet in the next cycle, so a chain is walked at one cell
 per cycle. A walker whose packet ends takes its next request in the same cycle. A read in which only
@@ -269,7 +272,8 @@ the discard walker is served puts nothing on the egress bus.
 
 A walker that has lost 1024 reads in a row (cycles with a read that did not serve it) is served first
 until its packet ends. Among walkers
-with that priority the age order applies. Cells are freed out of write order, so a cell that a stalled
+with that priority the age order applies, and where their cells form a cycle of it the lowest of them is
+served. Cells are freed out of write order, so a cell that a stalled
 port holds can fall more than 511 sequence numbers behind newer cells and then compare as younger. Such a
 walker waits for at most about 512 cycles before the newer cells' numbers pass it again, and the
 1024-cycle rule bounds every other wait. The limit stays above the 512 reads that a full buffer needs, so
@@ -379,7 +383,9 @@ core reset (``rst_n``) alone empties the buffer (every cell free), the request q
                              their contents.
 APB reset (``presetn``)      abandons the access in flight (``pready`` and ``pslverr`` low from the assertion on). The core
 alone                        finishes its side of the crossing and keeps running; traffic is not
-                             disturbed.
+                             disturbed. Whatever the phase of ``pclk`` at which ``presetn`` falls,
+                             the core carries out no access or exactly the one that software
+                             presented, never an earlier or a mixed one.
 both                         each side as above
 ============================ ===================================================================
 

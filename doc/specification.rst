@@ -244,7 +244,11 @@ count of the cycles it has lost in a row and a priority flag.
 
 In every cycle the arbiter serves the walker whose current cell is the oldest by sequence number. A is
 older than B when (B - A) mod 1024 lies between 1 and 511. Ties go to the lower port, and the discard
-walker comes after every port. Every walker on the winner's cell is served by the same read. The link
+walker comes after every port. Cells more than 511 apart can form a cycle of that order, in which no
+walker is older than every other; the arbiter then serves the lowest walker in the same cycle (the
+lowest of those with priority, if any has it), so a read is made in every cycle in which a walker is
+active. The fallback depends on registers alone and joins each use of the winner after the age
+compare, one gate level on the link hop. Every walker on the winner's cell is served by the same read. The link
 macro samples the winner's cell at the winner edge, and in the next cycle the served walkers take the
 next cell straight from the macro output, with a sequence number one higher and one cell fewer to go.
 A walker served on its last cell takes its next request in the following cycle, so back-to-back
@@ -328,7 +332,12 @@ both clocks run at 100 MHz. Setup uncertainty is 30 ps and hold uncertainty 8 ps
 The APB slave crosses into the core with a four-phase request and acknowledge handshake through
 two-flop synchronizers. The held address, write data and direction on the APB side and the read data
 on the core side have no reset, and each loads only in the phase of the handshake in which the other
-side does not look at it. Neither reset can then change a value that the other side is about to use.
+side does not look at it. The APB side raises its request from a launch register one ``pclk`` edge
+after the held registers load, never at the edge of the load: the APB reset asserts asynchronously
+and may reach the hold gate and the request's registers differently at the edge at which it arrives,
+and at the next edge it has settled and holds the request low. Neither reset can then change a value
+that the other side is about to use, and under an APB reset the core carries out no access or
+exactly the one that software presented.
 Counters are read from a copy taken in the core clock, so a read is never torn. Every path between
 the clocks ends at a synchronizer or starts at a held register. Each gets a maximum delay of 1,000 ps
 rather than a false path, so that a held value settles before the synchronized request or
