@@ -167,6 +167,40 @@ module mcw_read_arb (
     end
   end
 
+  // The fallback walker, taken from registers ahead of the age compare: its held cell, whether it
+  // was served at the last edge, its end of packet, its bank conflict, and the walkers that stand
+  // on its cell. Each walker compares its held cell with the fallback's once, so the fallback needs
+  // no second pass over the meet matrix.
+  logic [8:0]         fallback_held_cell;
+  logic               fallback_moved;
+  logic               fallback_last;
+  logic               fallback_next_hit;
+  logic               fallback_conflict;
+  logic [WALKERS-1:0] fallback_meet;
+
+  always_comb begin
+    fallback_held_cell = '0;
+    for (int w = 0; w < WALKERS; w++) begin
+      fallback_held_cell = fallback_held_cell | (held_cell[w] & {9{fallback[w]}});
+    end
+  end
+
+  assign fallback_moved    = |(fallback & moved);
+  assign fallback_last     = |(fallback & last);
+  assign fallback_next_hit = (fallback_held_cell == link_rd_next);
+  assign fallback_conflict = claim_valid & ((fallback_moved ? link_rd_next[8] : fallback_held_cell[8]) == claim_bank);
+
+  always_comb begin
+    for (int w = 0; w < WALKERS; w++) begin
+      case ({moved[w], fallback_moved})
+        2'b11:   fallback_meet[w] = 1'b1;
+        2'b10:   fallback_meet[w] = fallback_next_hit;
+        2'b01:   fallback_meet[w] = next_hit[w];
+        default: fallback_meet[w] = (held_cell[w] == fallback_held_cell);
+      endcase
+    end
+  end
+
   // winner: the candidate that beats all the others, else the fallback. Each use of the winner is
   // taken from the oldest candidate and from the fallback side by side and chosen last by
   // none_oldest, which is ready no later than the oldest candidate's cell, so that the fallback adds
@@ -187,25 +221,22 @@ module mcw_read_arb (
   // winner cell, link read and claim
   logic       winner_moved;
   logic [8:0] oldest_held_cell;
-  logic [8:0] fallback_held_cell;
   logic [8:0] winner_held_cell;
   logic [8:0] winner_cell;
   logic       read;
 
   always_comb begin
-    oldest_held_cell   = '0;
-    fallback_held_cell = '0;
+    oldest_held_cell = '0;
     for (int w = 0; w < WALKERS; w++) begin
-      oldest_held_cell   = oldest_held_cell | (held_cell[w] & {9{oldest[w]}});
-      fallback_held_cell = fallback_held_cell | (held_cell[w] & {9{fallback[w]}});
+      oldest_held_cell = oldest_held_cell | (held_cell[w] & {9{oldest[w]}});
     end
   end
 
   // The claim test is taken per walker ahead of the winner, so that the winner selects it.
   assign winner_held_cell = oldest_held_cell | (fallback_held_cell & {9{none_oldest}});
-  assign winner_moved     = (|(oldest & moved)) | (none_oldest & (|(fallback & moved)));
+  assign winner_moved     = (|(oldest & moved)) | (none_oldest & fallback_moved);
   assign winner_cell      = winner_moved ? link_rd_next : winner_held_cell;
-  assign read             = (|(oldest & ~conflict)) | (none_oldest & (|(fallback & ~conflict)));
+  assign read             = (|(oldest & ~conflict)) | (none_oldest & any_candidate & ~fallback_conflict);
 
   assign link_rd_valid = read;
   assign link_rd_cell  = winner_cell;
@@ -217,7 +248,7 @@ module mcw_read_arb (
   always_comb begin
     for (int w = 0; w < WALKERS; w++) begin
       served[w]       = candidate[w] & ((|(oldest & meet[w] & ~conflict))
-                                        | (none_oldest & (|(fallback & meet[w] & ~conflict))));
+                                        | (none_oldest & fallback_meet[w] & ~fallback_conflict));
       current_cell[w] = moved[w] ? link_rd_next : held_cell[w];
     end
   end
@@ -313,7 +344,7 @@ module mcw_read_arb (
     win_read_mask    <= served[15:0];
     win_discard      <= served[DISCARD];
     win_discard_mask <= active[DISCARD] ? walk_mask : discard_mask;
-    win_eop          <= (|(oldest & last)) | (none_oldest & (|(fallback & last)));
+    win_eop          <= (|(oldest & last)) | (none_oldest & fallback_last);
   end
 
 endmodule
