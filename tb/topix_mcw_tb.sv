@@ -581,7 +581,8 @@ module topix_mcw_tb;
   endtask
 
   // Cells more than 511 sequence numbers apart form a cycle of the age order. One packet of AGE_CELLS
-  // cells on each of 'walkers' ports, each written 'spacing' sequence numbers after the last (one-cell
+  // cells on each of 'walkers' ports (the first also on the next port, whose walker stands on the same
+  // cells), each written 'spacing' sequence numbers after the last (one-cell
   // packets of port 14, read back at once, fill the gaps, so that fewer than 256 cells are live and the
   // writer never claims a slot), and the ports request them in one cycle with their walkers idle. The
   // interface's Read arbitration serves the lowest port while no port is older than every other: a read
@@ -624,7 +625,8 @@ module topix_mcw_tb;
         end
       end
       base = bench.desc_log.size();
-      source.add_packet(AGE_CELLS, 16'(1 << w));
+      // the first packet also goes to the port after the walkers, which walks it beside port 0
+      source.add_packet(AGE_CELLS, (w == 0) ? 16'((1 << w) | (1 << walkers)) : 16'(1 << w));
       wait_quiet(where);
       if (bench.desc_log.size() != base + 1) fail($sformatf("%s: %0d descriptors for one packet", where, bench.desc_log.size() - base));
       desc[w] = bench.desc_log[base];
@@ -662,6 +664,7 @@ module topix_mcw_tb;
     model.check_bubbles = 1;
     start = bench.cycle + 2;
     for (int w = 0; w < walkers; w++) bench.plan_request(w, desc[w], start);
+    bench.plan_request(walkers, desc[0], start);
     wait_cycles(READ_LATENCY + walkers * AGE_CELLS + 10);
     model.check_bubbles = 0;
 
@@ -682,6 +685,12 @@ module topix_mcw_tb;
                        pkt[w].last_read[w] - pkt[0].request_cycle[0], READ_LATENCY + expect_first[w],
                        READ_LATENCY + expect_last[w]));
       end
+    end
+    if (pkt[0] != null && (pkt[0].first_read[walkers] != pkt[0].first_read[0]
+                           || pkt[0].last_read[walkers] != pkt[0].last_read[0])) begin
+      fail($sformatf("%s: port %0d read the packet of port 0 in cycles %0d to %0d, port 0 in cycles %0d to %0d", where,
+                     walkers, pkt[0].first_read[walkers], pkt[0].last_read[walkers], pkt[0].first_read[0],
+                     pkt[0].last_read[0]));
     end
     for (int w = 0; w < walkers; w++) begin
       $display("%s: port %0d read cycles %0d to %0d after the requests", where, w,
