@@ -807,9 +807,13 @@ every descriptor and every counter with the model. One testbench runs every case
      - gives the activity for the idle figure; after the idle window, the whole ``ID`` word against
        the reference model's name and revision field
    * - latency
-     - lone requests in each bank, with and without a writer claim
+     - lone requests in each bank, with and without a writer claim; from release 2.6, three packets
+       written 341 sequence numbers apart and four 256 apart, requested in one cycle, so that their
+       cells form a cycle of the age order
      - prints ``FIGURE read_latency_cycles``, at most 6, and checks every stage of the read pipeline
-       and the macros' one-cycle latency cycle by cycle
+       and the macros' one-cycle latency cycle by cycle; for the age-order cycles, a read in every
+       cycle from the sixth after the requests and each packet's reads in the cycles that the rule
+       of Read arbiter gives
    * - clears
      - read clears of one cell in every cycle, discards at full load, discards that meet reads and
        queued discards, and (from release 2.2) second discards that merge into each waiting entry of
@@ -856,6 +860,12 @@ every descriptor and every counter with the model. One testbench runs every case
        ingress, a slow queue manager and a port stalled for a while
      - every cell, descriptor and counter against the model, and counters read during traffic
        between the model's bounds
+
+From release 2.6 the APB slave also has a bench of its own, ``tests/apb/apb_reset_tb.sv`` (``make
+apb-reset``, in the landing check): it holds the hold gate's enable low at the edge that starts an
+access, as if the APB reset had reached the gate first, drops ``presetn`` just after that edge, and
+checks that a model of the register unit's handshake carries out no access then, and no access but
+the presented one when the reset falls an edge later (see Clocks, resets and modes).
 
 The two Murphi models run under ``make model``, outside CI (see Ownership and clears). Mutant runs start
 once the testbench first passes, and a mutant that survives gets a better test. Coverage is
