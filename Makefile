@@ -34,7 +34,7 @@ OWN_TAG     = 6_final
 
 # The platform sets its own list of barred cells, so the flow's list goes on make's command line:
 # flops without a scan twin stay barred after the scan swap, as in synthesis.
-# SLVT is left to the last stage (flow/vt_swap.tcl) in a grade that loads it.
+# SLVT is left to the stages from the clock tree on in a grade that loads it.
 # The clock gates of the DC family take about 85 to 95 ps of enable setup at SS, against 45 to 55 ps
 # for ICGx2 to ICGx5, and a clock gate whose enable comes from a pin cannot give that away.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* SDFL* DHL* DLL* ICGx*DC_ASAP7* \
@@ -42,8 +42,12 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* SDFL* DHL* DLL* 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
        DONT_USE_CELLS="$(DONT_USE)"
 
-# Hold repair from the clock tree on needs the HB delay cells, which the pattern *xp* bars.
-DONT_USE_LATE = $(filter-out *xp*_ASAP7*,$(DONT_USE)) \
+# Hold repair from the clock tree on needs the HB delay cells, which the pattern *xp* bars. In a
+# grade that loads SLVT the repairs from the clock tree on may take it too: release 2.6's arbiter
+# adds a gate level to the link hop, and at 833 ps the repairs without SLVT left the global route
+# 55 to 66 ps short and one to six tracks over in the arbiter beside the link macros (trials t26-1
+# to t26-3), where they had buffered and sized up its cells.
+DONT_USE_LATE = $(filter-out *xp*_ASAP7* *_ASAP7_75t_SL,$(DONT_USE)) \
                 $(foreach first,A F HA I M N O X,$(first)*xp*_ASAP7*)
 ORFS_LATE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
             DONT_USE_CELLS="$(DONT_USE_LATE)"
