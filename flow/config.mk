@@ -65,6 +65,11 @@ export POST_GLOBAL_PLACE_TCL         = $(PROJECT_ROOT)/flow/spares_apb.tcl
 # one or two tracks over; at 0.60 (trial t2-dens) the global route ends with no overflow and 5 ps
 # less setup miss.
 export PLACE_DENSITY       = $(if $(filter 1g2,$(GRADE)),0.60,0.62)
+# The 1.2 GHz grade's global placer also pads each cell by a site on either side, which spreads the
+# arbiter's many small gates more than the register-heavy units. With release 2.6's arbiter the hot
+# spot beside the link macros ended one track over at density 0.60 and 0.58 alike (trials t26-1,
+# t26-2, t26-4 and t26-5a); padded, the global route ends with none (trial t26-5).
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = $(if $(filter 1g2,$(GRADE)),1,0)
 export POST_RESIZE_TCL     = $(PROJECT_ROOT)/flow/repair_place.tcl
 export SKIP_REPORT_METRICS = 1
 
