@@ -590,7 +590,13 @@ module topix_mcw_tb;
   // that the rule gives (worked out below, cycle by cycle).
   localparam int AGE_CELLS = 53;
 
-  task automatic age_cycle_case(input int walkers, input int spacing);
+  // With 'claims' set, the writer streams one-cell packets of port 13 while the ports read, with
+  // BALANCE_LIMIT at 0, so that it claims slots in the bank of the served walker's cell. Reads then
+  // move by a cycle where a claim meets them, so the case checks every read against the model, the
+  // rule's order of the packets, and that claims were made, instead of the cycles of the reads.
+  localparam int AGE_STREAM = 100;
+
+  task automatic age_cycle_case(input int walkers, input int spacing, input bit claims = 0);
     descriptor_t desc [4];
     mcw_packet   pkt [4];
     bit [9:0]    next_seq;
@@ -606,8 +612,12 @@ module topix_mcw_tb;
     int          winner;
     bit          top;
     longint      step;
+    bit [31:0]   claims_before;
+    bit [31:0]   claims_after;
+    int          stream_base;
     string       where;
     where = $sformatf("age cycle: %0d walkers %0d apart", walkers, spacing);
+    if (claims) where = {where, ", writer claims"};
 
     for (int w = 0; w < walkers; w++) begin
       if (w > 0) begin
@@ -630,6 +640,7 @@ module topix_mcw_tb;
       wait_quiet(where);
       if (bench.desc_log.size() != base + 1) fail($sformatf("%s: %0d descriptors for one packet", where, bench.desc_log.size() - base));
       desc[w] = bench.desc_log[base];
+      pkt[w]  = bench.packet_of(desc[w]);
       if (w > 0 && desc[w].seq != target) begin
         fail($sformatf("%s: packet %0d has desc_seq %0d, expected %0d", where, w, desc[w].seq, target));
       end
@@ -661,15 +672,44 @@ module topix_mcw_tb;
       left[winner]--;
     end
 
-    model.check_bubbles = 1;
+    if (claims) begin
+      reg_write(ADDR_BALANCE_LIMIT, 32'd0, where);
+      reg_read(ADDR_WRITER_CLAIMS, claims_before, where);
+      stream_base = bench.desc_log.size();
+      for (int i = 0; i < AGE_STREAM; i++) source.add_packet(1, 16'h2000);
+      wait_cycles(8);
+    end
+    model.check_bubbles = !claims;
     start = bench.cycle + 2;
     for (int w = 0; w < walkers; w++) bench.plan_request(w, desc[w], start);
     bench.plan_request(walkers, desc[0], start);
-    wait_cycles(READ_LATENCY + walkers * AGE_CELLS + 10);
+    wait_cycles(READ_LATENCY + walkers * AGE_CELLS + (claims ? AGE_STREAM : 10));
     model.check_bubbles = 0;
 
+    if (claims) begin
+      wait_quiet(where);
+      reg_read(ADDR_WRITER_CLAIMS, claims_after, where);
+      reg_write(ADDR_BALANCE_LIMIT, 32'd511, where);
+      bench.request_all(16'h2000, stream_base);
+      for (int w = 0; w < walkers; w++) begin
+        if (pkt[w] == null || pkt[w].first_read[w] < 0 || pkt[w].last_read[w] - pkt[w].first_read[w] < AGE_CELLS - 1) begin
+          fail($sformatf("%s: port %0d did not read its %0d cells (%s, reads in cycles %0d to %0d)", where, w, AGE_CELLS,
+                         pkt[w] == null ? "unknown packet" : pkt[w].name(), pkt[w] == null ? -1 : pkt[w].first_read[w],
+                         pkt[w] == null ? -1 : pkt[w].last_read[w]));
+        end else if (w > 0 && pkt[w].first_read[w] <= pkt[w - 1].last_read[w - 1]) begin
+          fail($sformatf("%s: port %0d began in cycle %0d, before port %0d ended in cycle %0d", where, w,
+                         pkt[w].first_read[w], w - 1, pkt[w - 1].last_read[w - 1]));
+        end
+      end
+      $display("%s: %0d writer claims while the ports read, reads in cycles %0d to %0d after the requests", where,
+               claims_after - claims_before, pkt[0] == null ? -1 : pkt[0].first_read[0] - start,
+               pkt[walkers - 1] == null ? -1 : pkt[walkers - 1].last_read[walkers - 1] - start);
+      if (claims_after - claims_before < 4) fail($sformatf("%s: %0d writer claims", where, claims_after - claims_before));
+      settle_and_check(where);
+      return;
+    end
+
     for (int w = 0; w < walkers; w++) begin
-      pkt[w] = bench.packet_of(desc[w]);
       if (pkt[w] == null || pkt[w].first_read[w] < 0) begin
         fail($sformatf("%s: port %0d never read its packet", where, w));
         continue;
@@ -704,6 +744,7 @@ module topix_mcw_tb;
     reg_write(ADDR_BALANCE_LIMIT, 32'd511, "age cycle");
     age_cycle_case(3, 341);
     age_cycle_case(4, 256);
+    age_cycle_case(3, 341, 1);
   endtask
 
   // Lone requests checked cycle by cycle
