@@ -808,8 +808,9 @@ every descriptor and every counter with the model. One testbench runs every case
        the reference model's name and revision field
    * - latency
      - lone requests in each bank, with and without a writer claim; from release 2.6, three packets
-       written 341 sequence numbers apart and four 256 apart, requested in one cycle, so that their
-       cells form a cycle of the age order
+       written 341 sequence numbers apart and four 256 apart, the first also to a second port,
+       requested in one cycle, so that their cells form a cycle of the age order, and the three
+       again while the writer streams one-cell packets and claims slots
      - prints ``FIGURE read_latency_cycles``, at most 6, and checks every stage of the read pipeline
        and the macros' one-cycle latency cycle by cycle; for the age-order cycles, a read in every
        cycle from the sixth after the requests and each packet's reads in the cycles that the rule
@@ -871,8 +872,8 @@ The two Murphi models run under ``make model``, outside CI (see Ownership and cl
 once the testbench first passes, and a mutant that survives gets a better test. Coverage is
 collected from RTL freeze on.
 
-The mutant run on the RTL of RTL freeze left the first five survivors below, and release 2.1's RTL
-added the last two. No legal stimulus at the ports tells any of them from the design. Three of them
+The mutant run on the RTL of RTL freeze left the first five survivors below, release 2.1's RTL
+added the next two, and release 2.6's RTL the last. No legal stimulus at the ports tells any of them from the design. Three of them
 differ only while ``scan_en`` is 1, which the RTL bench holds at 0 as ``func`` does.
 
 .. list-table::
@@ -906,6 +907,14 @@ differ only while ``scan_en`` is 1, which the RTL bench holds at 0 as ``func`` d
        mask to entry 2 through entry 2's own merge logic, so the forced bit is written only into an
        empty entry, which a push overwrites before it is read. With ``scan_en`` at 1 the clock runs
        without a pop, and the full queue's last mask gains port 11.
+   * - (release 2.6) the arbiter's conflict test of the fallback walker takes that walker's bank as
+       bank 0
+     - The fallback serves only while the walkers' cells form a cycle of the age order, and the
+       mutant then defers a read that the writer's claim did not need, or reads a claimed bank
+       beside the write. The writer moves its write to the other bank when it cannot claim, so no
+       collision was seen, and the ports show neither the claimed bank nor the slot of a write: the
+       ``latency`` run's case with claims reads every cell correctly on the mutant too, only 14
+       cycles later (47 claims against 7). The mutant is a listed weakness.
 
 For release 1.1 the sign-off mutant draw on the patched RTL held no mutant in the new logic (28 of
 30 caught, 17 of 20 in control logic, the same five survivors as above). A probe of 22 mutants of the
