@@ -873,8 +873,8 @@ once the testbench first passes, and a mutant that survives gets a better test. 
 collected from RTL freeze on.
 
 The mutant run on the RTL of RTL freeze left the first five survivors below, release 2.1's RTL
-added the next two, and release 2.6's RTL the last. No legal stimulus at the ports tells any of them from the design. Three of them
-differ only while ``scan_en`` is 1, which the RTL bench holds at 0 as ``func`` does.
+added the next two, and release 2.6's RTL the last. No legal stimulus at the ports tells any of the
+first seven from the design. Three of them differ only while ``scan_en`` is 1, which the RTL bench holds at 0 as ``func`` does.
 
 .. list-table::
    :header-rows: 1
