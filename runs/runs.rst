@@ -88,6 +88,35 @@ p25-d/p   --       final       +44.4     0        +14.2     0          0      10
 p25-5/p   9249db6  clock tree  +40.3     0        +7.1      --         --     10,542
 p25-5/p   9249db6  global rt.  +34.7     0        +10.2     0          --     10,728
 p25-5/p   9249db6  final       +44.4     0        +16.0     0          0      11,001
+t26-0/0   560089b  clock tree  +21.1     0        +10.0     --         --     --
+t26-0/2   560089b  clock tree  -106.3    -44558.5 +10.0     --         --     10,889
+t26-0/2   560089b  global rt.  -110.6    -54825.6 --        --         --     --
+t26-0/p   560089b  clock tree  +35.9     0        +9.1      --         --     --
+t26-0/p   560089b  global rt.  +22.1     0        +10.1     --         --     --
+t26-1/0   3b550aa  clock tree  +39.8     0        +10.0     --         --     10,566
+t26-1/0   3b550aa  global rt.  +39.1     0        +10.0     0          --     10,779
+t26-1/0   3b550aa  final       +56.6     0        +14.1     0          0      10,973
+t26-1/2   3b550aa  clock tree  -57.7     -18780.8 +0.9      --         --     10,773
+t26-1/2   3b550aa  global rt.  -55.5     -22645.7 -8.6      1          --     11,100
+t26-1/p   3b550aa  clock tree  +47.1     0        +10.0     --         --     10,654
+t26-1/p   3b550aa  global rt.  +37.3     0        +9.8      0          --     10,834
+t26-1/p   3b550aa  final       +48.1     0        +17.3     0          0      11,272
+t26-2/2   --       clock tree  -64.7     -22804.2 --        --         --     --
+t26-2/2   --       global rt.  -63.5     -26276.1 --        1          --     --
+t26-3/0   42d0e29  clock tree  +59.1     0        +9.9      --         --     10,615
+t26-3/0   42d0e29  global rt.  +31.7     0        +10.0     0          --     10,817
+t26-3/0   42d0e29  final       +35.9     0        +14.2     0          0      11,011
+t26-3/2   42d0e29  clock tree  -57.5     -14686.5 +9.9      --         --     10,746
+t26-3/2   42d0e29  global rt.  -65.9     -20397.4 +9.9      6          --     10,970
+t26-3/p   42d0e29  clock tree  +46.2     0        +10.0     --         --     10,639
+t26-3/p   42d0e29  global rt.  +33.8     0        +10.2     0          --     10,825
+t26-3/p   42d0e29  final       +44.1     0        +16.1     0          0      11,094
+t26-4/2   b0d6fa2  clock tree  +16.5     0        +10.0     --         --     10,550
+t26-4/2   b0d6fa2  global rt.  +20.3     0        +9.4      1          --     10,767
+t26-5a/2  --       clock tree  +18.2     0        --        --         --     10,554
+t26-5/2   057ce84  clock tree  +17.1     0        +10.0     --         --     10,664
+t26-5/2   057ce84  global rt.  +20.0     0        +10.0     0          --     10,812
+t26-5/2   057ce84  final       +11.0     0        +15.3     0          0      11,132
 ========= ======== =========== ========= ======== ========= ========== ====== ==========
 
 The DRC column counts sign-off's routing markers; the router's log showed the same 246 on route-1.
@@ -141,6 +170,14 @@ at 60 um, in a scratch build folder, with the route repair's old hold margin of 
 layout at commit 9249db6 with that bound and a hold margin of 16 ps, which sign-off read as run
 record25-portrait. Placement rows give setup with ideal clocks and no area.
 
+From t26-0 on the rows are release 2.6's (``release_2_6.rst``): t26-0 is the first arbiter with the
+fallback (stopped after the 1.2 GHz global route), t26-1 the fallback joined side by side, t26-2 its
+1.2 GHz grade placed at density 0.58 in a scratch change, t26-3 the fallback's cell and walkers taken
+once from registers (the 1.0 GHz and portrait layouts of release 2.6), t26-4 the 1.2 GHz repairs from
+the tree on with SLVT, t26-5a that with density 0.58 in a scratch copy (its global route ended one
+track over before repair and was stopped), and t26-5 the 1.2 GHz layout of release 2.6, padded in
+global placement. A dash in the hold column of t26-0 and t26-2 means the fast corner was not kept.
+
 Records
 -------
 
@@ -171,3 +208,6 @@ Records
 - ``release_2_5.rst``: release 2.5: the bench's refill test for the free-pool survivor, the portrait
   derivative's floorplan, its review and trials, its record run, the release run of all three layouts,
   and the derivative against release 2.4's 1.0 GHz layout
+- ``release_2_6.rst``: release 2.6: the arbiter's fallback for a cycle of the age order and the APB
+  slave's launch register with their tests, the trials at the arbiter's cost on the link hop and the
+  1.2 GHz grade's global route, the record runs and the release run of all three layouts
