@@ -1,25 +1,25 @@
 name,figure,value
-topix_mcw,bench_idle_end_ns,3388
-topix_mcw,bench_idle_start_ns,388
+topix_mcw,bench_idle_end_ns,3418
+topix_mcw,bench_idle_start_ns,418
 topix_mcw,bench_read_cells_per_cycle,1
 topix_mcw,bench_read_latency_cycles,6
 topix_mcw,bench_steady_end_ns,3809
 topix_mcw,bench_steady_start_ns,1309
 topix_mcw,bench_write_cells_per_cycle,1
-topix_mcw,cell_area_um2,10980.2
+topix_mcw,cell_area_um2,11011.4
 topix_mcw,core_area_um2,39476.3
 topix_mcw,die_area_um2,41235.9
 topix_mcw,excepted_endpoints,8631
 topix_mcw,exceptions,15
-topix_mcw,hold_slack_ns,0.014464
+topix_mcw,hold_slack_ns,0.013556
 topix_mcw,max_delays_ns,1
 topix_mcw,period_ns,1
-topix_mcw,power_mw,87.3785
-topix_mcw,setup_slack_ns,0.058976
-topix_mcw,std_cell_power_mw,22.6767
-topix_mcw,synth_cells,50356
+topix_mcw,power_mw,87.4679
+topix_mcw,setup_slack_ns,0.043087
+topix_mcw,std_cell_power_mw,22.7591
+topix_mcw,synth_cells,50465
 topix_mcw,timed_endpoints,70619
-topix_mcw,wire_length_um,550855
+topix_mcw,wire_length_um,561628
 topix_mcw_1g2,bench_idle_end_ns,3388
 topix_mcw_1g2,bench_idle_start_ns,388
 topix_mcw_1g2,bench_read_cells_per_cycle,1
