@@ -360,6 +360,12 @@ outside the block in ns and do not scale, so at 0.833 ns the block has 403 ps in
 353 ps for ``req_*``, ``clr_*`` and ``desc_*`` and 253 ps for ``rd_*``, counted from the mean clock
 arrival. The power runs of each grade run the testbench at its period.
 
+From release 2.6 the 1.2 GHz grade's repairs from the clock tree on may use SLVT, and its global
+placer pads each cell by one site on either side (``flow/config.mk``). The arbiter's fallback (Read
+arbiter) adds a gate level to the link hop, which at 833 ps the repairs could not absorb in LVT and
+RVT, and their buffers and sized-up cells crowded the arbiter beside the link macros until its global
+route overflowed (``runs/release_2_6.rst``).
+
 Resets
 ~~~~~~
 
