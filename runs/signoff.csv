@@ -101,25 +101,25 @@ topix_mcw_eco2,setup_slack_ns,0.056603
 topix_mcw_eco2,synth_cells,49794
 topix_mcw_eco2,timed_endpoints,70409
 topix_mcw_eco2,wire_length_um,560612
-topix_mcw_portrait,bench_idle_end_ns,3388
-topix_mcw_portrait,bench_idle_start_ns,388
+topix_mcw_portrait,bench_idle_end_ns,3418
+topix_mcw_portrait,bench_idle_start_ns,418
 topix_mcw_portrait,bench_read_cells_per_cycle,1
 topix_mcw_portrait,bench_read_latency_cycles,6
 topix_mcw_portrait,bench_steady_end_ns,3809
 topix_mcw_portrait,bench_steady_start_ns,1309
 topix_mcw_portrait,bench_write_cells_per_cycle,1
-topix_mcw_portrait,cell_area_um2,11000.6
+topix_mcw_portrait,cell_area_um2,11093.5
 topix_mcw_portrait,core_area_um2,39419.7
 topix_mcw_portrait,die_area_um2,41179.1
 topix_mcw_portrait,die_height_over_width,1.39912
 topix_mcw_portrait,excepted_endpoints,8631
 topix_mcw_portrait,exceptions,15
-topix_mcw_portrait,hold_slack_ns,0.015471
+topix_mcw_portrait,hold_slack_ns,0.013536
 topix_mcw_portrait,max_delays_ns,1
 topix_mcw_portrait,period_ns,1
-topix_mcw_portrait,power_mw,86.3447
-topix_mcw_portrait,setup_slack_ns,0.058144
-topix_mcw_portrait,std_cell_power_mw,21.5966
-topix_mcw_portrait,synth_cells,50356
+topix_mcw_portrait,power_mw,86.4437
+topix_mcw_portrait,setup_slack_ns,0.047661
+topix_mcw_portrait,std_cell_power_mw,21.6845
+topix_mcw_portrait,synth_cells,50465
 topix_mcw_portrait,timed_endpoints,70625
-topix_mcw_portrait,wire_length_um,513225
+topix_mcw_portrait,wire_length_um,524202
