@@ -221,7 +221,7 @@ route: $(RESULTS)/5_route.odb $(FLOW)/reports/route_func.txt
 
 $(STAMPS)/route.hash: $(RESULTS)/5_1_grt.odb FORCE
 	$(call stamp,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/config.mk flow/dont_use.tcl $(ROUTE_REPAIR_TCL) flow/modes.tcl \
-	  flow/layer_rc.tcl constraints/layout.sdc constraints/func.sdc constraints/shift.sdc tools/tools.mk,DONT_USE=$(DONT_USE_LATE) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN))
+	  flow/layer_rc.tcl constraints/layout.sdc constraints/func.sdc constraints/shift.sdc tools/tools.mk,DONT_USE=$(DONT_USE_LATE) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) ROUTE_KEEP_SLEW_BUFFERS=$(ROUTE_KEEP_SLEW_BUFFERS))
 
 $(RESULTS)/5_2_route_repaired.odb: $(STAMPS)/route.hash | $(FLOW)/reports/grt_func.txt
 	awk -v least=$(ROUTE_LEAST_WNS) '/^overflow/ { seen = 1; if ($$2 != 0) bad = 1 } \

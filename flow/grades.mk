@@ -31,6 +31,10 @@ SHAPE_portrait          = portrait
 ROUTE_HOLD_MARGIN_1g0      = 14
 ROUTE_HOLD_MARGIN_1g2      = 14
 ROUTE_HOLD_MARGIN_portrait = 16
+# slew buffers kept as built through that repair (flow/dont_use.tcl)
+ROUTE_KEEP_SLEW_BUFFERS_1g0      = 0
+ROUTE_KEEP_SLEW_BUFFERS_1g2      = 1
+ROUTE_KEEP_SLEW_BUFFERS_portrait = 0
 
 # Threshold flavors. Synthesis and the flow's repairs use LVT and RVT in both grades; the last stage
 # before the final report (flow/vt_swap.tcl) moves cells of paths short of their margin a flavor
@@ -50,6 +54,7 @@ export MCW_BUILD      = $(GRADE_BUILD_$(GRADE))
 export SHAPE          = $(SHAPE_$(GRADE))
 OUTLINE_MK            = $(OUTLINE_MK_$(GRADE))
 export ROUTE_HOLD_MARGIN = $(ROUTE_HOLD_MARGIN_$(GRADE))
+export ROUTE_KEEP_SLEW_BUFFERS = $(ROUTE_KEEP_SLEW_BUFFERS_$(GRADE))
 # the layout's configuration
 SIGNOFF_NAME          = $(SIGNOFF_NAME_$(GRADE))$(LAYOUT_TAG)
 export FLOW_VTS       = $(FLOW_VTS_$(GRADE))
