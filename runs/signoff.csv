@@ -20,27 +20,27 @@ topix_mcw,std_cell_power_mw,22.7591
 topix_mcw,synth_cells,50465
 topix_mcw,timed_endpoints,70619
 topix_mcw,wire_length_um,561628
-topix_mcw_1g2,bench_idle_end_ns,3388
-topix_mcw_1g2,bench_idle_start_ns,388
+topix_mcw_1g2,bench_idle_end_ns,3418
+topix_mcw_1g2,bench_idle_start_ns,418
 topix_mcw_1g2,bench_read_cells_per_cycle,1
 topix_mcw_1g2,bench_read_latency_cycles,6
 topix_mcw_1g2,bench_steady_end_ns,3809
 topix_mcw_1g2,bench_steady_start_ns,1309
 topix_mcw_1g2,bench_write_cells_per_cycle,1
-topix_mcw_1g2,cell_area_um2,11297.9
+topix_mcw_1g2,cell_area_um2,11132.2
 topix_mcw_1g2,core_area_um2,39476.3
 topix_mcw_1g2,die_area_um2,41235.9
 topix_mcw_1g2,excepted_endpoints,8631
 topix_mcw_1g2,exceptions,15
-topix_mcw_1g2,hold_slack_ns,0.014582
+topix_mcw_1g2,hold_slack_ns,0.014626
 topix_mcw_1g2,max_delays_ns,1
 topix_mcw_1g2,period_ns,0.833
-topix_mcw_1g2,power_mw,101.441
-topix_mcw_1g2,setup_slack_ns,0.019097
-topix_mcw_1g2,std_cell_power_mw,28.1126
-topix_mcw_1g2,synth_cells,51325
+topix_mcw_1g2,power_mw,102.245
+topix_mcw_1g2,setup_slack_ns,0.021296
+topix_mcw_1g2,std_cell_power_mw,28.9317
+topix_mcw_1g2,synth_cells,51903
 topix_mcw_1g2,timed_endpoints,70619
-topix_mcw_1g2,wire_length_um,572373
+topix_mcw_1g2,wire_length_um,608486
 topix_mcw_1g2_eco2,bench_idle_end_ns,3388
 topix_mcw_1g2_eco2,bench_idle_start_ns,388
 topix_mcw_1g2_eco2,bench_read_cells_per_cycle,1
