@@ -143,3 +143,37 @@ Record26-1g2, with the final bench, again left 98 and 109 in control logic. The 
 mutant 109 (the operand of ``~fallback_conflict`` in the served walkers' term held at 1), rerun on the
 ``latency`` run with ``+signoff_mutant=109``, gives the RTL's figures in the claims case (7 claims,
 reads in cycles 7 to 166); it was not analysed further and stays a survivor, as does 98.
+
+The release runs
+----------------
+
+Run release-2.6a cloned commit 606aedf into a new folder with an empty ``build/`` and ran ``make
+signoff`` there. It was stopped after its layouts and during the 1.0 GHz command, once run
+record26-1g2 had shown that commit's 1.2 GHz layout failing ``electrical``.
+
+Run release-2.6b cloned commit 82b4d02 (the slew fix and the 1.2 GHz record figures) into a new folder
+with an empty ``build/`` and ran ``make signoff`` there with an empty HOME at 8 threads a flow: 8,289 s
+(138 minutes), exit status 0, then ``make views``: 126 s, exit status 0. The three layouts were rebuilt
+side by side with the same bytes as the trials that the record runs read (``cmp`` of the final DEFs,
+databases and netlists): t26-3 for the 1.0 GHz grade and the derivative, t26-6 for the 1.2 GHz grade.
+
+======================================== ==================== ==================== ====================
+figure (sign-off, own checks)            1.0 GHz              1.2 GHz              portrait
+======================================== ==================== ==================== ====================
+verdict under --release                  PASS, 29 checks      PASS, 29 checks      PASS, 29 checks
+record (within 2% of runs/signoff.csv)   23 of 23             23 of 23             23 of 23
+setup at SS, ``func`` / ``shift``        +43.1 / +107.6       +22.9 / +161.1       +47.7 / +162.9
+hold at FF (at SS)                       +13.6 (+37.1)        +14.7 (+33.0)        +13.5 (+36.2)
+skew, own SS / TT / FF                   31.9 / 25.1 / 22.2   40.0 / 27.0 / 24.6   31.8 / 24.7 / 22.8
+standard-cell power (mW)                 22.76                28.94                21.68
+idle power, random / held                13.30% / 8.14%       13.15% / 7.67%       14.20% / 8.60%
+SLVT                                     0.0%                 13.6%                0.0%
+IR drop, VDD / VSS                       1.43% / 1.33%        1.66% / 1.56%        1.52% / 1.39%
+mutants, all / control                   27/30, 15/20         27/30, 15/20         27/30, 15/20
+own checks                               9 of 9               9 of 9               9 of 9
+views: read alone, port budgets          pass, 1,704          pass, 1,704          pass, 1,704
+======================================== ==================== ==================== ====================
+
+The lock check is not applicable in the clone, which has no locked copy beside it. Excerpts of the
+three reports and own checks are in ``runs/signoff/release_2_6_*.txt``. The landing check passed 23
+of 23 steps on a clean clone of commit 82b4d02 in 2,127 s, beside this run's layouts and commands.

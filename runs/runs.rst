@@ -117,6 +117,10 @@ t26-5a/2  --       clock tree  +18.2     0        --        --         --     10
 t26-5/2   057ce84  clock tree  +17.1     0        +10.0     --         --     10,664
 t26-5/2   057ce84  global rt.  +20.0     0        +10.0     0          --     10,812
 t26-5/2   057ce84  final       +11.0     0        +15.3     0          0      11,132
+t26-6/2   e38b7f0  final       +10.6     0        +15.3     0          0      11,132
+r2.6/0    82b4d02  final       +35.9     0        +14.2     0          0      11,011
+r2.6/2    82b4d02  final       +10.6     0        +15.3     0          0      11,132
+r2.6/p    82b4d02  final       +44.1     0        +16.1     0          0      11,094
 ========= ======== =========== ========= ======== ========= ========== ====== ==========
 
 The DRC column counts sign-off's routing markers; the router's log showed the same 246 on route-1.
@@ -175,8 +179,11 @@ fallback (stopped after the 1.2 GHz global route), t26-1 the fallback joined sid
 1.2 GHz grade placed at density 0.58 in a scratch change, t26-3 the fallback's cell and walkers taken
 once from registers (the 1.0 GHz and portrait layouts of release 2.6), t26-4 the 1.2 GHz repairs from
 the tree on with SLVT, t26-5a that with density 0.58 in a scratch copy (its global route ended one
-track over before repair and was stopped), and t26-5 the 1.2 GHz layout of release 2.6, padded in
-global placement. A dash in the hold column of t26-0 and t26-2 means the fast corner was not kept.
+track over before repair and was stopped), t26-5 the 1.2 GHz layout padded in global placement, and
+t26-6 the same with its slew buffers kept through the route repair (the 1.2 GHz layout of release
+2.6). r2.6 is the release-2.6b run's rebuild of commit 82b4d02, with the same bytes as t26-3 (1.0 GHz
+and portrait) and t26-6. A dash in the hold column of t26-0 and t26-2 means the fast corner was not
+kept.
 
 Records
 -------
