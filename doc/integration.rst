@@ -584,3 +584,12 @@ clean rebuild repeated byte for byte, and ``make views`` there wrote and read th
 Release 2.5 (commit e79cb39, run release-2.5c, ``runs/release_2_5.rst``) keeps release 2.4's two
 layouts with the same bytes and adds the portrait derivative (Portrait derivative (release 2.5)
 above); ``make views`` wrote, read and checked the views of all three.
+
+Release 2.6 (commit 82b4d02, run release-2.6b, ``runs/release_2_6.rst``) changes two behaviours at
+the ports. When the cells of the active walkers form a cycle of the age order, the lowest walker is
+served in the same cycle, so a read is made in every cycle with an active walker (*Topix-MCW
+interface*, Read arbitration). An APB access takes one ``pclk`` cycle more, and an APB reset at any
+phase makes the core carry out no access or exactly the presented one (*Topix-MCW interface*,
+Resets). All three layouts were laid out again with the same pins, macros and outlines; ``make
+views`` wrote, read and checked the views of all three, and each passes the port budgets at all
+1,704 ports. The figures of the earlier sections name the releases whose layouts they were read on.

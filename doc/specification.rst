@@ -879,7 +879,7 @@ once the testbench first passes, and a mutant that survives gets a better test. 
 collected from RTL freeze on.
 
 The mutant run on the RTL of RTL freeze left the first five survivors below, release 2.1's RTL
-added the next two, and release 2.6's RTL the last. No legal stimulus at the ports tells any of the
+added the next two, and release 2.6's RTL the last two. No legal stimulus at the ports tells any of the
 first seven from the design. Three of them differ only while ``scan_en`` is 1, which the RTL bench holds at 0 as ``func`` does.
 
 .. list-table::
@@ -921,6 +921,11 @@ first seven from the design. Three of them differ only while ``scan_en`` is 1, w
        collision was seen, and the ports show neither the claimed bank nor the slot of a write: the
        ``latency`` run's case with claims reads every cell correctly on the mutant too, only 14
        cycles later (47 claims against 7). The mutant is a listed weakness.
+   * - (release 2.6) the served walkers' term of the fallback holds the operand of
+       ``~fallback_conflict`` at 1
+     - Not analysed further. A copy of the RTL with it passes every run of the bench, the claims
+       case included, with the RTL's figures; a copy whose served walkers ignore the fallback's
+       conflict fails the claims case. It is a listed weakness.
 
 For release 1.1 the sign-off mutant draw on the patched RTL held no mutant in the new logic (28 of
 30 caught, 17 of 20 in control logic, the same five survivors as above). A probe of 22 mutants of the
@@ -1497,31 +1502,32 @@ the derivative's tree had about 12% more buffers and its global route about 14% 
 Results
 ~~~~~~~
 
-The signed-off layout is trial p25-5 (commit 9249db6), read by the whole sign-off run record25-portrait
-(SIGNOFF PASS, 29 checks, the goals and the planted faults among them) and the own checks (9 of 9):
+The signed-off layout of release 2.6 is trial t26-3 (commit 42d0e29), read by the whole sign-off run
+of the release run, release-2.6b (the goals and the planted faults among its checks), and the own
+checks (9 of 9); release 2.5's was trial p25-5 (``runs/release_2_5.rst``):
 
 ======================================== =========================== ===========================
 target                                   limit                       portrait derivative
 ======================================== =========================== ===========================
-setup at SS, ``func`` / ``shift``        +15 ps / 0                  +58.1 / +142.4 ps
-hold at FF                               +13.0 ps                    +15.5 ps
-core skew at SS / TT / FF; sign-off      80 ps                       33.4 / 27.5 / 25.8; 33.3 ps
+setup at SS, ``func`` / ``shift``        +15 ps / 0                  +47.7 / +162.9 ps
+hold at FF                               +13.0 ps                    +13.5 ps
+core skew at SS / TT / FF; sign-off      80 ps                       31.8 / 24.7 / 22.8; 31.5 ps
 port budgets; views                      every port; 1,704 ports     met; 0 short
-standard-cell power, workload            23.28 mW                    21.60 mW
-idle power, random / held inputs         15% of full load            14.13% / 8.25%
+standard-cell power, workload            23.28 mW                    21.68 mW
+idle power, random / held inputs         15% of full load            14.20% / 8.60%
 SLVT                                     32%                         0%
-IR drop, VDD / VSS                       2.5%                        1.53% / 1.62%
+IR drop, VDD / VSS                       2.5%                        1.52% / 1.39%
 read latency; cells a cycle              6; 1.0 written and read     6; 1.000 and 1.000
-utilization at the floorplan             52% +/- 1%                  52.3%
+utilization at the floorplan             52% +/- 1%                  52.4%
 die; height over width                   41,236 um2; 1.4 +/- 0.01    41,179.1 um2; 1.3991
 router markers                           none                        0
 spare groups                             every register within 25 um 22.6 um at most, 43 groups
 ``ID``                                   0x4D435702                  0x4D435702 (bench ``idle``)
 ======================================== =========================== ===========================
 
-Against the 1.0 GHz landscape layout of release 2.4 the derivative draws 1.08 mW less at full load:
-its repair buffers draw 1.21 mW less and its buses are shorter, its hold cells 0.46 mW more (the route
-repair's margin of 16 ps) and its clock tree 0.13 mW more. The full comparison, class by class and unit
+In release 2.5, against the 1.0 GHz landscape layout of release 2.4, the derivative drew 1.08 mW less
+at full load: its repair buffers drew 1.21 mW less and its buses were shorter, its hold cells 0.46 mW
+more (the route repair's margin of 16 ps) and its clock tree 0.13 mW more. The full comparison, class by class and unit
 by unit, is in ``runs/release_2_5.rst``.
 
 Status
@@ -1604,3 +1610,13 @@ derivative's with run record25-portrait's, and passed the whole sign-off of each
 bars and all nine own checks; the derivative reads +58.1 ps of setup at SS in ``func``, +15.5 ps of
 hold at FF, 21.60 mW of standard-cell power at the sustained workload and 14.13% of it in idle, and
 the views of all three layouts pass the port budgets at every port.
+
+Release 2.6 is commit 82b4d02. The arbiter serves the lowest walker when the active walkers' cells
+form a cycle of the age order (Read arbiter), and the APB slave raises its request one ``pclk`` edge
+after the held registers load (Clocks, resets and modes); the 1.2 GHz grade's flow takes SLVT in its
+repairs from the tree on, pads its cells in global placement and keeps its slew buffers through the
+route repair (Speed grades). Its ``make signoff`` (run release-2.6b, ``runs/release_2_6.rst``)
+rebuilt all three layouts with the bytes of the trials that the record runs read and passed the
+whole sign-off of each under the release bars and all nine own checks; setup at SS in ``func`` is
++43.1 ps, +22.9 ps and +47.7 ps (1.0 GHz, 1.2 GHz, portrait), hold at FF +13.6 ps, +14.7 ps and
++13.5 ps, and the views of all three layouts pass the port budgets at every port.
