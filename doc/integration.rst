@@ -287,7 +287,7 @@ The block's neighbours must keep these rules:
 
 * The queue manager and the egress scheduler are reset with the core, from the same source as
   ``rst_n``. Each may release through its own synchronizer, and the three may leave reset up to
-  sixteen cycles apart.
+  twelve cycles apart.
 * ``rst_n`` and ``presetn`` stay low for at least 40 ns, with both clocks running.
 * The scheduler starts with no request credits. The block pulses each ``req_credit[p]``
   ``REQ_DEPTH`` times, starting sixteen cycles after its core reset ends, and then once for every

@@ -121,9 +121,9 @@ port                 dir   function
 ==================== ===== ===============================================================
 
 The scheduler starts with no credits. The block leaves reset two or three cycles after ``rst_n`` rises
-(its reset synchronizer), and sixteen cycles after that it pulses each ``req_credit[p]`` on ``REQ_DEPTH``
-consecutive cycles. After that it pulses ``req_credit[p]`` once for
-every request of port p that its walker takes. The scheduler sends a request only while it holds a credit
+(its reset synchronizer). With E the ``clk`` edge at which the core leaves reset, it pulses each
+``req_credit[p]`` in the ``REQ_DEPTH`` consecutive cycles from cycle E+17. After that it pulses
+``req_credit[p]`` once for every request of port p that its walker takes. The scheduler sends a request only while it holds a credit
 of that port. A request that arrives while the queue of its port is full is dropped and counted in
 ``REQ_OVERFLOW``; this happens only when the scheduler breaks the credit rule. The sixteen-cycle wait
 lets a scheduler that leaves reset up to twelve cycles after the block take every initial credit.
@@ -150,10 +150,16 @@ port                 dir   function
 ==================== ===== ===============================================================
 
 ``clr_head``, ``clr_cells``, ``clr_seq`` and ``clr_mask`` are free while ``clr_valid`` is low.
-The discard queue holds four packets. A new discard whose head equals the head of a queued discard is
-merged into it (its mask is ORed in) and takes no entry. A discard of a packet whose walk has already
-started, or starts at the same edge, is not merged and is walked again later. ``clr_ready`` is registered and is low while the queue
-is full or the core is in reset.
+The source may change an offered discard while it is not taken.
+The discard queue holds four packets besides the one that the discard walker walks. A new discard whose
+head equals the head of a queued discard is merged into it (its mask is ORed in) and takes no entry. A
+discard of a packet whose walk has already started, or starts at the same edge, is not merged and is
+walked again later. A discard waits one cycle in the input register and is merged or queued at the next
+edge. An idle discard walker takes a queued discard at the edge after that and competes in the cycle
+that this edge ends (the second cycle after the transfer), so a second discard of the same head taken
+one cycle after the first is not merged. ``clr_ready`` is registered and is low while the queued
+discards and the one taken at the edge before, whether it will merge or not, number four, or while the
+core is in reset.
 
 Descriptors (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -276,28 +282,32 @@ with that priority the age order applies, and where their cells form a cycle of 
 served. Cells are freed out of write order, so a cell that a stalled
 port holds can fall more than 511 sequence numbers behind newer cells and then compare as younger. Such a
 walker waits for at most about 512 cycles before the newer cells' numbers pass it again, and the
-1024-cycle rule bounds every other wait. The limit stays above the 512 reads that a full buffer needs, so
-it never breaks the oldest-first order of a correct workload and never makes a cell be read twice.
+1024-read rule bounds every other wait. Slots cancelled by writer claims add to a wait in cycles, so
+with a balance claim in every other slot a walker can wait about twice as many cycles. The limit stays
+above the 512 reads that a full buffer needs, so it never breaks the oldest-first order of a correct
+workload and never makes a cell be read twice.
 
 Write and read slots
 --------------------
 
 Each bank of data macros is single-port, so in each cycle one bank can be read and the other written.
 The read always has the slot, and the writer writes its cell to the other bank. With no read in a slot,
-the writer takes the bank with more free cells (bank 0 when equal). When the only bank with a free cell
+the writer takes the bank with more free cells (bank 0 when equal), by the free counts of the cycle
+before, so a cell allocated in that cycle is not yet counted. When the only bank with a free cell
 is the read bank, the writer waits. The writer claims a slot in one bank, and the arbiter then does not
 read that bank in that slot, in two cases: after it has waited 8 slots in a row, and while the free
 counts of the two banks differ by more than ``BALANCE_LIMIT``, when it claims the bank with more free
 cells. A balance claim is made in at most every other slot. A claim costs a read only when the winner of
 that slot is in the claimed bank; that read is then made in the next slot, so a lone request is delayed by
-one cycle at most.
+one cycle at most. The writer claims only while it holds a cell to write.
 
 Packets and errors
 ------------------
 
 ``in_bitmap`` is taken with ``in_sop`` and applies to the whole packet. A packet is admitted at its first
-cell if the free cells of both banks together are at least ``ADMIT_THRESHOLD``, and is otherwise dropped
-whole. A written packet ends in a descriptor. The cases below are counted in the registers named.
+cell if the free cells of both banks together are at least ``ADMIT_THRESHOLD``, by the free counts of
+the cycle before, so a cell allocated in that cycle is not yet counted, and is otherwise dropped whole.
+A written packet ends in a descriptor. The cases below are counted in the registers named.
 
 ================================================= ===============================================================
 case                                              outcome
@@ -310,8 +320,12 @@ cell without ``in_sop`` outside a packet          dropped, ``CELLS_NO_SOP``
 ``in_sop`` inside an open written packet          the open packet ends with ``desc_error`` = 1 (its cells so
                                                   far), ``ERR_SOP_IN_PACKET``; the new packet starts with
                                                   this cell, one cycle later
-257th cell of a packet                            the packet ends at 256 cells with ``desc_error`` = 1,
-                                                  ``ERR_TOO_LONG``; its remaining cells are dropped
+``in_sop`` inside a packet that is being dropped  the new packet starts with this cell, and no error
+(below the threshold, zero bitmap, or past 256    is counted
+cells)
+257th cell of a written packet                    the packet ends at 256 cells with ``desc_error`` = 1,
+                                                  ``ERR_TOO_LONG``; its remaining cells are dropped (a
+                                                  dropped packet counts no ``ERR_TOO_LONG``)
 every cell not written                            also counted in ``CELLS_DROPPED``
 no free cell in either bank                       the writer takes no cell, dropped cells included, and
                                                   ``in_ready`` falls once the skid buffer is full
@@ -380,7 +394,7 @@ core reset (``rst_n``) alone empties the buffer (every cell free), the request q
                              side through a synchronizer, so an access whose ``pready`` edge falls
                              less than three ``pclk`` periods (30 ns) after the reset began may still
                              end normally with the answer that the core gave before its reset. The bitmap and link memories keep
-                             their contents.
+                             their contents, and so do the data macros.
 APB reset (``presetn``)      abandons the access in flight (``pready`` and ``pslverr`` low from the assertion on). The core
 alone                        finishes its side of the crossing and keeps running; traffic is not
                              disturbed. Whatever the phase of ``pclk`` at which ``presetn`` falls,
@@ -389,9 +403,10 @@ alone                        finishes its side of the crossing and keeps running
 both                         each side as above
 ============================ ===================================================================
 
-The queue manager and the egress scheduler must be reset with the core. A request, discard or cell
-presented in the first cycle after the core reset ends is not taken (the ready and credit outputs are
-still 0), and the first access after the APB reset ends is served normally.
+The queue manager and the egress scheduler must be reset with the core. A cell or discard presented
+in the first cycle after the core reset ends is not taken (``in_ready`` and ``clr_ready`` are still 0).
+The scheduler holds no request credit before the initial pulses, so it sends no request in that cycle.
+The first access after the APB reset ends is served normally.
 
 Registers
 ---------
@@ -412,7 +427,9 @@ address name                    access reset      function
 0x00C   ``FREE_CELLS``          RO     256, 256   [8:0] free cells of bank 0, [24:16] of bank 1
 0x010   ``STATUS``              RO     0          [5:0] descriptor credits held, [10:8] descriptor FIFO level,
                                                   [14:12] discard queue level, [16] a written packet is open; the
-                                                  FIFO level counts its output register too and reads 0 to 4
+                                                  FIFO level counts its output register too and reads 0 to 4;
+                                                  the discard queue level counts the queued discards and one
+                                                  in the input register, not the walked one
 0x014   ``FREE_CELLS_MIN``      RL     256, 256   [8:0] lowest free count of bank 0, [24:16] of bank 1, since the core
                                                   reset or the last write; a write of any value loads the current
                                                   counts (from release 1.1; below)

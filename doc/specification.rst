@@ -206,9 +206,9 @@ emptier bank keeps the stalled cells spread over both banks.
 Each claim costs at most one read in the claimed bank. Claims follow one another for as long as the
 difference stays above the limit. In steady traffic the difference moves by at most two cells a slot
 (one write and one free), so one or two claims bring it back. After the ingress has paused while reads
-drained one bank, the difference can stand far above the limit, and the next burst then claims slot
-after slot until it is back. Reads in the emptier bank wait through that run, so the fullbank run
-measures the longest one.
+drained one bank, the difference can stand far above the limit, and the next burst then claims every
+other slot until it is back, and reads in the bank with more free cells lose every second slot through
+that run. The fullbank run measures the longest one.
 
 Read pipeline
 -------------
@@ -240,7 +240,7 @@ Read arbiter
 The arbiter holds 17 walkers, one for each port and one for discards. An idle walker takes the head of
 its queue, or the request input register when the queue is empty, so a lone request competes in the
 cycle after it arrives. Each walker holds its current cell, its sequence number, the cells left, a
-count of the cycles it has lost in a row and a priority flag.
+count of the reads it has lost in a row and a priority flag.
 
 In every cycle the arbiter serves the walker whose current cell is the oldest by sequence number. A is
 older than B when (B - A) mod 1024 lies between 1 and 511. Ties go to the lower port, and the discard
@@ -258,9 +258,11 @@ The ages and same-cell compares of the walkers that were not served come from re
 Only the new cell of the served walkers arrives late in the cycle, from the link macro, and that loop
 (the link hop) sets the arbiter's timing.
 
-A walker that has lost 1024 cycles in a row is served first until its packet ends. The limit lies
-above the 512 slots needed to read a full buffer, so it does not break up the merging of walks that
-the age order brings together. Keeping the priority to the end of the packet means that a walker which
+A walker that has lost 1024 reads in a row is served first until its packet ends. Slots cancelled by
+writer claims do not count and add to its wait in cycles, so with a balance claim in every other slot
+the 1024-read rule lets a walker wait about twice as many cycles. The limit lies above the 512 slots
+needed to read a full buffer, so it does not break up the merging of walks that the age order brings
+together. Keeping the priority to the end of the packet means that a walker which
 reaches the limit does not split its packet again at every cell. Among walkers with priority the age
 order applies as usual.
 

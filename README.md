@@ -146,6 +146,16 @@ each configuration among them.
   which without them left the grade's global route 55 to 66 ps short and over capacity beside the
   link macros, and the route repair once swapped a slew buffer for a delay cell.
 
+After release 2.6, *Topix-MCW interface*, *Topix-MCW specification* and *Topix-MCW integration notes*
+were brought into line with the RTL: the first cycle after a core reset (no request credit is held
+then), the starvation rule counted in reads (1024 reads, about twice as many cycles with balance
+claims in every other slot), balance claims in at most every other slot after a pause, twelve cycles
+between the neighbours' reset releases, the free counts of the cycle before in the bank choice and
+admission, the discard input register, `clr_ready` and the `STATUS` discard level, `in_sop` inside a
+dropped packet, the cycle of the first request credit, the data macros across a core reset, claims
+only while the writer holds a cell, and an offered discard that may change. No RTL, constraint or
+layout changed, so release 2.6's figures stand.
+
 Open: no target of release 2.6 is open; `signoff/pending` holds no row. The known weaknesses
 follow.
 
