@@ -203,8 +203,8 @@ until it is full, while the total of free cells stays above the admission thresh
 live port needs the other bank for every read and every write and gets half the rate. Claiming the
 emptier bank keeps the stalled cells spread over both banks.
 
-Each claim costs at most one read in the claimed bank. Claims follow one another for as long as the
-difference stays above the limit. In steady traffic the difference moves by at most two cells a slot
+Each claim costs at most one read in the claimed bank. Claims go on, in every other slot, for as long
+as the difference stays above the limit. In steady traffic the difference moves by at most two cells a slot
 (one write and one free), so one or two claims bring it back. After the ingress has paused while reads
 drained one bank, the difference can stand far above the limit, and the next burst then claims every
 other slot until it is back, and reads in the bank with more free cells lose every second slot through
@@ -262,9 +262,9 @@ A walker that has lost 1024 reads in a row is served first until its packet ends
 writer claims do not count and add to its wait in cycles, so with a balance claim in every other slot
 the 1024-read rule lets a walker wait about twice as many cycles. The limit lies above the 512 slots
 needed to read a full buffer, so it does not break up the merging of walks that the age order brings
-together. Keeping the priority to the end of the packet means that a walker which
-reaches the limit does not split its packet again at every cell. Among walkers with priority the age
-order applies as usual.
+together. Keeping the priority to the end of the packet means that a walker which reaches the limit
+does not split its packet again at every cell. Among walkers with priority the age order applies as
+usual.
 
 ``req_credit[p]`` pulses when port p's walker takes a request, so a credit comes back about five cycles
 after the request that used it. A depth of 8 already covers that loop, which is why ``REQ_DEPTH`` can
