@@ -214,7 +214,7 @@ check, the spares check of the placed design, equivalence of the placed netlist 
 scan shift simulation through every chain, the four-state check after reset and `signoff run
 --early` on the placed DEF, and for the 1.2 GHz grade and the portrait derivative each its own
 synthesis, placement, the placed check, the floorplan and scan check, the spares check and its early
-check. It took 2,127 s (23 steps, all passed) on a clean clone of commit 82b4d02 at 8 threads, beside run release-2.6b's layouts and sign-off, over the aim of 20 minutes; alone on a clean clone of commit c3b6c39 the 22 steps of release 2.5 took 939 s, and the new step `apb-reset` takes seconds. The clock trees, routing, sign-off and own checks of the layouts run in `make signoff`,
+check. It took 1,283 s (23 steps, all passed) alone on a clean clone of commit cdea448 at 8 threads, just over the aim of 20 minutes, and 2,127 s on a clean clone of commit 82b4d02 beside run release-2.6b's layouts and sign-off. The clock trees, routing, sign-off and own checks of the layouts run in `make signoff`,
 which does not fit in the landing check's time.
 
 The layout is chosen by `GRADE=1g0` (1.0 GHz, the default, built in `build/`), `GRADE=1g2` (1.2 GHz,
