@@ -587,7 +587,7 @@ above); ``make views`` wrote, read and checked the views of all three.
 
 Release 2.6 (commit 82b4d02, run release-2.6b, ``runs/release_2_6.rst``) changes two behaviours at
 the ports. When the cells of the active walkers form a cycle of the age order, the lowest walker is
-served in the same cycle, so a read is made in every cycle with an active walker (*Topix-MCW
+served in the same cycle, so no slot is left without a read for want of a winner (*Topix-MCW
 interface*, Read arbitration). An APB access takes one ``pclk`` cycle more, and an APB reset at any
 phase makes the core carry out no access or exactly the presented one (*Topix-MCW interface*,
 Resets). All three layouts were laid out again with the same pins, macros and outlines; ``make

@@ -246,8 +246,8 @@ In every cycle the arbiter serves the walker whose current cell is the oldest by
 older than B when (B - A) mod 1024 lies between 1 and 511. Ties go to the lower port, and the discard
 walker comes after every port. Cells more than 511 apart can form a cycle of that order, in which no
 walker is older than every other; the arbiter then serves the lowest walker in the same cycle (the
-lowest of those with priority, if any has it), so a read is made in every cycle in which a walker is
-active. The fallback depends on registers alone and joins each use of the winner after the age
+lowest of those with priority, if any has it), so no slot is left without a read for want of a
+winner. The fallback depends on registers alone and joins each use of the winner after the age
 compare, one gate level on the link hop. Every walker on the winner's cell is served by the same read. The link
 macro samples the winner's cell at the winner edge, and in the next cycle the served walkers take the
 next cell straight from the macro output, with a sequence number one higher and one cell fewer to go.

@@ -52,7 +52,7 @@ release-2.2 layout, drawn in run release-2.3 at commit 18ab441.
 | 2.3 | 18ab441 | ECO 2 made in metal only on each grade's routed release-2.2 database: `ID` 0x4D435702, `ADMIT_THRESHOLD` resets to 192, a write to a read-only register ends with `pslverr` | run release-2.3 (`runs/release_2_2.rst`) |
 | 2.4 | a06dac3 | 2.3's function in the sources (ECO 2 folded); standard-cell power at full load down by 12.3% and 13.1% (gates for the event counters, free vectors and descriptor FIFO entries); a second spare group in each channel and one at the APB pins | run release-2.4 (`runs/release_2_4.rst`) |
 | 2.5 | e79cb39 | 2.4's two layouts unchanged, and the portrait derivative at 1.0 GHz (die 171.558 x 240.030 um, 1:1.4 north-south); the bench's refill test catches release 2.4's surviving free-pool mutant | run release-2.5c (`runs/release_2_5.rst`) |
-| 2.6 | 82b4d02 | the arbiter serves the lowest walker in the same cycle when the active walkers' cells form a cycle of the age order, so a read is made in every cycle with an active walker; the APB slave raises its request one `pclk` edge after the held registers load, so an APB reset can no longer start an old or mixed access; all three layouts laid out anew | run release-2.6b (`runs/release_2_6.rst`) |
+| 2.6 | 82b4d02 | the arbiter serves the lowest walker in the same cycle when the active walkers' cells form a cycle of the age order, so no slot is left without a read for want of a winner; the APB slave raises its request one `pclk` edge after the held registers load, so an APB reset can no longer start an old or mixed access; all three layouts laid out anew | run release-2.6b (`runs/release_2_6.rst`) |
 
 Releases 1.0 to 2.5 stay buildable from their commits: `git worktree add ../topix-2.3 18ab441` (or
 `6cf5b66` for 1.0, `abcf27e` for 1.1, `d305f49` for 2.0, `fed9a98` for 2.1, `45cc2e6` for 2.2,
@@ -99,7 +99,7 @@ their typical-only timing views, so those figures are estimates.
 | core clock | 1.0 and 1.2 GHz | 1,000 ps | 833 ps (goal `period_clk_ns` <= 0.833) | 1,000 ps | sign-off `sdc`, `goals` |
 | write and read rate, sustained workload | 1.0 cells/cycle each | 1.000 and 1.000 | 1.000 and 1.000 | 1.000 and 1.000 | sign-off `bench` |
 | read request to egress bus | 6 cycles at most | 6 | 6 | 6 | sign-off `bench` |
-| a read in every cycle with an active walker, cells in a cycle of the age order | (release 2.6) | 159 reads in 159 cycles from the sixth | the same | the same | sign-off `bench` (`latency`) |
+| no slot left without a read for want of a winner, cells in a cycle of the age order | (release 2.6) | 159 reads in 159 cycles from the sixth | the same | the same | sign-off `bench` (`latency`) |
 | APB reset at the edge that starts an access | no old or mixed access | none carried out | the same RTL | the same RTL | `make apb-reset` |
 | setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | +15 ps in `func`, 0 in `shift` | +43.1 ps in `func`, +107.6 ps in `shift` | +22.9 ps in `func`, +161.1 ps in `shift` | +47.7 ps in `func`, +162.9 ps in `shift` | sign-off `slack` |
 | hold at FF, 8 ps uncertainty | slack >= 0; no less than +13.0 / +11.9 / +13.0 ps | +13.6 ps (+37.1 ps at SS) | +14.7 ps (+33.0 ps at SS) | +13.5 ps (+36.2 ps at SS) | sign-off `slack` |
@@ -129,32 +129,19 @@ each configuration among them.
 
 - The read arbiter serves the lowest walker in the same cycle when the active walkers' cells form a
   cycle of the age order (*Topix-MCW interface*, Read arbitration): three walkers 341 sequence
-  numbers apart read 159 cells in 159 cycles from the sixth after their requests, where release 2.5
-  left every other slot idle. The bench's `latency` run checks that case, four walkers 256 apart, a
-  second port on the first walker's cells and the same case while the writer claims slots; the
-  reference model holds the arbiter to the rule wherever every walker is known.
+  numbers apart read 159 cells in 159 cycles from the sixth after their requests. The bench's
+  `latency` run checks that case, four walkers 256 apart, a second port on the first walker's cells
+  and the same case while the writer claims slots; the reference model holds the arbiter to the rule
+  wherever every walker is known.
 - The APB slave raises its request one `pclk` edge after the held registers load, so an APB reset
-  that arrives at the edge of an access can no longer make the core carry out an old or mixed access
+  that arrives at the edge of an access cannot make the core carry out an old or mixed access
   (*Topix-MCW specification*, Clocks, resets and modes). The slave's own bench (`make apb-reset`, in
-  the landing check) forces that split and failed on release 2.5's slave. Every access takes one
-  `pclk` cycle more.
-- The comments of the constraints on the reset paths to outputs and on the repairs' hold margins
-  state what is true.
+  the landing check) forces that split. Every access takes one `pclk` cycle more.
 - The 1.2 GHz grade's flow: the repairs from the clock tree on may take SLVT, the global placer pads
   each cell by a site on either side, and the route repair keeps the slew buffers as built
   (`flow/grades.mk`, `flow/config.mk`, `Makefile`); the fallback adds a gate level to the link hop,
   which without them left the grade's global route 55 to 66 ps short and over capacity beside the
   link macros, and the route repair once swapped a slew buffer for a delay cell.
-
-After release 2.6, *Topix-MCW interface*, *Topix-MCW specification* and *Topix-MCW integration notes*
-were brought into line with the RTL: the first cycle after a core reset (no request credit is held
-then), the starvation rule counted in reads (1024 reads, about twice as many cycles with balance
-claims in every other slot), balance claims in at most every other slot after a pause, twelve cycles
-between the neighbours' reset releases, the free counts of the cycle before in the bank choice and
-admission, the discard input register, `clr_ready` and the `STATUS` discard level, `in_sop` inside a
-dropped packet, the cycle of the first request credit, the data macros across a core reset, claims
-only while the writer holds a cell, and an offered discard that may change. No RTL, constraint or
-layout changed, so release 2.6's figures stand.
 
 Open: no target of release 2.6 is open; `signoff/pending` holds no row. The known weaknesses
 follow.
